@@ -1,0 +1,394 @@
+Feedback controller: specification
+==================================
+
+The feedback controller measures, for each of the four bands of the repeater,
+how much of the output signal couples back into the input, and sets a 6-bit
+attenuation per band in 0.5 dB steps so that the loop keeps its margin. Every
+isolation update it captures 256 consecutive samples of the input and output
+taps of each band, correlates the input tap against the output tap over 32
+lags, runs a 32-point FFT over eight segments of the output tap to find
+ringing, and moves each band's attenuation by at most one step. It is one flat
+level in sky130hd, clocked at 75 MHz at ss, 1.60 V, 100 C, with about 38,000
+cells and seven SRAMs. Ports and registers are in *Feedback controller:
+interface*.
+
+Units
+-----
+
+=====================  =========================  =================================================================
+unit                   clock                      content
+=====================  =========================  =================================================================
+``lane_receiver`` x4   ``lane_clk[i]``, core      25 rising-edge and 25 falling-edge capture flops, retiming of the
+                                                  falling half, ``async_fifo`` of 8 pairs with Gray pointers
+``snapshot_store``     core                       capture writers, four ``sram_512x32``, port arbitration, read registers
+``correlator``         core                       band read mux, ``MAC_COUNT`` x ``complex_mac``, output-tap delay line,
+                                                  pass sequencer, averaging and write-back into two ``sram_256x32``,
+                                                  tap powers and correlation energy
+``ringing_detector``   core                       ``fft32``, ``power_spectrum`` (bin sums, spectrum write-back), alarm
+``gain_controller``    core                       averaged tap powers, margin check, attenuation and release counters,
+                                                  primed bits
+``update_sequencer``   core                       update period, capture timeout, band schedule, update counter
+``apb_bridge``         ``pclk``, core             APB3 slave, four-phase request and acknowledge into the core
+``register_file``      core                       registers, read windows onto the history and spectrum SRAMs
+wrappers               -                          ``sram_512x32``, ``sram_256x32``, ``clock_gate``, ``sync_bit``,
+                                                  ``reset_sync``
+=====================  =========================  =================================================================
+
+The size parameter is ``MAC_COUNT`` in ``fc_pkg``: 2, 4 or 8, planned 4. We
+keep to divisors of 32 so that every pass fills every MAC.
+
+Number formats
+--------------
+
+All samples are 12-bit two's complement, x = xi + j xq for the input tap and
+y = yi + j yq for the output tap. A snapshot word holds {8'b0, I[11:0], Q[11:0]}.
+Shifts written ``>>>`` are arithmetic (toward minus infinity); ``>>`` on an
+unsigned value is logical. No sum below wraps: each width is either proved
+large enough (the bound is given) or the sum saturates, as stated.
+
+Update schedule
+---------------
+
+An update starts when ``UPDATE_PERIOD`` core cycles have passed since the last
+update start (for the first, since the core left reset) and the engine is idle.
+If the period has passed while the engine is still busy, the start waits for the
+first idle cycle, ``STATUS.overrun`` is set, and the next period is counted from
+the start actually made. ``UPDATE_INTERVAL`` takes the cycles from the previous
+start, and ``UPDATE_COUNT`` counts up, at each start. The engine is busy from
+an update start until the last evaluated band has finished its evaluation.
+
+Precisely, a counter ``elapsed`` is 0 in the first cycle after reset and after
+each start and counts up by one each cycle. A start is made in a cycle in which
+``elapsed + 1 >= max(UPDATE_PERIOD, 1)`` and the engine is idle; overrun is set
+in a cycle in which that holds and the engine is busy.
+
+Within an update:
+
+1. Capture. Every band arms at the update start and captures the 256 samples
+   that begin at the first sample with the input-tap frame bit set that it reads
+   from its lane FIFO after the start. A band whose capture has not ended when
+   ``elapsed`` reaches ``CAPTURE_TIMEOUT`` is skipped for this update and sets
+   ``STATUS.skipped[b]``. The capture phase ends when every band has captured or
+   been skipped.
+2. Correlation, band by band in order 0 to 3, skipping skipped bands.
+3. Margin check of band b, once its correlation write-back is complete.
+4. Ringing FFT of band b, which starts when its correlation is done and runs
+   while the correlator works on the next band. Only the last evaluated band's
+   FFT adds to the engine time.
+5. Evaluation end of band b, when its spectrum write-back is complete: the
+   release decision, ``gain_strobe[b]`` if there was no back-off, and the
+   band's primed bit.
+
+At ``MAC_COUNT`` = 4 the capture takes at most 288 lane cycles with a frame mark
+every 32 samples (about 705 core cycles), the correlation 4 x 8 passes of about
+235 cycles (7,520), and the last FFT with its write-back about 1,120, so the
+engine needs about 9,350 cycles of the 10,400-cycle period.
+
+Capture
+-------
+
+Each lane FIFO is drained continuously, also while no capture runs. A band is
+in one of the states idle, armed, capturing, captured and skipped.
+
+* At an update start every band goes to armed.
+* An armed band discards pairs until it reads one whose input-tap frame bit is
+  1. That pair becomes sample 0 and the band goes to capturing.
+* A capturing band writes pair n as word n (input tap) and word 256 + n (output
+  tap) of its snapshot through port 0, two writes for each pair, so it reads at
+  most one pair every two cycles. Frame bits of later pairs are not marks.
+  After sample 255 the band is captured.
+* If a capturing band's FIFO stays empty for more than ``GAP_LIMIT`` = 8
+  consecutive core cycles, the capture is aborted and the band goes back to
+  armed; the next frame mark starts it again at sample 0. The normal gap is
+  2.44 cycles plus pointer jitter, so 8 cycles means that the lane has paused.
+* For each captured pair whose output-tap frame bit differs from its input-tap
+  frame bit, ``STATUS.align[b]`` is set. The pair is stored as it is.
+* An armed or capturing band that reaches the timeout becomes skipped.
+
+The snapshot of a captured band therefore always holds 256 consecutive lane
+samples.
+
+Correlation
+-----------
+
+For a captured band the correlator computes, for lags k = 0..31,
+
+    R[k] = sum over n = 31..255 of x[n] conj(y[n-k])
+
+that is Re = xi yi + xq yq and Im = xq yi - xi yq summed over the 225 products of
+each lag. One product's parts lie within +-2^23, so |Re| and |Im| of R stay below
+225 x 2^23 < 2^31. The accumulators are 40 bits, and R is their low 32 bits,
+which holds the exact value.
+
+The MACs work on ``MAC_COUNT`` = M adjacent lags at once. Pass p (p = 0 ..
+32/M - 1) covers lags pM .. pM + M - 1. It reads x[m] (port 0, word m) and
+y[m - pM] (port 1, word 256 + m - pM) for m = 32 - M .. 255, one pair a cycle,
+and passes y down an M-deep delay line, so that MAC j sees y[m - pM - j]. MAC j
+accumulates only for m >= 31. A pass thus takes 225 + M - 1 reads plus the
+pipeline.
+
+In the first pass the correlator also sums the tap powers of the 225 samples of
+lag 0:
+
+    Px = sum over n = 31..255 of xi^2 + xq^2,   Py = sum over n = 31..255 of yi^2 + yq^2
+
+both below 225 x 2^23, held in 31 bits unsigned.
+
+MAC pipeline
+~~~~~~~~~~~~
+
+=====  ======================================================================
+cycle  register
+=====  ======================================================================
+0      x and the delay-line word at the MAC
+1      the four 12 x 12 signed products xi yi, xq yq, xq yi, xi yq
+2      Re and Im sums, 25 bits signed
+3      40-bit accumulators, acc <= acc + sum (one cycle, no ripple chain)
+=====  ======================================================================
+
+Averaging and write-back
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the end of each pass the M results are copied into holding registers, so
+that the next pass can start at once, and are written back one lag at a time.
+History 0 holds the running average and history 1 the last snapshot, both at
+word 64b + 2k (real) and 64b + 2k + 1 (imaginary). For each part v of R[k] and
+its stored average a (read from history 0 port 0):
+
+    a_new = v                              if band b is not primed
+    a_new = a + ((v - a) >>> AVG_SHIFT)    otherwise, computed in 33 bits
+
+a_new lies between a and v, so it fits 32 bits. a_new goes to history 0 and v to
+history 1.
+
+Correlation energy
+~~~~~~~~~~~~~~~~~~
+
+    E = sum over k = 0..31 of Re(a_new[k])^2 + Im(a_new[k])^2
+
+Each term is below 2 x 2^62, so E < 2^68 and is held exact in 68 bits unsigned.
+
+Margin check
+------------
+
+The margin check compares the correlation energy with the product of the two
+tap powers, which is the bound that the Cauchy-Schwarz inequality gives for each
+lag, so that a level change of the signal moves both sides alike. The ratio
+E/(Px Py) estimates the square of the loop gain. The tap powers are averaged in
+the gain controller with the same weight as R:
+
+    Pavg_new = P                               if band b is not primed
+    Pavg_new = Pavg + ((P - Pavg) >>> AVG_SHIFT)   otherwise, computed in 32 bits signed
+
+for Px and Py. These are ``PX_AVGb`` and ``PY_AVGb``. A band that was primed
+before this update has a margin violation when
+
+    E x 2^16 > MARGIN x PXavg_new x PYavg_new
+
+compared exactly (84 bits against 78). The reset value of ``MARGIN`` (0x0800,
+1/32) takes a violation at a loop gain of about -15 dB. An unprimed band takes
+no margin action and reports no violation.
+
+Ringing detector
+----------------
+
+FFT
+~~~
+
+The FFT of band b runs over the output tap in eight segments, segment s being
+y[32s .. 32s + 31]. It is a 32-point radix-2 decimation-in-time FFT with one
+butterfly a cycle on a working store of 32 complex words of 18 bits in flops.
+
+* Load: A[bitrev5(j)] = y[32s + j] for j = 0..31, sign-extended to 18 bits.
+  During the loads the detector also sums Q = sum over all 256 samples of
+  yi^2 + yq^2 (below 2^31 + 1, held in 32 bits unsigned).
+* Stages s = 0..4, h = 2^s, and in each stage butterflies t = 0..15 in order:
+  g = t >> s, p = t mod h, i0 = 2hg + p, i1 = i0 + h, twiddle index
+  w = p x 16/h.
+* Twiddles: Wr = floor(16384 cos(2 pi w/32) + 0.5) and
+  Wi = floor(-16384 sin(2 pi w/32) + 0.5), 16 bits signed, w = 0..15.
+* Butterfly on B = A[i1]:
+  Tr = (Br Wr - Bi Wi + 8192) >>> 14 and Ti = (Br Wi + Bi Wr + 8192) >>> 14,
+  then A[i0] = A[i0] + T and A[i1] = A[i0] - T (the old A[i0] in both).
+* Result: X[k] = A[k] after stage 4.
+
+|X| stays below 32 x 2048 x sqrt(2) plus the rounding growth of five stages, so
+each part fits 18 bits signed.
+
+Butterfly pipeline and stall rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=====  ===========================================================
+cycle  step
+=====  ===========================================================
+0      read A[i0] and A[i1] into operand registers
+1      twiddle products, registered
+2      sum and difference, registered (the FFT output register in stage 4)
+3      write back into the working store
+=====  ===========================================================
+
+Stage s + 1 must not read a word before stage s has written it. The detector
+issues no butterfly of stage s + 1 until every butterfly of stage s has been
+written back, which costs three stall cycles at each stage boundary; an
+assertion in ``fft32`` checks the rule. A segment takes 32 loads, 80 butterflies
+and the stalls, about 127 cycles, so a band takes about 1,020 cycles.
+
+Bin sums and alarm
+~~~~~~~~~~~~~~~~~~
+
+The power of each bin, |X[k]|^2 = Xr^2 + Xi^2 (36 bits), is added into the bin
+sum S[k] (37 bits, cleared at the band's first segment) as it leaves the last
+stage, two bins a cycle. After segment 7, S[k] is the eight-segment sum, below
+2^37.
+
+By Parseval the mean of S over the 32 bins is Q. Bin k of the last segment
+raises the alarm when
+
+    S[k] x 16 > ALARM_RATIO x Q
+
+(``ALARM_RATIO`` has 4 fraction bits; the reset value 0x80 is a ratio of 8). Q
+is complete before the first bin of segment 7 leaves the FFT. The alarm acts in
+every evaluation, primed or not. Its pipeline:
+
+=====  ==============================================================
+cycle  register
+=====  ==============================================================
+0      FFT output register of the last segment (X of both bins)
+1      squares Xr^2 and Xi^2
+2      S[k] = |X[k]|^2 + the bin's seven-segment sum
+3      compare result
+4      alarm register
+5      attenuation register, which drives ``gain_atten``
+=====  ==============================================================
+
+Five cycles against the limit of six. An assertion in the top level checks that
+the attenuation register reflects an alarm five cycles after its bin.
+
+Spectrum write-back
+~~~~~~~~~~~~~~~~~~~
+
+After segment 7, for k = 0..31:
+
+    last[k] = min(S[k] >> 4, 2^32 - 1)
+    avg[k]  = last[k]                                   if band b is not primed
+    avg[k]  = avg_old + ((last[k] - avg_old) >>> AVG_SHIFT)   otherwise, in 33 bits
+
+last[k] goes to spectrum word 64b + k and avg[k] to word 64b + 32 + k. A
+constant input of -2048 - 2048j in every sample reaches the saturation.
+
+Gain controller
+---------------
+
+Per band the controller keeps the attenuation (6 bits, reset 63), a clean-update
+count (8 bits, reset 0), a stepped flag cleared at each update start, and the
+primed bit (reset 0).
+
+* Back-off: on a margin violation, or on the first alarm of the band in this
+  update, if the band has not stepped in this update: attenuation = min(a + 1,
+  63), stepped = 1, clean count = 0, and ``gain_strobe[b]``. A back-off at 63
+  keeps 63 but counts as a step.
+* Evaluation end without a step: the update is clean. With n = count + 1, if
+  n >= max(``RELEASE_COUNT``, 1) the attenuation becomes max(a - 1, 0) and the
+  count 0, else the count becomes n. ``gain_strobe[b]`` is given in either case.
+* Evaluation end, always: primed[b] = 1, and ``BAND_STATE`` takes the band's
+  alarm and margin-violation flags of this evaluation.
+* An APB write to ``ATTENb`` sets the attenuation and clears the count, and
+  gives ``gain_strobe[b]``. It wins over an engine decision in the same cycle.
+
+The margin back-off is registered in one cycle from the margin result, and the
+alarm back-off in one cycle from the alarm register.
+
+After reset
+-----------
+
+The SRAMs are not reset, so the averages have no defined value after ``rst_n``.
+While primed[b] is 0 the band's correlation, tap power and spectrum averages are
+loaded with the new values, and no margin action is taken. The alarm, which
+uses only the current snapshot, is acted on from the first evaluation.
+primed[b] becomes 1 at the end of the band's first complete evaluation; a skipped
+band stays unprimed.
+
+Lane receiver
+-------------
+
+The 25 data and frame bits of a lane are captured at the pins by rising-edge
+flops (input tap) and falling-edge flops (output tap). The falling-edge word is
+retimed onto the next rising edge together with the rising-edge word of the same
+sample, and the pair {frame_in, I_in, Q_in, frame_out, I_out, Q_out} (50 bits)
+is written into an 8-pair FIFO with Gray pointers on every rising edge on which
+the FIFO is not full. The core reads the FIFO as fast as it likes; the writer
+can fill it only if the core stalls for about 20 cycles, which the capture never
+does. The lane domain is reset from ``rst_n`` through its own ``reset_sync``, so
+a lane writes nothing while the core is in reset.
+
+APB bridge
+----------
+
+The bridge holds the request (address, write data, direction) in ``pclk``
+registers without reset and raises a request level. The core synchronizes it,
+performs the access, holds the response (read data, error) in registers without
+reset and raises an acknowledge. The bridge synchronizes the acknowledge,
+completes the transfer with ``pready``, and lowers the request; the core lowers
+its acknowledge when it sees the request low. A core flop that ``rst_n`` clears
+and that is 1 otherwise reaches the bridge through a synchronizer: while it is
+0, the bridge completes transfers with ``pslverr`` and drops a pending request.
+After either reset each side waits for the other side's handshake signal to be
+low before it starts or accepts a transfer.
+
+Reset lengths
+~~~~~~~~~~~~~
+
+=========  =========  ==============================================================
+reset      minimum    what it must clear
+=========  =========  ==============================================================
+``rst_n``  160 ns     four ``pclk`` cycles for the bridge's synchronizer of the core
+                      state, four cycles of each lane clock (130 ns), the core
+``presetn`` 160 ns    four ``pclk`` cycles, the bridge's pclk side
+=========  =========  ==============================================================
+
+Read path of the SRAMs
+----------------------
+
+The address is registered in the macro at edge 0. The data appears after the
+falling edge (the macros have only a typical Liberty, derated by 10%) at about
+7.2 ns and is captured at edge 1 in a register placed beside the macro. A second
+register at the consumer's band mux takes the long bus across the block in a full
+cycle. A read therefore returns its data two cycles after the request, and every
+SRAM output drives one short net.
+
+Snapshot port use
+~~~~~~~~~~~~~~~~~
+
+========  =====================================  ==========================================
+port      capture phase                          engine phase
+========  =====================================  ==========================================
+port 0    capture writes                         correlator reads x (band under correlation)
+port 1    idle                                   correlator reads y (band under correlation),
+                                                 FFT reads y (band before it)
+========  =====================================  ==========================================
+
+The correlator and the FFT never address the same snapshot in one cycle; an
+assertion checks it.
+
+History and spectrum port use
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Port 0 belongs to the engine (read-modify-write), port 1 to the APB windows.
+The register file delays a window read by one cycle when port 0 writes the same
+address in that cycle.
+
+Clock gates
+-----------
+
+The MAC array and the FFT working store are behind ``clock_gate`` wrappers
+(sky130 ``sdlclkp``), enabled while they work; ``scan_en`` drives the test enable.
+
+Verification
+------------
+
+The reference model (``model/``) computes, from the captured windows and the
+register values, every figure that the bench checks: R, averages, tap powers,
+E, the margin decision, the FFT bins, bin sums, alarm, spectrum words and the
+attenuation after each update. It writes the cases under ``tests/cases/``,
+which the bench (``tb/``) plays on the lanes and checks through the APB and the
+gain port.
