@@ -1,0 +1,288 @@
+Feedback controller: design review
+==================================
+
+The architecture plan was reviewed against the requirements before design work
+started. The review worked concrete cases through the plan step by step: area
+and pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the hazards of the design itself. Its
+budgets were computed again from the data. Only faults that could be shown with
+a failing case were kept, and each was fixed in the plan before the
+specification was written. A second reading of the plan found four more cases,
+which *Feedback controller: specification* now settles.
+
+Any later change to the architecture gets the same review, and its findings are
+added here.
+
+Each row gives the failing case, its severity, the fix and the test or run that
+covers it. A high severity marks a fault that breaks the function or the
+layout in use, a medium one a fault that shows only under a lane fault, a reset
+or a corner, or as a missed target, and a low one a cost or an inconsistency. No testbench, flow check or layout exists
+yet, so every test below is planned.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 22 6
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - The lags paired y[n] with x[n-k], which puts the forward path of the
+       repeater into the correlation. With no feedback at all and a forward
+       delay of 6 samples (y[n] = g x[n-6]), R[6] is large in every update, so
+       the margin check fires every time and the band walks to 63.
+     - high
+     - R[k] is the sum of x[n] conj(y[n-k]). y is read from word 256 + n - k
+       and passes down the delay line.
+     - ``+test=feedback``, with a known feedback delay and a different forward
+       delay: R peaks at the feedback lag and matches the model.
+     - planned
+   * - 2
+     - The alarm compared single-segment bins with an older mean. An LTE-like
+       carrier fills 19 of 32 bins at 1.68 times the mean, and the power of one
+       bin in one segment is exponentially distributed, so at a ratio of 8
+       about 73% of updates raise an alarm with no ringing. A 10 dB step in
+       traffic alarms the whole band.
+     - high
+     - The alarm compares the eight-segment bin sum, as the last segment leaves
+       the FFT, with ``ALARM_RATIO`` times the mean of this snapshot (Q, the
+       output-tap power over 256 samples, by Parseval). The path to
+       ``gain_atten`` stays at five cycles.
+     - ``+test=noise_tone``: noise-like traffic at the reset ratio raises no
+       alarm over many updates, and a tone does. Assertion in
+       ``feedback_controller``: the attenuation register follows the alarm five
+       cycles after its bin.
+     - planned
+   * - 3
+     - The margin check compared the averaged correlation energy with the
+       output-tap power of one snapshot. A 10 dB drop in level cuts P at once
+       while the averaged R follows slowly, so the check stays violated for
+       about 8 updates and the band backs off 4 dB with the coupling unchanged.
+     - high
+     - The tap powers are averaged with the same weight as R (``PX_AVGb``,
+       ``PY_AVGb``). Row 17 changes the normalisation as well.
+     - ``+test=level_step``: a 10 dB level step with unchanged coupling gives
+       no back-off.
+     - planned
+   * - 4
+     - The history and spectrum SRAMs are not reset. Update 1 after ``rst_n``
+       blends R into power-up contents (unknown in simulation, random or all
+       ones in gate-level runs), E is meaningless for tens of updates, every
+       band backs off, and ``gain_atten`` goes unknown in a four-state run.
+     - high
+     - A primed bit per band, cleared by ``rst_n``. The first complete
+       evaluation loads the averages directly and takes no margin action (the
+       alarm acts, see row 20).
+     - ``+test=resets`` checks updates 1 and 2 after each reset. Gate-level
+       bench runs from random and all-ones SRAM contents. The four-state Icarus
+       run shows no unknown control output after reset.
+     - planned
+   * - 5
+     - Sums overflow at full scale. A coherent tone of radius 2047 in both taps
+       gives abs(R) = 9.4e8 at every lag, so E = 2.8e19, above 2^64 (1.8e19). A
+       64-bit E wraps and the strongest coupling passes the check. The
+       eight-segment bin sum of the same tone (3.4e10) wraps a 32-bit word.
+     - high
+     - E is held exact in 68 bits. Bin sums are 37 bits and are stored as
+       S/16, saturated at 2^32 - 1. Every average is computed one bit wider and
+       stays between its old and new values.
+     - ``+test=full_scale``: back-off and alarm occur, and every value matches
+       the model.
+     - planned
+   * - 6
+     - Snapshot 3 had no legal place. Snapshots 0 to 2 with their channels reach
+       x = 2,169 to 2,229 um. Snapshot 3 on the east edge above the keep-out
+       would cover x = 2,077 to 2,760 um and y = 345 to 762 um, overlapping
+       snapshot 2, with its right-edge and bottom pins facing the die edge and
+       the routing blockage of the keep-out.
+     - high
+     - Snapshot 3 moves to the east end of the north row, which then ends at
+       2,422 um of 2,760 um. Every macro edge with pins gets a channel.
+     - ``tests/check_floorplan.py`` in CI (no overlap, keep-out empty,
+       orientations, pin sides) and global route without overflow.
+     - planned
+   * - 7
+     - ``presetn`` in mid-transfer. The core synchronizer has already seen the
+       request when ``presetn`` clears the address and data registers of the
+       bridge 0.3 ns before the core samples them, so the core can write partly
+       cleared data, possibly to another register.
+     - medium
+     - The request payload is held in ``pclk`` registers without reset, stable
+       while the core can still see the request. After a reset each side waits
+       for the handshake of the other to be idle. A cut write takes effect
+       whole or not at all.
+     - ``+test=apb_reset`` asserts ``presetn`` in every cycle of a write and a
+       read: the register holds either the old or the whole new value.
+     - planned
+   * - 8
+     - A lane pause shorter than the timeout. Lane 2 stops for 100 core cycles
+       after 150 samples. Its FIFO runs empty, the timeout does not fire, and
+       the snapshot joins two stretches of signal, which can raise a false
+       alarm.
+     - medium
+     - A capturing band whose FIFO stays empty for more than ``GAP_LIMIT`` = 8
+       core cycles goes back to armed and starts again at the next frame mark.
+       A band that has not captured by ``CAPTURE_TIMEOUT`` is skipped and sets
+       ``STATUS.skipped``.
+     - ``+test=lane_faults``: after a pause mid-capture the capture restarts
+       and the snapshot matches the consecutive samples of the model. A stopped
+       lane is skipped and flagged.
+     - planned
+   * - 9
+     - The lane window was derived with the setup time of a plain flop. The
+       capture flops are scan flops, and ``sdfrtn_1`` needs 0.70 to 0.76 ns of
+       setup at ss, so L_data - L_clk must lie between about -1.77 and
+       +0.39 ns rather than -1.6 and +0.9 ns. Aiming at -0.3 ns, a slow bit on
+       an early flop misses setup by 0.06 ns.
+     - medium
+     - The window is derived from the Liberty of the flops actually used, at ss
+       and ff. L_data - L_clk is aimed at about -0.7 ns at ss, which leaves
+       about 0.3 ns on each side with 1.0 ns of data spread and 0.5 ns of
+       skew.
+     - Signoff timing items (setup and hold on ``lane_data`` and
+       ``lane_frame`` at ss and ff) and the per-lane report of data spread and
+       capture-flop skew.
+     - planned
+   * - 10
+     - The engine needed about 9,200 cycles against the required 10,400
+       (139 us), because the FFT was counted at 800 cycles instead of about
+       1,000. Update counts (``RELEASE_COUNT``, ``AVG_SHIFT``) would then run
+       about 12% fast against the time scale of the customer.
+     - medium
+     - ``UPDATE_PERIOD`` register with reset value 28,800/``MAC_COUNT`` +
+       3,200 (10,400 at four MACs). The engine waits for the period. The goal
+       is update cycles at most that value.
+     - ``+test=workload`` prints ``FIGURE update_cycles`` and ``FIGURE
+       mac_count``, checked by the goal ``update_period_excess_cycles``.
+     - planned
+
+Lesser concerns
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 22 6
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 11
+     - At ``MAC_COUNT`` = 2 the interval is about 16,400 cycles, above a fixed
+       goal of 10,400.
+     - low
+     - The goal follows the formula of the requirements, 28,800/``MAC_COUNT`` +
+       3,200 (17,600 at two MACs).
+     - ``+test=workload`` with the goal ``update_period_excess_cycles``.
+     - planned
+   * - 12
+     - P was summed over 225 samples but defined over 256.
+     - low
+     - Px and Py are defined over the 225 samples of lag 0 (n = 31 to 255).
+       Q for the alarm is defined over all 256.
+     - ``+test=feedback`` and ``+test=level_step`` compare ``PX_AVGb`` and
+       ``PY_AVGb`` with the model.
+     - planned
+   * - 13
+     - The test enable of the clock gates came from ``test_mode`` in one place
+       and from ``scan_en`` in another.
+     - low
+     - ``scan_en`` drives the test enable of every ``clock_gate``.
+     - Scan shift simulation through every chain, with the gated units
+       disabled.
+     - planned
+   * - 14
+     - In ``shift`` the falling-edge head flop of a lane chain is about 2 mm
+       from its scan pin on the north edge, which leaves about 2.3 ns for the
+       path.
+     - low
+     - The ``scan_in`` of each lane chain is timed against the falling edge of
+       its lane clock in ``shift``.
+     - Signoff timing items in ``shift`` (setup on ``scan_in[3:0]``).
+     - planned
+   * - 15
+     - The spectrum SRAM can't take the two read-modify-writes per cycle that
+       the last FFT stage would need.
+     - low
+     - The bin sums live in flops, and the SRAM is written once per update.
+     - ``+test=noise_tone`` and ``+test=full_scale`` compare the ``SPECTRUM``
+       window with the model.
+     - planned
+   * - 16
+     - With 6 MACs the passes are partly empty (5,400 cycles instead of 4,800
+       for the correlation).
+     - low
+     - ``MAC_COUNT`` is 2, 4 or 8, divisors of 32, so every pass fills every
+       MAC.
+     - ``+test=workload`` at the value in ``fc_pkg`` (``FIGURE mac_count``).
+     - planned
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 26 22 6
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 17
+     - The margin check compared a fourth-order quantity (E, the sum of
+       abs(R)^2) with a second-order one (P), so its decision depended on the
+       signal level. With feedback at -40 dB and abs(y) = 100, E/P is 225, and
+       10 dB louder it is 2,250, so one ``MARGIN`` means a different loop gain
+       at every level.
+     - high
+     - E is normalised by both tap powers: a violation is E x 2^16 >
+       ``MARGIN`` x PXavg x PYavg, compared exactly. The ratio estimates the
+       square of the loop gain, and the reset value 0x0800 takes a violation at
+       about -15 dB at any level.
+     - ``+test=level_step`` over a wide range of levels with one ``MARGIN``.
+     - planned
+   * - 18
+     - An update start that came due while the engine was busy let a new
+       capture overwrite snapshots that the engine was still reading. At the
+       reset values, a capture that ends just before ``CAPTURE_TIMEOUT``
+       (2,048 cycles) after a lane pause keeps the engine busy until about
+       2,048 + 7,520 + 1,120 = 10,688 cycles, past the 10,400-cycle period. A
+       short programmed ``UPDATE_PERIOD`` does the same.
+     - high
+     - A due start waits until the engine is idle, the next period is counted
+       from the start actually made, and ``STATUS.overrun`` is set.
+     - ``+test=overrun``.
+     - planned
+   * - 19
+     - A core reset during an APB read could return cleared data without
+       ``pslverr``. The acknowledge is already in the first synchronizer flop
+       of the bridge when ``rst_n`` clears the read data in the core, so the
+       transfer completes normally with zeros.
+     - medium
+     - The response registers of the core have no reset and hold their value
+       until the request falls. A read that the core has acknowledged completes
+       normally with the value read before the reset, and any other transfer
+       cut by ``rst_n`` completes with ``pslverr``.
+     - ``+test=apb_reset`` sweeps ``rst_n`` through every cycle of a transfer.
+     - planned
+   * - 20
+     - The primed bit suppressed every action, so a valid ringing alarm was
+       ignored in the first update after reset. If software has written
+       ``ATTENb`` during the first period, ringing then goes unanswered for a
+       whole update (about 139 us), and the update counts as clean toward the
+       release.
+     - medium
+     - The primed bit controls only the averages and the margin action. The
+       alarm acts from the first complete snapshot.
+     - ``+test=noise_tone`` with a tone in update 1 after reset.
+     - planned

@@ -1,0 +1,15 @@
+Feedback controller
+===================
+
+The feedback controller is the four-band feedback and oscillation gain
+controller of the repeater, implemented as one hard block in sky130hd.
+
+.. toctree::
+   :maxdepth: 1
+
+   specification
+   interface
+   physical
+   constraints
+   design_review
+   integration
