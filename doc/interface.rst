@@ -67,8 +67,8 @@ registered by a decision, whether the value changed or not:
 * at the end of band b's evaluation in an update without back-off (release or hold),
 * in the cycle in which an APB write to ``ATTENb`` takes effect.
 
-An evaluated band therefore gives exactly one strobe per update, and a band that
-was skipped gives none. The attenuation resets to 63 (31.5 dB), the safe end.
+Apart from APB writes, an evaluated band therefore gives exactly one strobe per
+update, and a band that was skipped gives none. The attenuation resets to 63 (31.5 dB), the safe end.
 
 Registers
 ---------
@@ -166,11 +166,18 @@ the attenuation and the primed bits), and through a synchronizer of their own
 the four lane domains. It must be held low for at least 160 ns, which is four
 ``pclk`` cycles, four cycles of every lane clock and twelve of ``clk_core``; the
 APB side needs that length to see the core's reset through its synchronizer.
-While ``rst_n`` is low and for three ``clk_core`` cycles after it rises:
+While ``rst_n`` is low and for three ``clk_core`` cycles after it rises (the
+core's reset synchronizer):
 
 * the lanes accept no samples,
-* every APB transfer completes with ``pslverr`` = 1 and has no effect,
 * ``gain_atten`` is 63 in every band and ``gain_strobe`` is 0.
+
+The APB side sees the core's reset state through a two-flop ``pclk``
+synchronizer. Every transfer that starts while that synchronizer shows the core
+in reset completes with ``pslverr`` = 1 and has no effect. This covers the whole
+of the ``rst_n`` pulse, and can last up to three ``pclk`` cycles after the core
+has left reset; a transfer in that window either completes with ``pslverr`` or is
+carried out normally.
 
 The memories keep their contents. The first update starts ``UPDATE_PERIOD``
 core cycles after the core leaves reset, so software has one period to program
