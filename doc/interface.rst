@@ -85,7 +85,7 @@ offset     name                 access  reset            fields
 0x004      ``UPDATE_PERIOD``    RW      28800/M + 3200   [15:0] core cycles from one update start to the next
 0x008      ``CAPTURE_TIMEOUT``  RW      2048             [15:0] core cycles from update start within which a capture must end
 0x00C      ``AVG_SHIFT``        RW      3                [2:0] running-average weight 2^-AVG_SHIFT
-0x010      ``MARGIN``           RW      0x0800           [15:0] margin on the normalised correlation energy, unsigned, 16 fraction bits
+0x010      ``MARGIN``           RW      0x8000           [15:0] margin on the normalised correlation energy, unsigned, 16 fraction bits
 0x014      ``ALARM_RATIO``      RW      0x80             [7:0] ratio of bin power to spectral mean, unsigned, 4 fraction bits
 0x018      ``RELEASE_COUNT``    RW      8                [7:0] clean updates for one release step (0 acts as 1)
 0x01C      ``STATUS``           RW1C    0                [3:0] capture skipped, band b; [7:4] alignment error, band b; [8] overrun

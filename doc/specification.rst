@@ -185,9 +185,17 @@ before this update has a margin violation when
 
     E x 2^16 > MARGIN x PXavg_new x PYavg_new
 
-compared exactly (84 bits against 78). The reset value of ``MARGIN`` (0x0800,
-1/32) takes a violation at a loop gain of about -15 dB. An unprimed band takes
-no margin action and reports no violation.
+compared exactly (84 bits against 78). An unprimed band takes no margin action
+and reports no violation.
+
+The estimate has a noise floor. For traffic without coupling each lag of one
+snapshot contributes about 1/225 of Px Py, more for band-limited traffic, so
+E/(Px Py) of a single snapshot is about 0.1 to 0.4. Averaging R over updates
+lowers it to about 0.015 at ``AVG_SHIFT`` = 3 after some ten updates. The reset
+value of ``MARGIN`` is therefore 0x8000 (1/2, a loop gain of about -3 dB), which
+holds on plain traffic from the first primed update. Software can lower it once
+the averages have settled; 1/32 (a loop gain of about -15 dB) is then still
+above the floor.
 
 Ringing detector
 ----------------

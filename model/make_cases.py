@@ -82,9 +82,11 @@ cases program ``UPDATE_PERIOD`` 600 cycles below its reset value (9,800 at
 
 Shortly after a band is primed, its averaged correlation still carries most of
 the estimation noise of the first snapshot, and E/(PXavg PYavg) of traffic
-without coupling is about 0.1 to 0.4. With the reset ``MARGIN`` of 1/32 a band
-therefore backs off on plain traffic during its first ten or so updates. Cases
-that need clean updates use ``MARGIN`` = 0x8000 (1/2).
+without coupling is about 0.1 to 0.4, and it settles near 0.015 after about ten
+updates. The reset ``MARGIN`` of 1/2 leaves room for that; a ``MARGIN`` of 1/32
+would back a band off on plain traffic during its first ten or so updates. The
+``apb`` case programs 0x6000 so that every threshold differs from its reset
+value.
 
 =============  ====  ==============================================================
 test           U     content
@@ -534,7 +536,7 @@ def no_steps(case, band, updates):
 
 def apb():
     case = traffic_case("apb", 3, 701, attenuation=(5, 20, 40, None))
-    case.registers = model.Registers(PERIOD_SHORT, 2500, 2, TRAFFIC_MARGIN, 0xA0, 2)
+    case.registers = model.Registers(PERIOD_SHORT, 2500, 2, 0x6000, 0xA0, 2)
     case.run()
     registers = case.setup_words()[1:7]
     resets = [PERIOD_RESET, model.CAPTURE_TIMEOUT_RESET, model.AVG_SHIFT_RESET, model.MARGIN_RESET,

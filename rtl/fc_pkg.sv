@@ -50,7 +50,7 @@ package fc_pkg;
   localparam logic [15:0] UPDATE_PERIOD_RESET = 16'(28800 / MAC_COUNT + 3200);
   localparam logic [15:0] CAPTURE_TIMEOUT_RESET = 16'd2048;
   localparam logic [2:0]  AVG_SHIFT_RESET = 3'd3;
-  localparam logic [15:0] MARGIN_RESET = 16'h0800;
+  localparam logic [15:0] MARGIN_RESET = 16'h8000;
   localparam logic [7:0]  ALARM_RATIO_RESET = 8'h80;
   localparam logic [7:0]  RELEASE_COUNT_RESET = 8'd8;
   localparam logic [5:0]  ATTEN_RESET = 6'd63;
