@@ -1,0 +1,49 @@
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+# DESIGN RULES
+# The SRAM address and mask pins carry a 0.04 ns slew limit that no cell can meet.
+# They are held to this design-wide limit instead, half the standard cells' 1.5 ns.
+set_max_transition 0.75 [current_design]
+
+# DERATES
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -late -net_delay 1.05
+
+# The SRAMs have only a typical Liberty, so their delays take 10% each way.
+foreach macro {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8} {
+  set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$macro]
+  set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$macro]
+}
+
+# CROSSINGS
+set core_period [get_property [get_clocks clk_core] period]
+set apb_period [get_property [get_clocks pclk] period]
+
+foreach lane {0 1 2 3} {
+  set lane_clock [get_clocks lane_clk$lane]
+  set lane_period [get_property $lane_clock period]
+
+  # Lane FIFO into the core: Gray write pointer and FIFO words. The core reads a
+  # word two core cycles after it first samples its pointer, so the core period bounds both.
+  set_max_delay -ignore_clock_latency $core_period -from $lane_clock -to [get_clocks clk_core]
+  set_false_path -hold -from $lane_clock -to [get_clocks clk_core]
+
+  # Gray read pointer back into the lane: its bits must land within one core
+  # period of each other, the shortest time between two pointer steps.
+  set_max_delay -ignore_clock_latency [expr {min($core_period, $lane_period)}] -from [get_clocks clk_core] -to $lane_clock
+  set_false_path -hold -from [get_clocks clk_core] -to $lane_clock
+}
+
+# APB request into the core: the request level is synchronized, and its payload
+# is held from before the request rises until the acknowledge returns.
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
+
+# Acknowledge, core state and response into pclk: two levels through synchronizers
+# and response registers held until the request falls, bounded by the pclk period.
+set_max_delay -ignore_clock_latency $apb_period -from [get_clocks clk_core] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
