@@ -22,8 +22,6 @@ module apb_bridge (
   input  logic        resp_error
 );
 
-  // ---------------------------------------------------------------- PCLK SIDE
-
   // APB RESET
   logic apb_rst_n;
 
@@ -41,7 +39,7 @@ module apb_bridge (
   logic acknowledge_apb;
   logic core_alive_apb;
 
-  // Both read 1 until their first stages have sampled the core after presetn,
+  // Both read 1 until the core levels have passed through them after presetn,
   // so that no transfer starts or fails on a value older than the reset.
   sync_bit #(
     .RESET_VALUE (1'b1)
@@ -106,8 +104,6 @@ module apb_bridge (
       prdata <= (finish && !req_write) ? response_data : '0;
     end
   end
-
-  // ---------------------------------------------------------------- CORE SIDE
 
   // REQUEST IN THE CORE
   logic request_core;

@@ -202,7 +202,8 @@ module gain_controller
   logic                  release_reached;
 
   // Only eval_band ends its evaluation, so one incrementer serves every band.
-  // The count stays below RELEASE_COUNT, so count + 1 fits 8 bits; 0 acts as 1 by itself.
+  // A count only stays when it is below RELEASE_COUNT, so count + 1 fits 8 bits,
+  // and a RELEASE_COUNT of 0 acts as 1 without a special case.
   assign eval_count_next = clean_count[eval_band] + 8'd1;
   assign release_reached = eval_count_next >= release_count;
 
