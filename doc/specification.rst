@@ -361,8 +361,15 @@ The address is registered in the macro at edge 0. The data appears after the
 falling edge (the macros have only a typical Liberty, derated by 10%) at about
 7.2 ns and is captured at edge 1 in a register placed beside the macro. A second
 register at the consumer's band mux takes the long bus across the block in a full
-cycle. A read therefore returns its data two cycles after the request, and every
-SRAM output drives one short net.
+cycle, at edge 2. Every SRAM output therefore drives one short net.
+
+Counted from the requester, whose request outputs are registers that change at
+the start of cycle c (so that the macro latches the address at the end of cycle
+c):
+
+* a snapshot word (``x_word``, ``y_word``, ``fft_word``) is valid in cycle c + 3,
+* a history or spectrum word (``hist_avg_rdata``, ``spec_rdata``, the window
+  data) is valid in cycle c + 2, straight from the register beside the macro.
 
 Snapshot port use
 ~~~~~~~~~~~~~~~~~

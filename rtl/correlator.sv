@@ -16,15 +16,15 @@ module correlator
   output logic [7:0]          y_index,
   // The top 8 bits of a snapshot word are 0 and are not used.
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [31:0]         x_word,           // two cycles after x_read
-  input  logic [31:0]         y_word,           // two cycles after y_read
+  input  logic [31:0]         x_word,           // in cycle c + 3 for a read in cycle c
+  input  logic [31:0]         y_word,           // in cycle c + 3 for a read in cycle c
   // verilator lint_on UNUSEDSIGNAL
   output logic                hist_read,        // history average, port 0
   output logic                hist_write,       // both history memories, port 0
   output logic [7:0]          hist_addr,
   output logic [31:0]         hist_avg_wdata,
   output logic [31:0]         hist_last_wdata,
-  input  logic [31:0]         hist_avg_rdata,   // one cycle after hist_read
+  input  logic [31:0]         hist_avg_rdata,   // in cycle c + 2 for a read in cycle c
   output logic [ENERGY_W-1:0] energy,           // held from done to the next start
   output logic [POWER_W-1:0]  px,
   output logic [POWER_W-1:0]  py

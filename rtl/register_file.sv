@@ -35,7 +35,7 @@ module register_file
   output logic                 window_last_read,
   output logic                 window_spec_read,
   output logic [7:0]           window_addr,
-  input  logic [31:0]          window_avg_rdata,   // one cycle after the read
+  input  logic [31:0]          window_avg_rdata,   // in cycle c + 2 for a read in cycle c
   input  logic [31:0]          window_last_rdata,
   input  logic [31:0]          window_spec_rdata,
   input  logic                 hist_write,         // engine port 0, for the same-address rule

@@ -19,12 +19,12 @@ module snapshot_store
   input  logic [7:0]          x_index,              // word x_index
   input  logic                y_read,
   input  logic [7:0]          y_index,              // word 256 + y_index
-  output logic [31:0]         x_word,               // two cycles after x_read
-  output logic [31:0]         y_word,               // two cycles after y_read
+  output logic [31:0]         x_word,               // in cycle c + 3 for a read in cycle c
+  output logic [31:0]         y_word,               // in cycle c + 3 for a read in cycle c
   input  logic [1:0]          fft_band,
   input  logic                fft_read,
   input  logic [7:0]          fft_index,            // word 256 + fft_index
-  output logic [31:0]         fft_word              // two cycles after fft_read
+  output logic [31:0]         fft_word              // in cycle c + 3 for a read in cycle c
 );
 
   // CAPTURE WRITERS

@@ -6,10 +6,10 @@ module sram_256x32 (
   input  logic        we0,
   input  logic [7:0]  addr0,
   input  logic [31:0] wdata0,
-  output logic [31:0] rdata0,      // one cycle after a read
+  output logic [31:0] rdata0,      // in cycle c + 2 for en0/en1 in cycle c
   input  logic        en1,
   input  logic [7:0]  addr1,
-  output logic [31:0] rdata1       // one cycle after a read
+  output logic [31:0] rdata1       // in cycle c + 2 for en0/en1 in cycle c
 );
 
   logic [31:0] dout0;
