@@ -1,0 +1,66 @@
+DESIGN := feedback_controller
+PROJECT_DIR := $(CURDIR)
+BUILD_DIR := $(PROJECT_DIR)/build/$(DESIGN)
+RESULTS := $(BUILD_DIR)/results
+NUM_CORES := 8
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SDC ?= $(firstword $(wildcard flow/constraints/func.sdc) $(BUILD_DIR)/scratch.sdc)
+
+KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_VIEWS := $(BUILD_DIR)/platform
+SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
+	PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
+	WORK_HOME=$(BUILD_DIR) RESULTS_DIR=$(RESULTS) LOG_DIR=$(BUILD_DIR)/logs \
+	REPORTS_DIR=$(BUILD_DIR)/reports OBJECTS_DIR=$(BUILD_DIR)/objects \
+	NUM_CORES=$(NUM_CORES) "RTL_FILES=$(RTL_FILES)" SDC_FILE=$(abspath $(FLOW_SDC)) \
+	"LIB_FILES=$(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_MACROS:%=$(SRAM_VIEWS)/%.lib)"
+
+FLOORPLAN_SCRIPTS := flow/config.mk flow/scripts/scan_swap.tcl flow/scripts/pins.tcl \
+	flow/scripts/macro_place.tcl flow/scripts/blockages.tcl flow/scripts/pdn.tcl flow/scripts/plan.tcl
+PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/place_hook.tcl
+
+.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-fault ci clean
+
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_3_place_gp.odb
+
+ci: place check-floorplan
+
+# KIT VIEWS
+$(SRAM_VIEWS)/%.lef $(SRAM_VIEWS)/%.lib: flow/platform/sram_views.py
+	$(PYTHON) flow/platform/sram_views.py --out $(SRAM_VIEWS)
+
+# SYNTHESIS
+# The flow reads the SDC from a copy beside its results, so the files that it sources go there too.
+$(RESULTS)/1_synth.odb: $(RTL_FILES) design.json flow/config.mk $(FLOW_SDC) \
+		$(SRAM_MACROS:%=$(SRAM_VIEWS)/%.lef) $(SRAM_MACROS:%=$(SRAM_VIEWS)/%.lib)
+	mkdir -p $(RESULTS)
+	cp $(wildcard flow/constraints/*.tcl) $(RESULTS)/
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# FLOORPLAN
+$(BUILD_DIR)/floorplan.mk: $(RESULTS)/1_synth.odb flow/scripts/floorplan.py
+	$(OPENROAD) -python -exit -no_splash flow/scripts/floorplan.py \
+		--odb $(RESULTS)/1_synth.odb --out $(BUILD_DIR)
+
+$(RESULTS)/2_floorplan.odb: $(BUILD_DIR)/floorplan.mk $(FLOORPLAN_SCRIPTS)
+	$(ORFS) do-floorplan
+
+# PLACEMENT
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# CHECKS
+check-floorplan: $(RESULTS)/3_3_place_gp.odb
+	$(OPENROAD) -python -exit -no_splash tests/check_floorplan.py \
+		--odb $(RESULTS)/3_3_place_gp.odb --plan $(BUILD_DIR)/floorplan.json
+
+clean:
+	rm -rf $(BUILD_DIR)

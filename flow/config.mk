@@ -1,0 +1,50 @@
+export DESIGN_NAME = feedback_controller
+export DESIGN_NICKNAME = feedback_controller
+export PLATFORM = sky130hd
+
+export PROJECT_DIR BUILD_DIR
+SCRIPTS = $(PROJECT_DIR)/flow/scripts
+SRAM_VIEWS = $(BUILD_DIR)/platform
+SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+KIT_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_MACROS = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+# SOURCES AND VIEWS
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/,$(RTL_FILES))
+export SYNTH_HDL_FRONTEND = slang
+export FLOW_SDC_FILE = $(SDC_FILE)
+export ADDITIONAL_LEFS = $(SRAM_MACROS:%=$(SRAM_VIEWS)/%.lef)
+export ADDITIONAL_LIBS = $(SRAM_MACROS:%=$(SRAM_VIEWS)/%.lib)
+export ADDITIONAL_GDS = $(SRAM_MACROS:%=$(SRAM_KIT)/gds/%.gds)
+
+# CORNERS
+# The SRAMs have a typical view only, so it stands in both corners and the SDC derates it.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONAL_LIBS)
+
+# SYNTHESIS
+# -noabc and the empty adder map keep the Kogge-Stone adders and Booth multipliers
+# of the coarse pass, which ABC would otherwise fold back into ripple chains.
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_ARGS = -noabc -booth
+export ABC_AREA = 1
+export ADDER_MAP_FILE =
+
+# FLOORPLAN
+-include $(BUILD_DIR)/floorplan.mk
+export PLACE_SITE = unithd
+export POST_FLOORPLAN_TCL = $(SCRIPTS)/scan_swap.tcl
+export IO_CONSTRAINTS = $(SCRIPTS)/pins.tcl
+export MACRO_PLACEMENT_TCL = $(SCRIPTS)/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(SCRIPTS)/blockages.tcl
+export PDN_TCL = $(SCRIPTS)/pdn.tcl
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+
+# PLACEMENT
+export PLACE_DENSITY = 0.56
+export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/place_hook.tcl
+
+# ROUTING
+export OR_SEED = 1
