@@ -57,11 +57,12 @@ capture flop. OCV is 5% of L_clk + L_data. We take L_clk at its limit of
 3.0 ns at ss and D = -0.7 ns, which gives 0.27 ns of OCV at ss. At ff the
 delays are about 0.45 times those at ss, which gives 0.12 ns.
 
-After scan insertion the capture flops are scan flops. The falling edge is
-captured by ``sdfrtn_1``. The rising edge is captured by ``sdfxtp_1``, or by
-``sdfrtp_1`` if the capture flop has a reset. Their setup and hold times on D,
-read from the Liberty at 0.15 ns slew on clock and data, are the worse of a
-rising and a falling D:
+The capture flops have no reset in the RTL. Synthesis builds the falling-edge
+ones from ``dfxtp_1`` behind a clock inverter, and the scan swap turns each of
+them into ``sdfrtn_1`` on the true clock with its reset tied off. The
+rising-edge ones become ``sdfxtp_1``, or ``sdfrtp_1`` if a reset is ever
+added. Their setup and hold times on D, read from the Liberty at 0.15 ns slew
+on clock and data, are the worse of a rising and a falling D:
 
 ============  ===============  ==============  ===============  ==============
 flop          setup (ss)       hold (ss)       setup (ff)       hold (ff)
@@ -83,21 +84,16 @@ sdfrtp_1      -1.90 to +0.41 ns      -1.90 to +1.01 ns
 sdfxtp_1      -1.86 to +0.62 ns      -1.88 to +1.07 ns
 ============  =====================  =====================
 
-A lane holds flops of both edges, so its window is -1.71 to +0.36 ns at ss
-and -1.79 to +1.01 ns at ff. Both limits at ss come from ``sdfrtn_1``, the
-setup at the upper end and the hold at the lower end.
+A lane holds ``sdfrtn_1`` and ``sdfxtp_1`` flops, so its window is -1.71 to
++0.36 ns at ss and -1.79 to +1.05 ns at ff. Every limit comes from
+``sdfrtn_1``, the setup at the upper end and the hold at the lower end.
 
 We aim D at -0.7 ns at ss, near the middle of that window. The data spread of
 1.0 ns over the 25 bits and the skew of 0.5 ns among the capture flops move D
 by up to 0.75 ns either way, to between -1.45 and +0.05 ns. That leaves
 0.31 ns on the setup side and 0.26 ns on the hold side at ss. At ff the aimed
 D shrinks to about -0.3 ns while spread and skew keep their limits, so the
-margins there are larger (0.58 and 0.73 ns).
-
-Note that a falling-edge flop without a reset is mapped by plain Yosys onto
-``dfxtp_1`` behind a clock inverter of its own, which becomes ``sdfxtp_1``
-after the scan swap. The window above still holds with that inverter counted in
-L_clk, but each inverter adds to the skew among the capture flops.
+margins there are larger (0.62 and 0.73 ns).
 
 SRAM read path
 --------------
@@ -114,8 +110,9 @@ sky130_sram_1kbyte_1rw1r_32x256_8   0.339 to 0.484 ns   0.532 ns        7.20 ns
 ==================================  ==================  ==============  =================
 
 The read register beside the macro captures at the next rising edge. Its setup
-(``edfxtp_1``, 0.54 ns at ss) and the 0.40 ns of uncertainty leave about
-5.1 ns for the ``dout`` net and the clock skew between macro and register.
+(``sedfxtp_1`` after the scan swap, 0.92 ns at ss) and the 0.40 ns of
+uncertainty leave about 4.8 ns for the ``dout`` net and the clock skew between
+macro and register.
 The 27.6 fF limit on ``dout`` allows one short net, so the register is placed
 at the pins. The inputs need 0.103 ns of setup and -0.056 ns of hold against
 the macro clock.
