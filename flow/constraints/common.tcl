@@ -27,23 +27,23 @@ foreach lane {0 1 2 3} {
   set lane_clock [get_clocks lane_clk$lane]
   set lane_period [get_property $lane_clock period]
 
-  # Lane FIFO into the core: Gray write pointer and FIFO words. The core reads a
-  # word two core cycles after it first samples its pointer, so the core period bounds both.
+  # The Gray write pointer and the FIFO words enter the core. A word is read two
+  # core cycles after its pointer is first sampled, so one core period bounds both.
   set_max_delay -ignore_clock_latency $core_period -from $lane_clock -to [get_clocks clk_core]
   set_false_path -hold -from $lane_clock -to [get_clocks clk_core]
 
-  # Gray read pointer back into the lane: its bits must land within one core
+  # The Gray read pointer returns to the lane. Its bits must land within one core
   # period of each other, the shortest time between two pointer steps.
   set_max_delay -ignore_clock_latency [expr {min($core_period, $lane_period)}] -from [get_clocks clk_core] -to $lane_clock
   set_false_path -hold -from [get_clocks clk_core] -to $lane_clock
 }
 
-# APB request into the core: the request level is synchronized, and its payload
-# is held from before the request rises until the acknowledge returns.
+# The APB request level is synchronized into the core, and its payload is held
+# from before the request rises until the acknowledge returns.
 set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to [get_clocks clk_core]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 
-# Acknowledge, core state and response into pclk: two levels through synchronizers
-# and response registers held until the request falls, bounded by the pclk period.
+# Acknowledge and core state return to pclk through synchronizers, and the
+# response registers are held until the request falls. The pclk period bounds them.
 set_max_delay -ignore_clock_latency $apb_period -from [get_clocks clk_core] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]

@@ -15,7 +15,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Functional mode: no scan shift, and the reset synchronizers and SRAM selects are not bypassed.
+# Functional mode. Scan shift is off, and neither the reset synchronizers nor
+# the SRAM selects are bypassed.
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
@@ -23,8 +24,9 @@ source [file join [file dirname [info script]] common.tcl]
 source /opt/signoff/sdc.tcl
 
 # LANES
-# Centre-aligned DDR: data is valid 2.0 ns either side of every edge at the pins,
-# so it is timed against the clock pin on both edges (half period 16.276 less 2.0).
+# Center-aligned DDR, valid 2.0 ns either side of every edge at the pins. Both
+# edges are timed against the clock pin, with the half period (16.276 ns) less
+# 2.0 as the maximum.
 foreach lane {0 1 2 3} {
   set lane_inputs [get_ports "lane_frame\[$lane\]"]
   for {set bit [expr {24 * $lane}]} {$bit < 24 * $lane + 24} {incr bit} {

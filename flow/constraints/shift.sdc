@@ -15,7 +15,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # MODE
-# Scan shift: every flop takes its scan input, the reset pins drive the flops
+# Scan shift. Every flop takes its scan input, the reset pins drive the flops
 # directly and both SRAM ports stay deselected.
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
