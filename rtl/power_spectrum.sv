@@ -1,0 +1,250 @@
+// Bin sums of the segment spectra, ringing alarm and spectrum write-back.
+module power_spectrum
+  import fc_pkg::*;
+(
+  input  logic                    clk_core,
+  input  logic                    rst_n,
+  input  logic                    start,        // pulse: new band
+  input  logic [1:0]              band,         // held from start to done
+  input  logic                    primed,       // held from start to done
+  input  logic [2:0]              avg_shift,
+  input  logic [7:0]              alarm_ratio,
+  input  logic                    out_sample,   // FFT output register 0 holds a loaded sample
+  input  logic                    out_pair,     // FFT output registers hold bins out_bin and out_bin + 16
+  input  logic                    out_first,
+  input  logic                    out_last,
+  input  logic [3:0]              out_bin,
+  input  logic signed [FFT_W-1:0] out_real0,
+  input  logic signed [FFT_W-1:0] out_imag0,
+  input  logic signed [FFT_W-1:0] out_real1,
+  input  logic signed [FFT_W-1:0] out_imag1,
+  output logic                    done,         // pulse: last spectrum word written
+  output logic                    spec_read,
+  output logic                    spec_write,
+  output logic [7:0]              spec_addr,
+  output logic [31:0]             spec_wdata,
+  input  logic [31:0]             spec_rdata,   // one cycle after spec_read
+  output logic                    alarm
+);
+
+  localparam int HALF = BINS / 2;
+  localparam int PART_W = FFT_W / 2;
+  localparam int THRESHOLD_W = 8 + MEAN_W;
+  localparam int COMPARE_W = BIN_SUM_W + 4;
+
+  // A square is registered as three partial products of the signed high half h
+  // and the unsigned low half l of its operand, so that each multiply fits one
+  // cycle: x^2 = h^2 2^18 + h l 2^10 + l^2. The sum of cycle 2 joins them.
+  typedef struct packed {
+    logic [2*PART_W-2:0]      high;    // h^2
+    logic signed [2*PART_W:0] middle;  // h l
+    logic [2*PART_W-1:0]      low;     // l^2
+  } square_t;
+
+  function automatic square_t square(input logic signed [FFT_W-1:0] value);
+    logic signed [PART_W-1:0] high_half;
+    logic signed [PART_W:0]   low_half;
+    high_half = value[FFT_W-1:PART_W];
+    low_half = {1'b0, value[PART_W-1:0]};
+    square.high = high_half * high_half;
+    square.middle = high_half * low_half;
+    square.low = value[PART_W-1:0] * value[PART_W-1:0];
+  endfunction
+
+  function automatic logic [BIN_SUM_W-1:0] joined(input square_t part);
+    return (BIN_SUM_W'(part.high) << (2 * PART_W)) + (BIN_SUM_W'(part.middle) << (PART_W + 1))
+           + BIN_SUM_W'(part.low);
+  endfunction
+
+  // CYCLE 1: SQUARES
+  logic    squared_pair;
+  logic    squared_sample;
+  logic    squared_first;
+  logic    squared_last;
+  logic    squared_final;
+  square_t square_real0;
+  square_t square_imag0;
+  square_t square_real1;
+  square_t square_imag1;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      squared_pair <= 1'b0;
+      squared_sample <= 1'b0;
+      squared_first <= 1'b0;
+      squared_last <= 1'b0;
+      squared_final <= 1'b0;
+    end else begin
+      squared_pair <= out_pair;
+      squared_sample <= out_sample;
+      squared_first <= out_first;
+      squared_last <= out_last;
+      squared_final <= out_pair && out_last && out_bin == 4'(HALF - 1);
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    square_real0 <= square(out_real0);
+    square_imag0 <= square(out_imag0);
+    square_real1 <= square(out_real1);
+    square_imag1 <= square(out_imag1);
+  end
+
+  // SNAPSHOT POWER AND THRESHOLD
+  // The loaded samples pass through the FFT output register, so the bin
+  // squarers also form Q. The threshold is needed only from the first bin of
+  // segment 7 on, so its product is split into two registered halves.
+  logic [MEAN_W-1:0]      snapshot_power;
+  logic [MEAN_W/2+7:0]    threshold_low;
+  logic [MEAN_W/2+7:0]    threshold_high;
+  logic [THRESHOLD_W-1:0] threshold;
+
+  always_ff @(posedge clk_core) begin
+    if (start)
+      snapshot_power <= '0;
+    else if (squared_sample)
+      snapshot_power <= snapshot_power + MEAN_W'(joined(square_real0)) + MEAN_W'(joined(square_imag0));
+    threshold_low <= alarm_ratio * snapshot_power[MEAN_W/2-1:0];
+    threshold_high <= alarm_ratio * snapshot_power[MEAN_W-1:MEAN_W/2];
+    threshold <= (THRESHOLD_W'(threshold_high) << (MEAN_W / 2)) + THRESHOLD_W'(threshold_low);
+  end
+
+  // CYCLE 2: BIN SUMS
+  // Each half of the bins is a ring of 16 registers. Bins k and k + 16 leave the
+  // FFT in order of k, so the rings turn one place per pair and their heads hold
+  // the sums that are due.
+  logic                           writing;
+  logic [5:0]                     write_bin;
+  logic [1:0]                     write_phase;
+  logic                           shift_low;
+  logic                           shift_high;
+  logic [HALF-1:0][BIN_SUM_W-1:0] sum_low;
+  logic [HALF-1:0][BIN_SUM_W-1:0] sum_high;
+  logic [BIN_SUM_W-1:0]           sum_low_next;
+  logic [BIN_SUM_W-1:0]           sum_high_next;
+
+  assign sum_low_next = joined(square_real0) + joined(square_imag0) + (squared_first ? '0 : sum_low[0]);
+  assign sum_high_next = joined(square_real1) + joined(square_imag1) + (squared_first ? '0 : sum_high[0]);
+
+  assign shift_low = squared_pair || (writing && write_phase == 2'd0 && write_bin < 6'(HALF));
+  assign shift_high = squared_pair || (writing && write_phase == 2'd0 && write_bin >= 6'(HALF));
+
+  always_ff @(posedge clk_core) begin
+    if (shift_low)
+      sum_low <= {sum_low_next, sum_low[HALF-1:1]};
+    if (shift_high)
+      sum_high <= {sum_high_next, sum_high[HALF-1:1]};
+  end
+
+  // CYCLES 3 AND 4: COMPARE AND ALARM
+  logic summed_last;
+  logic exceed_low;
+  logic exceed_high;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      summed_last <= 1'b0;
+      exceed_low <= 1'b0;
+      exceed_high <= 1'b0;
+      alarm <= 1'b0;
+    end else begin
+      summed_last <= squared_pair && squared_last;
+      exceed_low <= summed_last && {sum_low[HALF-1], 4'd0} > COMPARE_W'(threshold);
+      exceed_high <= summed_last && {sum_high[HALF-1], 4'd0} > COMPARE_W'(threshold);
+      alarm <= exceed_low || exceed_high;
+    end
+  end
+
+  // SPECTRUM WRITE-BACK
+  // Each bin takes three port cycles: read its old average, write its last
+  // word, and write the previous bin's new average, whose difference, shift and
+  // sum take one cycle each. Bin 32 only writes the average of bin 31.
+  logic [BIN_SUM_W-1:0] head;
+  logic [31:0]          last_word;
+  logic [31:0]          average_old;
+  logic [31:0]          average_base;
+  logic signed [32:0]   difference;
+  logic [31:0]          average_step;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      writing <= 1'b0;
+      write_bin <= '0;
+      write_phase <= '0;
+      done <= 1'b0;
+    end else begin
+      done <= writing && write_phase == 2'd2 && write_bin == 6'(BINS);
+      if (squared_final) begin
+        writing <= 1'b1;
+      end else if (writing) begin
+        write_phase <= (write_phase == 2'd2) ? 2'd0 : write_phase + 2'd1;
+        if (write_phase == 2'd2) begin
+          write_bin <= write_bin + 6'd1;
+          if (write_bin == 6'(BINS)) begin
+            writing <= 1'b0;
+            write_bin <= '0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      spec_read <= 1'b0;
+      spec_write <= 1'b0;
+    end else begin
+      spec_read <= writing && write_phase == 2'd0 && write_bin != 6'(BINS);
+      spec_write <= writing && ((write_phase == 2'd1 && write_bin != 6'(BINS))
+                                || (write_phase == 2'd2 && write_bin != 6'd0));
+    end
+  end
+
+  assign head = (write_bin < 6'(HALF)) ? sum_low[0] : sum_high[0];
+
+  // An unprimed band takes last[k] with no term of the old average, which is
+  // undefined after reset.
+  always_ff @(posedge clk_core) begin
+    case (write_phase)
+      2'd0: begin
+        spec_addr <= {band, 1'b1, write_bin[4:0]};
+        last_word <= head[BIN_SUM_W-1] ? '1 : head[4 +: 32];
+        average_base <= primed ? average_old : '0;
+        difference <= $signed({1'b0, last_word}) - $signed({1'b0, primed ? average_old : 32'd0});
+      end
+      2'd1: begin
+        spec_addr <= {band, 1'b0, write_bin[4:0]};
+        spec_wdata <= last_word;
+        average_step <= 32'(primed ? difference >>> avg_shift : difference);
+      end
+      default: begin
+        spec_addr <= {band, 1'b1, 5'(write_bin - 6'd1)};
+        spec_wdata <= average_base + average_step;
+        average_old <= spec_rdata;
+      end
+    endcase
+  end
+
+  // ASSERTIONS
+  function automatic logic bin_exceeds(input logic [BIN_SUM_W-1:0] sum_old,
+                                       input logic signed [FFT_W-1:0] real_part,
+                                       input logic signed [FFT_W-1:0] imag_part,
+                                       input logic [THRESHOLD_W-1:0] limit);
+    logic signed [2*FFT_W-1:0] power_real;
+    logic signed [2*FFT_W-1:0] power_imag;
+    logic [COMPARE_W-1:0]      scaled;
+    power_real = real_part * real_part;
+    power_imag = imag_part * imag_part;
+    scaled = 16 * (COMPARE_W'(sum_old) + COMPARE_W'(power_real) + COMPARE_W'(power_imag));
+    return scaled > COMPARE_W'(limit);
+  endfunction
+
+  // The pair sits in the output register at cycle 0, the ring heads feed the
+  // sum in cycle 1 and the threshold the compare in cycle 2.
+  assert property (@(posedge clk_core) disable iff (!rst_n)
+    alarm == ($past(out_pair && out_last, 4) &&
+              (bin_exceeds($past(sum_low[0], 3), $past(out_real0, 4), $past(out_imag0, 4), $past(threshold, 2)) ||
+               bin_exceeds($past(sum_high[0], 3), $past(out_real1, 4), $past(out_imag1, 4), $past(threshold, 2)))))
+    else $error("power_spectrum: alarm is not four cycles after its bin");
+
+endmodule
