@@ -2,7 +2,7 @@
 package fc_pkg;
 
   // SIZE
-  localparam int MAC_COUNT = 4;                         // complex MACs, 2, 4 or 8
+  localparam int MAC_COUNT = 2;                         // complex MACs, 2, 4 or 8
   localparam int BANDS = 4;
   localparam int LAGS = 32;
   localparam int PASSES = LAGS / MAC_COUNT;

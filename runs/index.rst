@@ -1,0 +1,15 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are at ss (ss_100C_1v60, max RC) unless a row says otherwise.
+
+=====================  ==========  =========  ==========  ========  ========  =======  ==========  =============================
+run                    stage       WNS (ns)   TNS (ns)    hold      overflow  DRC      cells       record
+=====================  ==========  =========  ==========  ========  ========  =======  ==========  =============================
+trial-synthesis        synthesis   -          -           -         -         -        90,488      :doc:`trial-synthesis`
+=====================  ==========  =========  ==========  ========  ========  =======  ==========  =============================
+
+.. toctree::
+   :hidden:
+
+   trial-synthesis
