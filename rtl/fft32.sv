@@ -22,10 +22,8 @@ module fft32
 
   localparam int LAST_STAGE = 4;
   localparam int PRODUCT_W = FFT_W + TWIDDLE_W;
-  localparam int SUM_W = PRODUCT_W + 1;
   localparam int TWIDDLE_SHIFT = 14;
-  localparam logic signed [SUM_W-1:0] ROUND_SUM = 8192;
-  localparam logic signed [SUM_W-1:0] ROUND_DIFFERENCE = 8191;
+  localparam logic signed [PRODUCT_W:0] ROUND = 8192;
 
   function automatic logic [4:0] bit_reverse(input logic [4:0] index);
     return {index[0], index[1], index[2], index[3], index[4]};
@@ -190,20 +188,18 @@ module fft32
   end
 
   // CYCLE 0: OPERANDS
-  logic                    operand_write;
-  logic                    operand_pair;
-  logic                    operand_first;
-  logic                    operand_last;
-  logic [4:0]              operand_index0;
-  logic [4:0]              operand_index1;
-  logic signed [FFT_W-1:0] a_real;
-  logic signed [FFT_W-1:0] a_imag;
-  logic signed [FFT_W-1:0] b_real;
-  logic signed [FFT_W-1:0] b_imag;
-  logic signed [7:0]       w_real_high;
-  logic [7:0]              w_real_low;
-  logic signed [7:0]       w_imag_high;
-  logic [7:0]              w_imag_low;
+  logic                        operand_write;
+  logic                        operand_pair;
+  logic                        operand_first;
+  logic                        operand_last;
+  logic [4:0]                  operand_index0;
+  logic [4:0]                  operand_index1;
+  logic signed [FFT_W-1:0]     a_real;
+  logic signed [FFT_W-1:0]     a_imag;
+  logic signed [FFT_W-1:0]     b_real;
+  logic signed [FFT_W-1:0]     b_imag;
+  logic signed [TWIDDLE_W-1:0] w_real;
+  logic signed [TWIDDLE_W-1:0] w_imag;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -228,30 +224,23 @@ module fft32
     a_imag <= store_imag[issue_index0];
     b_real <= store_real[issue_index1];
     b_imag <= store_imag[issue_index1];
-    {w_real_high, w_real_low} <= rom_word[TWIDDLE_W +: TWIDDLE_W];
-    {w_imag_high, w_imag_low} <= rom_word[0 +: TWIDDLE_W];
+    w_real <= rom_word[TWIDDLE_W +: TWIDDLE_W];
+    w_imag <= rom_word[0 +: TWIDDLE_W];
   end
 
   // CYCLE 1: TWIDDLE PRODUCTS
-  // Each product is registered as two partial products, on the signed high byte
-  // and the unsigned low byte of W, so that a multiply fits one cycle. The
-  // partial products are joined in the adder of cycle 2.
-  logic                    product_write;
-  logic                    product_pair;
-  logic                    product_first;
-  logic                    product_last;
-  logic [4:0]              product_index0;
-  logic [4:0]              product_index1;
-  logic signed [FFT_W-1:0] a_real_delayed;
-  logic signed [FFT_W-1:0] a_imag_delayed;
-  logic signed [FFT_W+7:0] br_wr_high;
-  logic signed [FFT_W+8:0] br_wr_low;
-  logic signed [FFT_W+7:0] bi_wi_high;
-  logic signed [FFT_W+8:0] bi_wi_low;
-  logic signed [FFT_W+7:0] br_wi_high;
-  logic signed [FFT_W+8:0] br_wi_low;
-  logic signed [FFT_W+7:0] bi_wr_high;
-  logic signed [FFT_W+8:0] bi_wr_low;
+  logic                        product_write;
+  logic                        product_pair;
+  logic                        product_first;
+  logic                        product_last;
+  logic [4:0]                  product_index0;
+  logic [4:0]                  product_index1;
+  logic signed [FFT_W-1:0]     a_real_delayed;
+  logic signed [FFT_W-1:0]     a_imag_delayed;
+  logic signed [PRODUCT_W-1:0] br_wr;
+  logic signed [PRODUCT_W-1:0] bi_wi;
+  logic signed [PRODUCT_W-1:0] br_wi;
+  logic signed [PRODUCT_W-1:0] bi_wr;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -272,43 +261,21 @@ module fft32
     product_index1 <= operand_index1;
     a_real_delayed <= a_real;
     a_imag_delayed <= a_imag;
-    br_wr_high <= b_real * w_real_high;
-    br_wr_low <= b_real * $signed({1'b0, w_real_low});
-    bi_wi_high <= b_imag * w_imag_high;
-    bi_wi_low <= b_imag * $signed({1'b0, w_imag_low});
-    br_wi_high <= b_real * w_imag_high;
-    br_wi_low <= b_real * $signed({1'b0, w_imag_low});
-    bi_wr_high <= b_imag * w_real_high;
-    bi_wr_low <= b_imag * $signed({1'b0, w_real_low});
+    br_wr <= b_real * w_real;
+    bi_wi <= b_imag * w_imag;
+    br_wi <= b_real * w_imag;
+    bi_wr <= b_imag * w_real;
   end
 
   // CYCLE 2: SUM AND DIFFERENCE, OUTPUT REGISTER
-  // a + T and a - T are each formed as one sum, (a 2^14 + P + 8192) >>> 14 and
-  // (a 2^14 - P + 8191) >>> 14 with P the twiddle product, which equal them
-  // exactly and leave a single carry chain in the cycle. The results fit 18 bits.
-  logic signed [FFT_W-1:0] sum_real;
-  logic signed [FFT_W-1:0] sum_imag;
-  logic signed [FFT_W-1:0] difference_real;
-  logic signed [FFT_W-1:0] difference_imag;
+  logic signed [FFT_W-1:0] t_real;
+  logic signed [FFT_W-1:0] t_imag;
   logic [7:0]              read_word_unused;
 
-  function automatic logic signed [SUM_W-1:0] joined(input logic signed [FFT_W+7:0] high,
-                                                     input logic signed [FFT_W+8:0] low);
-    return (SUM_W'(high) <<< 8) + SUM_W'(low);
-  endfunction
-
-  function automatic logic signed [SUM_W-1:0] scaled(input logic signed [FFT_W-1:0] a);
-    return SUM_W'(a) <<< TWIDDLE_SHIFT;
-  endfunction
-
-  assign sum_real = FFT_W'((scaled(a_real_delayed) + joined(br_wr_high, br_wr_low) - joined(bi_wi_high, bi_wi_low)
-                            + ROUND_SUM) >>> TWIDDLE_SHIFT);
-  assign sum_imag = FFT_W'((scaled(a_imag_delayed) + joined(br_wi_high, br_wi_low) + joined(bi_wr_high, bi_wr_low)
-                            + ROUND_SUM) >>> TWIDDLE_SHIFT);
-  assign difference_real = FFT_W'((scaled(a_real_delayed) - joined(br_wr_high, br_wr_low) + joined(bi_wi_high, bi_wi_low)
-                                   + ROUND_DIFFERENCE) >>> TWIDDLE_SHIFT);
-  assign difference_imag = FFT_W'((scaled(a_imag_delayed) - joined(br_wi_high, br_wi_low) - joined(bi_wr_high, bi_wr_low)
-                                   + ROUND_DIFFERENCE) >>> TWIDDLE_SHIFT);
+  // T is cut to 18 bits. The sum and difference fit 18 bits, so their low bits
+  // are exact.
+  assign t_real = FFT_W'((br_wr - bi_wi + ROUND) >>> TWIDDLE_SHIFT);
+  assign t_imag = FFT_W'((br_wi + bi_wr + ROUND) >>> TWIDDLE_SHIFT);
 
   assign read_word_unused = read_word[31:24];
 
@@ -338,12 +305,12 @@ module fft32
       out_imag0 <= {{(FFT_W - SAMPLE_W){read_word[11]}}, read_word[11:0]};
     end else begin
       out_index0 <= product_index0;
-      out_real0 <= sum_real;
-      out_imag0 <= sum_imag;
+      out_real0 <= a_real_delayed + t_real;
+      out_imag0 <= a_imag_delayed + t_imag;
     end
     out_index1 <= product_index1;
-    out_real1 <= difference_real;
-    out_imag1 <= difference_imag;
+    out_real1 <= a_real_delayed - t_real;
+    out_imag1 <= a_imag_delayed - t_imag;
   end
 
   assign out_bin = out_index0[3:0];

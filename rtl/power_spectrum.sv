@@ -28,44 +28,26 @@ module power_spectrum
 );
 
   localparam int HALF = BINS / 2;
-  localparam int PART_W = FFT_W / 2;
+  localparam int SQUARE_W = 2 * FFT_W - 1;
   localparam int THRESHOLD_W = 8 + MEAN_W;
   localparam int COMPARE_W = BIN_SUM_W + 4;
 
-  // A square is registered as three partial products of the signed high half h
-  // and the unsigned low half l of its operand, so that each multiply fits one
-  // cycle: x^2 = h^2 2^18 + h l 2^10 + l^2. The sum of cycle 2 joins them.
-  typedef struct packed {
-    logic [2*PART_W-2:0]      high;    // h^2
-    logic signed [2*PART_W:0] middle;  // h l
-    logic [2*PART_W-1:0]      low;     // l^2
-  } square_t;
-
-  function automatic square_t square(input logic signed [FFT_W-1:0] value);
-    logic signed [PART_W-1:0] high_half;
-    logic signed [PART_W:0]   low_half;
-    high_half = value[FFT_W-1:PART_W];
-    low_half = {1'b0, value[PART_W-1:0]};
-    square.high = high_half * high_half;
-    square.middle = high_half * low_half;
-    square.low = value[PART_W-1:0] * value[PART_W-1:0];
-  endfunction
-
-  function automatic logic [BIN_SUM_W-1:0] joined(input square_t part);
-    return (BIN_SUM_W'(part.high) << (2 * PART_W)) + (BIN_SUM_W'(part.middle) << (PART_W + 1))
-           + BIN_SUM_W'(part.low);
+  function automatic logic [SQUARE_W-1:0] square(input logic signed [FFT_W-1:0] value);
+    logic signed [SQUARE_W-1:0] product;
+    product = value * value;
+    return product;
   endfunction
 
   // CYCLE 1: SQUARES
-  logic    squared_pair;
-  logic    squared_sample;
-  logic    squared_first;
-  logic    squared_last;
-  logic    squared_final;
-  square_t square_real0;
-  square_t square_imag0;
-  square_t square_real1;
-  square_t square_imag1;
+  logic                squared_pair;
+  logic                squared_sample;
+  logic                squared_first;
+  logic                squared_last;
+  logic                squared_final;
+  logic [SQUARE_W-1:0] square_real0;
+  logic [SQUARE_W-1:0] square_imag0;
+  logic [SQUARE_W-1:0] square_real1;
+  logic [SQUARE_W-1:0] square_imag1;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -92,21 +74,16 @@ module power_spectrum
 
   // SNAPSHOT POWER AND THRESHOLD
   // The loaded samples pass through the FFT output register, so the bin
-  // squarers also form Q. The threshold is needed only from the first bin of
-  // segment 7 on, so its product is split into two registered halves.
+  // squarers also form Q.
   logic [MEAN_W-1:0]      snapshot_power;
-  logic [MEAN_W/2+7:0]    threshold_low;
-  logic [MEAN_W/2+7:0]    threshold_high;
   logic [THRESHOLD_W-1:0] threshold;
 
   always_ff @(posedge clk_core) begin
     if (start)
       snapshot_power <= '0;
     else if (squared_sample)
-      snapshot_power <= snapshot_power + MEAN_W'(joined(square_real0)) + MEAN_W'(joined(square_imag0));
-    threshold_low <= alarm_ratio * snapshot_power[MEAN_W/2-1:0];
-    threshold_high <= alarm_ratio * snapshot_power[MEAN_W-1:MEAN_W/2];
-    threshold <= (THRESHOLD_W'(threshold_high) << (MEAN_W / 2)) + THRESHOLD_W'(threshold_low);
+      snapshot_power <= snapshot_power + MEAN_W'(square_real0) + MEAN_W'(square_imag0);
+    threshold <= alarm_ratio * snapshot_power;
   end
 
   // CYCLE 2: BIN SUMS
@@ -123,8 +100,8 @@ module power_spectrum
   logic [BIN_SUM_W-1:0]           sum_low_next;
   logic [BIN_SUM_W-1:0]           sum_high_next;
 
-  assign sum_low_next = joined(square_real0) + joined(square_imag0) + (squared_first ? '0 : sum_low[0]);
-  assign sum_high_next = joined(square_real1) + joined(square_imag1) + (squared_first ? '0 : sum_high[0]);
+  assign sum_low_next = BIN_SUM_W'(square_real0) + BIN_SUM_W'(square_imag0) + (squared_first ? '0 : sum_low[0]);
+  assign sum_high_next = BIN_SUM_W'(square_real1) + BIN_SUM_W'(square_imag1) + (squared_first ? '0 : sum_high[0]);
 
   assign shift_low = squared_pair || (writing && write_phase == 2'd0 && write_bin < 6'(HALF));
   assign shift_high = squared_pair || (writing && write_phase == 2'd0 && write_bin >= 6'(HALF));
