@@ -246,18 +246,22 @@ Derates and design rules
 Checks
 ------
 
-The constraints have been checked on a scratch synthesis of the RTL as it
-stood (about 64,000 cells with the seven SRAMs, no scan chains yet):
+The constraints have been read with the flow's synthesized netlist, with its
+scan-swapped floorplan, and with a copy of that floorplan whose chains were
+stitched by the flow's stitch script (cells unplaced, so the chain order is
+arbitrary there):
 
-* ``signoff run --early`` gives SIGNOFF PARTIAL with lock, sdc, constrained
-  and exceptions passing in both modes. Slack, clock latencies, reference pins
-  and what a port delay counts from are judged only by a whole run on the
-  routed block.
+* ``signoff run --early`` gives SIGNOFF PARTIAL, with lock, sdc, constrained
+  and exceptions passing in both modes. On the stitched copy the scan ports
+  are judged as well.
 * OpenROAD's ``check_setup -verbose`` lists only ``rst_n`` and ``presetn`` in
-  ``func`` as inputs without an input delay, which is intended, and nothing in
-  ``shift``. ``report_checks -unconstrained`` shows no unconstrained endpoint.
-* The crossings check, run on a database made from that netlist, finds every
-  crossing under one of the listed schemes.
+  ``func`` as inputs without an input delay, which is intended. With the chains
+  stitched, ``report_checks -unconstrained`` finds no unconstrained endpoint in
+  either mode.
+* The crossings check on the stitched copy finds every crossing of ``func``
+  under one of the listed schemes. ``shift`` is not searched, since every flop
+  shifts there.
 
-The scan ports were not judged yet, because the chains are stitched after
-placement.
+Slack, clock latencies, the reference pins of ``at_mean_arrival``, the place of
+the port registers and the slew at the SRAM pins are judged only by a whole
+run on the routed block, and have not been run yet.
