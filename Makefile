@@ -23,7 +23,7 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 
 FLOORPLAN_SCRIPTS := flow/config.mk flow/scripts/scan_swap.tcl flow/scripts/pins.tcl \
 	flow/scripts/macro_place.tcl flow/scripts/blockages.tcl flow/scripts/pdn.tcl flow/scripts/plan.tcl
-PLACE_SCRIPTS := flow/scripts/scan_stitch.tcl flow/scripts/place_hook.tcl
+PLACE_SCRIPTS := flow/scripts/lane_fences.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_hook.tcl
 
 .PHONY: synth floorplan place cts route final check-floorplan check-floorplan-fault ci clean
 
@@ -58,9 +58,21 @@ $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 # CHECKS
-check-floorplan: $(RESULTS)/3_3_place_gp.odb
-	$(OPENROAD) -python -exit -no_splash tests/check_floorplan.py \
-		--odb $(RESULTS)/3_3_place_gp.odb --plan $(BUILD_DIR)/floorplan.json
+# These read what the flow has built and build nothing themselves.
+FLOORPLAN_CHECK := $(OPENROAD) -python -exit -no_splash tests/check_floorplan.py --plan $(BUILD_DIR)/floorplan.json
+
+check-floorplan:
+	$(FLOORPLAN_CHECK) --odb $(RESULTS)/3_3_place_gp.odb
+
+# The check must fail on a placed database with a macro turned by 90 degrees and on one with a lane clock pin moved.
+check-floorplan-fault:
+	for fault in rotated-macro moved-pin; do \
+		$(FLOORPLAN_CHECK) --odb $(RESULTS)/3_3_place_gp.odb --plant $$fault --write $(BUILD_DIR)/fault-$$fault.odb || exit 1; \
+		if $(FLOORPLAN_CHECK) --odb $(BUILD_DIR)/fault-$$fault.odb > $(BUILD_DIR)/fault-$$fault.log; then \
+			echo "check-floorplan passed the $$fault fault"; exit 1; \
+		fi; \
+		grep FAIL $(BUILD_DIR)/fault-$$fault.log; \
+	done
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -44,6 +44,8 @@ export MAX_ROUTING_LAYER = met4
 
 # PLACEMENT
 export PLACE_DENSITY = 0.56
+# The resizer would pick a delay cell as port buffer, which slows every lane bit.
+export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/place_hook.tcl
 
 # ROUTING
