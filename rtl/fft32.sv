@@ -8,7 +8,7 @@ module fft32
   input  logic                    start,        // pulse: transform the eight segments of a band
   output logic                    read,
   output logic [7:0]              read_index,   // output-tap sample
-  input  logic [31:0]             read_word,    // two cycles after read
+  input  logic [31:0]             read_word,    // in cycle c + 3 for a read in cycle c
   output logic                    out_sample,   // output register 0 holds a loaded sample
   output logic                    out_pair,     // output registers hold bins out_bin and out_bin + 16
   output logic                    out_first,    // pair of segment 0
@@ -80,24 +80,29 @@ module fft32
   assign read_index = {segment, load_index};
 
   // LOAD PIPELINE
-  logic       load_pending;
-  logic       load_arrive;
+  logic       load_pending;                // address in the macro
+  logic       load_captured;               // word in the register beside the macro
+  logic       load_arrive;                 // word on read_word
   logic [4:0] load_pending_index;
+  logic [4:0] load_captured_index;
   logic [4:0] load_arrive_index;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       load_pending <= 1'b0;
+      load_captured <= 1'b0;
       load_arrive <= 1'b0;
     end else begin
       load_pending <= loading;
-      load_arrive <= load_pending;
+      load_captured <= load_pending;
+      load_arrive <= load_captured;
     end
   end
 
   always_ff @(posedge clk_core) begin
     load_pending_index <= load_index;
-    load_arrive_index <= load_pending_index;
+    load_captured_index <= load_pending_index;
+    load_arrive_index <= load_captured_index;
   end
 
   // BUTTERFLY ADDRESSES
@@ -316,7 +321,7 @@ module fft32
   assign out_bin = out_index0[3:0];
 
   // STALL RULE
-  assign store_busy = load_pending | load_arrive | operand_write | product_write | write0;
+  assign store_busy = load_pending | load_captured | load_arrive | operand_write | product_write | write0;
 
   // ASSERTIONS
   function automatic logic hits(input logic write, input logic [4:0] index,
@@ -324,8 +329,10 @@ module fft32
     return write && (index == read_index0 || index == read_index1);
   endfunction
 
+  // verilator lint_off SYNCASYNCNET
   assert property (@(posedge clk_core) disable iff (!rst_n)
     !(issue && (hits(load_pending, bit_reverse(load_pending_index), issue_index0, issue_index1) ||
+                hits(load_captured, bit_reverse(load_captured_index), issue_index0, issue_index1) ||
                 hits(load_arrive, bit_reverse(load_arrive_index), issue_index0, issue_index1) ||
                 hits(operand_write, operand_index0, issue_index0, issue_index1) ||
                 hits(operand_write, operand_index1, issue_index0, issue_index1) ||
@@ -334,5 +341,6 @@ module fft32
                 hits(write0, out_index0, issue_index0, issue_index1) ||
                 hits(write1, out_index1, issue_index0, issue_index1))))
     else $error("fft32: butterfly reads a word whose write is still in the pipeline");
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -23,7 +23,7 @@ module power_spectrum
   output logic                    spec_write,
   output logic [7:0]              spec_addr,
   output logic [31:0]             spec_wdata,
-  input  logic [31:0]             spec_rdata,   // one cycle after spec_read
+  input  logic [31:0]             spec_rdata,   // in cycle c + 2 for a read in cycle c
   output logic                    alarm
 );
 
@@ -103,8 +103,8 @@ module power_spectrum
   assign sum_low_next = BIN_SUM_W'(square_real0) + BIN_SUM_W'(square_imag0) + (squared_first ? '0 : sum_low[0]);
   assign sum_high_next = BIN_SUM_W'(square_real1) + BIN_SUM_W'(square_imag1) + (squared_first ? '0 : sum_high[0]);
 
-  assign shift_low = squared_pair || (writing && write_phase == 2'd0 && write_bin < 6'(HALF));
-  assign shift_high = squared_pair || (writing && write_phase == 2'd0 && write_bin >= 6'(HALF));
+  assign shift_low = squared_pair || (writing && write_phase == 2'd1 && write_bin < 6'(HALF));
+  assign shift_high = squared_pair || (writing && write_phase == 2'd1 && write_bin >= 6'(HALF));
 
   always_ff @(posedge clk_core) begin
     if (shift_low)
@@ -133,9 +133,13 @@ module power_spectrum
   end
 
   // SPECTRUM WRITE-BACK
-  // Each bin takes three port cycles: read its old average, write its last
-  // word, and write the previous bin's new average, whose difference, shift and
-  // sum take one cycle each. Bin 32 only writes the average of bin 31.
+  // Each bin takes three port cycles: read its old average, write the new
+  // average of the bin two places back, and write its own last word. The old
+  // average is taken two cycles after its read, and the difference, shift and
+  // sum take one cycle each, so a new average is written seven cycles after
+  // its read. Bins 32 and 33 only write the averages of bins 30 and 31.
+  localparam logic [5:0] LAST_BIN = 6'(BINS + 1);
+
   logic [BIN_SUM_W-1:0] head;
   logic [31:0]          last_word;
   logic [31:0]          average_old;
@@ -150,17 +154,17 @@ module power_spectrum
       write_phase <= '0;
       done <= 1'b0;
     end else begin
-      done <= writing && write_phase == 2'd2 && write_bin == 6'(BINS);
+      done <= writing && write_phase == 2'd1 && write_bin == LAST_BIN;
       if (squared_final) begin
         writing <= 1'b1;
       end else if (writing) begin
         write_phase <= (write_phase == 2'd2) ? 2'd0 : write_phase + 2'd1;
-        if (write_phase == 2'd2) begin
+        if (write_phase == 2'd2)
           write_bin <= write_bin + 6'd1;
-          if (write_bin == 6'(BINS)) begin
-            writing <= 1'b0;
-            write_bin <= '0;
-          end
+        if (write_phase == 2'd1 && write_bin == LAST_BIN) begin
+          writing <= 1'b0;
+          write_bin <= '0;
+          write_phase <= '0;
         end
       end
     end
@@ -171,33 +175,34 @@ module power_spectrum
       spec_read <= 1'b0;
       spec_write <= 1'b0;
     end else begin
-      spec_read <= writing && write_phase == 2'd0 && write_bin != 6'(BINS);
-      spec_write <= writing && ((write_phase == 2'd1 && write_bin != 6'(BINS))
-                                || (write_phase == 2'd2 && write_bin != 6'd0));
+      spec_read <= writing && write_phase == 2'd0 && write_bin < 6'(BINS);
+      spec_write <= writing && ((write_phase == 2'd1 && write_bin >= 6'd2)
+                                || (write_phase == 2'd2 && write_bin < 6'(BINS)));
     end
   end
 
   assign head = (write_bin < 6'(HALF)) ? sum_low[0] : sum_high[0];
 
   // An unprimed band takes last[k] with no term of the old average, which is
-  // undefined after reset.
+  // undefined after reset. In phase 1 the difference is formed for the
+  // previous bin, whose last word last_word still holds as it loads this bin's.
   always_ff @(posedge clk_core) begin
     case (write_phase)
       2'd0: begin
         spec_addr <= {band, 1'b1, write_bin[4:0]};
+        average_old <= spec_rdata;
+      end
+      2'd1: begin
+        spec_addr <= {band, 1'b1, 5'(write_bin - 6'd2)};
+        spec_wdata <= average_base + average_step;
         last_word <= head[BIN_SUM_W-1] ? '1 : head[4 +: 32];
         average_base <= primed ? average_old : '0;
         difference <= $signed({1'b0, last_word}) - $signed({1'b0, primed ? average_old : 32'd0});
       end
-      2'd1: begin
+      default: begin
         spec_addr <= {band, 1'b0, write_bin[4:0]};
         spec_wdata <= last_word;
         average_step <= 32'(primed ? difference >>> avg_shift : difference);
-      end
-      default: begin
-        spec_addr <= {band, 1'b1, 5'(write_bin - 6'd1)};
-        spec_wdata <= average_base + average_step;
-        average_old <= spec_rdata;
       end
     endcase
   end
@@ -218,10 +223,12 @@ module power_spectrum
 
   // The pair sits in the output register at cycle 0, the ring heads feed the
   // sum in cycle 1 and the threshold the compare in cycle 2.
+  // verilator lint_off SYNCASYNCNET
   assert property (@(posedge clk_core) disable iff (!rst_n)
     alarm == ($past(out_pair && out_last, 4) &&
               (bin_exceeds($past(sum_low[0], 3), $past(out_real0, 4), $past(out_imag0, 4), $past(threshold, 2)) ||
                bin_exceeds($past(sum_high[0], 3), $past(out_real1, 4), $past(out_imag1, 4), $past(threshold, 2)))))
     else $error("power_spectrum: alarm is not four cycles after its bin");
+  // verilator lint_on SYNCASYNCNET
 
 endmodule
