@@ -238,8 +238,11 @@ cycle  step
 Stage s + 1 must not read a word before stage s has written it. The detector
 issues no butterfly of stage s + 1 until every butterfly of stage s has been
 written back, which costs three stall cycles at each stage boundary; an
-assertion in ``fft32`` checks the rule. A segment takes 32 loads, 80 butterflies
-and the stalls, about 127 cycles, so a band takes about 1,020 cycles.
+assertion in ``fft32`` checks the rule. The loads and the butterflies share the
+write port of the store, so the first butterfly also waits four cycles for the
+last load. A segment takes 32 loads, 80 butterflies and 16 stall cycles, 128
+cycles, so a band takes 1,024 cycles, and 1,130 from start to the end of the
+spectrum write-back.
 
 Bin sums and alarm
 ~~~~~~~~~~~~~~~~~~
