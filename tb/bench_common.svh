@@ -62,7 +62,6 @@
   endfunction
 
   function automatic string pick(bit condition, string when_true, string when_false);
-    /* verilator no_inline_task */
     if (condition)
       return when_true;
     return when_false;

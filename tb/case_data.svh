@@ -115,7 +115,6 @@
 
   // Window word w (0..191) of a band in the order HISTORY_AVG, HISTORY_LAST, SPECTRUM.
   function automatic logic [11:0] window_address(int band, int word);
-    /* verilator no_inline_task */
     int window;
     int index;
     window = word / 64 + 1;
@@ -124,7 +123,6 @@
   endfunction
 
   function automatic string window_name(int word);
-    /* verilator no_inline_task */
     case (word / 64)
       0: return "HISTORY_AVG";
       1: return "HISTORY_LAST";
@@ -143,7 +141,6 @@
 
   // REGISTER NAMES
   function automatic string register_name(logic [11:0] address);
-    /* verilator no_inline_task */
     logic [11:0] word_address;
     word_address = {address[11:2], 2'b00};
     case (word_address)

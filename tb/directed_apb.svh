@@ -6,12 +6,10 @@
 
   function automatic logic [23:0] atten_vector(logic [5:0] band0, logic [5:0] band1, logic [5:0] band2,
                                                logic [5:0] band3);
-    /* verilator no_inline_task */
     return {band3, band2, band1, band0};
   endfunction
 
   function automatic logic [11:0] rw_address(int index);
-    /* verilator no_inline_task */
     logic [11:0] addresses [RW_REGISTERS];
     addresses = '{ADDR_UPDATE_PERIOD, ADDR_CAPTURE_TIMEOUT, ADDR_AVG_SHIFT, ADDR_MARGIN, ADDR_ALARM_RATIO,
                   ADDR_RELEASE_COUNT, ADDR_ATTEN0, ADDR_ATTEN0 + 12'h4, ADDR_ATTEN0 + 12'h8, ADDR_ATTEN0 + 12'hC};
@@ -19,14 +17,12 @@
   endfunction
 
   function automatic logic [31:0] rw_mask(int index);
-    /* verilator no_inline_task */
     logic [31:0] masks [RW_REGISTERS];
     masks = '{32'hFFFF, 32'hFFFF, 32'h7, 32'hFFFF, 32'hFF, 32'hFF, 32'h3F, 32'h3F, 32'h3F, 32'h3F};
     return masks[index];
   endfunction
 
   function automatic logic [31:0] rw_reset(int index);
-    /* verilator no_inline_task */
     logic [31:0] values [RW_REGISTERS];
     values = '{32'(UPDATE_PERIOD_RESET), 32'(CAPTURE_TIMEOUT_RESET), 32'(AVG_SHIFT_RESET), 32'(MARGIN_RESET),
                32'(ALARM_RATIO_RESET), 32'(RELEASE_COUNT_RESET), 32'(ATTEN_RESET), 32'(ATTEN_RESET),
@@ -35,7 +31,6 @@
   endfunction
 
   function automatic logic [31:0] id_reset();
-    /* verilator no_inline_task */
     return {ID_MAGIC, ID_VERSION, 8'(MAC_COUNT)};
   endfunction
 

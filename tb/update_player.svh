@@ -208,20 +208,20 @@
     start_lower[update] = lower;
     start_seen[update] = seen;
     monitor_open_update(update, withheld_bands(update));
-    strobe_mode = STROBES_CASE;
+    strobe_mode = reset_inside(update) ? STROBES_IGNORED : STROBES_CASE;
     request_windows(update);
     for (int band = 0; band < BANDS; band++)
-      if (window_planned(update, band) && !withheld_bands(update)[band]) begin
+      if (window_planned(update, band) && !withheld_bands(update)[band] && !reset_inside(update)) begin
         window_jobs_update.push_back(update);
         window_jobs_band.push_back(band);
       end
     if (reset_inside(update))
-      inside_reset_time[update] = seen + random_range(100, period_cycles() < 9000 ? period_cycles() : 9000) * core_period;
+      inside_reset_time[update] = seen + random_range(100, period_cycles() > 1000 ? period_cycles() - 500 : 500) * core_period;
   endtask
 
   // A band without its strobe is reported once, and its checks are dropped so that the case goes on.
   function automatic void check_eval_strobes(int update);
-    if (update >= update_total)
+    if (update >= update_total || reset_inside(update))
       return;
     for (int band = 0; band < BANDS; band++)
       if (!withheld_bands(update)[band] && !eval_seen[update][band] && !band_checked[update][band]) begin
@@ -392,7 +392,6 @@
 
   // Lag by lag, so that the words that the next correlation overwrites first are read first.
   function automatic int window_order(int step);
-    /* verilator no_inline_task */
     if (step < 128)
       return ((step / 2) % 2) * 64 + (step / 4) * 2 + step % 2;
     return step;
@@ -430,7 +429,6 @@
   endtask
 
   function automatic string window_word_meaning(int word);
-    /* verilator no_inline_task */
     int index;
     index = word % 64;
     if (word < 128)
@@ -485,6 +483,8 @@
         check_start(update);
         return;
       end
+      if (reset_inside(update))
+        continue;
       for (band = 0; band < BANDS; band++)
         if (!band_checked[update][band] && !withheld_bands(update)[band] && eval_seen[update][band] &&
             $realtime >= eval_end_time[update][band]) begin
