@@ -21,15 +21,28 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) "RTL_FILES=$(RTL_FILES)" SDC_FILE=$(abspath $(FLOW_SDC)) \
 	"LIB_FILES=$(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_MACROS:%=$(SRAM_VIEWS)/%.lib)"
 
-FLOORPLAN_SCRIPTS := flow/config.mk flow/scripts/scan_swap.tcl flow/scripts/pins.tcl \
-	flow/scripts/macro_place.tcl flow/scripts/blockages.tcl flow/scripts/pdn.tcl flow/scripts/plan.tcl
-PLACE_SCRIPTS := flow/scripts/lane_fences.tcl flow/scripts/scan_stitch.tcl flow/scripts/place_hook.tcl
+# Each stage reruns when its own section of flow/config.mk or one of its scripts changes.
+settings = $(shell mkdir -p $(BUILD_DIR)/settings && \
+	awk '/^\# [A-Z ]+$$/ {section = substr($$0, 3)} section ~ /^($(1))$$/' flow/config.mk > $(BUILD_DIR)/settings/$(2).new && \
+	(cmp -s $(BUILD_DIR)/settings/$(2).new $(BUILD_DIR)/settings/$(2) || cp $(BUILD_DIR)/settings/$(2).new $(BUILD_DIR)/settings/$(2)) && \
+	echo $(BUILD_DIR)/settings/$(2))
 
-.PHONY: synth floorplan place cts route final check-floorplan check-floorplan-fault ci clean
+SYNTH_DEPENDENCIES := $(call settings,SOURCES AND VIEWS|CORNERS|SYNTHESIS,synth)
+FLOORPLAN_DEPENDENCIES := $(call settings,FLOORPLAN,floorplan) flow/scripts/plan.tcl flow/scripts/scan_swap.tcl \
+	flow/scripts/pins.tcl flow/scripts/macro_place.tcl flow/scripts/blockages.tcl flow/scripts/pdn.tcl
+PLACE_DEPENDENCIES := $(call settings,PLACEMENT,place) flow/scripts/netlist.tcl flow/scripts/lane_fences.tcl \
+	flow/scripts/scan_stitch.tcl flow/scripts/place_hook.tcl flow/scripts/padding.tcl
+CTS_DEPENDENCIES := $(call settings,CLOCK TREE,cts) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+ROUTE_DEPENDENCIES := $(call settings,ROUTING,route)
+
+.PHONY: synth floorplan place cts route final image check-floorplan check-floorplan-fault ci clean
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place: $(RESULTS)/3_3_place_gp.odb
+cts: $(RESULTS)/4_cts.odb
+route: $(RESULTS)/5_route.odb
+final: $(RESULTS)/6_final.gds
 
 ci: place check-floorplan
 
@@ -39,7 +52,7 @@ $(SRAM_VIEWS)/%.lef $(SRAM_VIEWS)/%.lib: flow/platform/sram_views.py
 
 # SYNTHESIS
 # The flow reads the SDC from a copy beside its results, so the files that it sources go there too.
-$(RESULTS)/1_synth.odb: $(RTL_FILES) design.json flow/config.mk $(FLOW_SDC) \
+$(RESULTS)/1_synth.odb: $(RTL_FILES) design.json $(SYNTH_DEPENDENCIES) $(FLOW_SDC) \
 		$(SRAM_MACROS:%=$(SRAM_VIEWS)/%.lef) $(SRAM_MACROS:%=$(SRAM_VIEWS)/%.lib)
 	mkdir -p $(RESULTS)
 	cp $(wildcard flow/constraints/*.tcl) $(RESULTS)/
@@ -50,12 +63,36 @@ $(BUILD_DIR)/floorplan.mk: $(RESULTS)/1_synth.odb flow/scripts/floorplan.py
 	$(OPENROAD) -python -exit -no_splash flow/scripts/floorplan.py \
 		--odb $(RESULTS)/1_synth.odb --out $(BUILD_DIR)
 
-$(RESULTS)/2_floorplan.odb: $(BUILD_DIR)/floorplan.mk $(FLOORPLAN_SCRIPTS)
+$(RESULTS)/2_floorplan.odb: $(BUILD_DIR)/floorplan.mk $(FLOORPLAN_DEPENDENCIES)
 	$(ORFS) do-floorplan
 
 # PLACEMENT
-$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_SCRIPTS)
+# CI stops after global placement, which stitches the scan chains and runs the checks.
+$(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_DEPENDENCIES)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+# CLOCK TREE
+$(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_DEPENDENCIES)
+	$(ORFS) do-cts
+
+# ROUTING
+$(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(ROUTE_DEPENDENCIES)
+	$(ORFS) do-route
+
+$(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
+	$(ORFS) do-finish
+	$(ORFS) $(RESULTS)/6_final.gds
+
+# PICTURE
+# A small picture of a stage's database: cells coloured by unit, macros, blockages and pins.
+STAGE ?= 3_3_place_gp
+image:
+	$(OPENROAD) -python -exit -no_splash flow/scripts/layout_image.py \
+		--odb $(RESULTS)/$(STAGE).odb --json $(BUILD_DIR)/$(STAGE).json
+	$(PYTHON_EXE) flow/scripts/layout_image.py --json $(BUILD_DIR)/$(STAGE).json --png $(BUILD_DIR)/$(STAGE).png
 
 # CHECKS
 # These read what the flow has built and build nothing themselves.

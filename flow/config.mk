@@ -47,6 +47,16 @@ export PLACE_DENSITY = 0.56
 # The resizer would pick a delay cell as port buffer, which slows every lane bit.
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/place_hook.tcl
+export PRE_DETAIL_PLACE_TCL = $(SCRIPTS)/padding.tcl
+
+# CLOCK TREE
+# Timing is repaired in POST_CTS_TCL, once the SDC has been read again with the tree built.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = $(SCRIPTS)/cts_pre.tcl
+export POST_CTS_TCL = $(SCRIPTS)/cts_post.tcl
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.10
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/padding.tcl
 export OR_SEED = 1

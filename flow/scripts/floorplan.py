@@ -13,6 +13,7 @@ ROW_HEIGHT = 2.72
 MARGIN_X = 22 * SITE_WIDTH
 MARGIN_Y = 4 * ROW_HEIGHT
 TAP_SHARE = 1.2512 / (28.0 * ROW_HEIGHT)   # one tap every 28 um of each row
+PLACEMENT_GROWTH = 0.06       # port buffers and timing-driven repair in global placement
 CHANNEL = 60.0
 SOUTH_STRIP = 200.0           # lane receivers and capture writers below the south macro row
 NORTH_CHANNEL = 100.0         # APB and scan pins above the north macro row
@@ -106,8 +107,9 @@ def main():
     measured = measure(block, database)
 
     # AREA TO PLACE
-    # Taps fill a fixed share of the rows that macros leave free.
-    logic = measured["cell_area_um2"] + measured["scan_area_um2"]
+    # Taps fill a fixed share of the rows that macros leave free. Global placement
+    # adds port buffers and its own repair, 6% of the logic on the first full run.
+    logic = (measured["cell_area_um2"] + measured["scan_area_um2"]) * (1 + PLACEMENT_GROWTH)
     macros = measured["macro_area_um2"]
     available = (logic + macros * (1 - TAP_SHARE)) / (UTILIZATION - TAP_SHARE)
 

@@ -7,6 +7,7 @@
 # from a spot straight above each flop's own pin.
 
 source [file join [file dirname [info script]] plan.tcl]
+source [file join [file dirname [info script]] netlist.tcl]
 set block [ord::get_db_block]
 lassign [plan_boxes] die core keepout
 lassign $core core_x0 core_y0
@@ -23,7 +24,7 @@ proc capture_flops {port_name} {
       if {![$iterm isInputSignal]} {
         continue
       }
-      if {[regexp {__(clk)?buf_|__dlygate|__clkdlybuf} [[$inst getMaster] getName]]} {
+      if {[is_buffer_master [[$inst getMaster] getName]]} {
         lappend pending [[$inst findITerm X] getNet]
       } elseif {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm SCD] ne "NULL"} {
         lappend flops $inst

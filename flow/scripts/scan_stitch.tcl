@@ -3,48 +3,11 @@
 # through its flops' placed locations, and no chain ends on a synchronizer's
 # first stage (the meta flop of sync_bit and reset_sync).
 
+source [file join [file dirname [info script]] netlist.tcl]
+
 set block [ord::get_db_block]
 set ::stitch_strip 40.0
 set core_chains 8
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-# Clock port behind a clock pin, through buffers, inverters and clock gates,
-# with the number of inversions on the way.
-proc clock_root {iterm} {
-  set inverted 0
-  set net [$iterm getNet]
-  while {$net ne "NULL"} {
-    set bterms [$net getBTerms]
-    if {[llength $bterms] > 0} {
-      return [list [[lindex $bterms 0] getName] $inverted]
-    }
-    set driver [driver_of $net]
-    if {$driver eq ""} {
-      break
-    }
-    set inst [$driver getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {__(clk)?inv_} $master]} {
-      set inverted [expr {1 - $inverted}]
-      set net [[$inst findITerm A] getNet]
-    } elseif {[regexp {__(clk)?buf_|__dlygate|__clkdlybuf} $master]} {
-      set net [[$inst findITerm A] getNet]
-    } elseif {[regexp {__s?dlclkp_} $master]} {
-      set net [[$inst findITerm CLK] getNet]
-    } else {
-      break
-    }
-  }
-  return [list "" $inverted]
-}
 
 proc location {inst} {
   lassign [$inst getLocation] x y
@@ -75,7 +38,7 @@ proc scan_input_net {name} {
   set net [[[ord::get_db_block] findBTerm $name] getNet]
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {__(clk)?buf_|__dlygate|__clkdlybuf} [[$inst getMaster] getName]]} {
+    if {[$iterm isInputSignal] && [is_buffer_master [[$inst getMaster] getName]]} {
       return [[$inst findITerm X] getNet]
     }
   }
@@ -88,7 +51,7 @@ proc connect_scan_output {name q_net} {
   set bterm [$block findBTerm $name]
   set net [$bterm getNet]
   set driver [driver_of $net]
-  if {$driver ne "" && [regexp {__(clk)?buf_|__dlygate|__clkdlybuf} [[[$driver getInst] getMaster] getName]]} {
+  if {$driver ne "" && [is_buffer_master [[[$driver getInst] getMaster] getName]]} {
     set input [[$driver getInst] findITerm A]
     set tie_net [$input getNet]
     $input disconnect
