@@ -95,6 +95,15 @@ def icarus_copy(source, out):
     return copy
 
 
+# Taps, fill and decap cells have no signal pin and some have no model in the
+# kit's Verilog, so the simulated copy leaves them out.
+def without_physical_cells(netlist, out):
+    text = re.sub(r"^\s*\S+\s+\S+\s*\(\s*\);[ \t]*\n", "", netlist.read_text(), flags=re.MULTILINE)
+    copy = out / f"{netlist.stem}.sim.v"
+    copy.write_text(text)
+    return copy
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", type=Path, help="gate-level netlist of the top; the RTL of design.json if left out")
@@ -112,7 +121,9 @@ def main():
     sources = [HERE / "four_state_tb.sv"]
     defines = [f"-I{ROOT / folder}" for folder in design["inc"]]
     if args.netlist:
-        sources.append(args.netlist.resolve())
+        if not args.netlist.is_file():
+            fail(f"missing {args.netlist}")
+        sources.append(without_physical_cells(args.netlist, out))
         sources.append(kit_path("sky130_fd_sc_hd", "verilog", "primitives.v"))
         sources.append(kit_path("sky130_fd_sc_hd", "verilog", "sky130_fd_sc_hd.v"))
         defines += ["-DFUNCTIONAL", "-DUNIT_DELAY=#1"]

@@ -270,6 +270,15 @@ def write_netlist(odb, out):
     return netlist
 
 
+# Taps, fill and decap cells have no signal pin and some have no model in the
+# kit's Verilog, so the simulated copy leaves them out.
+def without_physical_cells(netlist, out):
+    text = re.sub(r"^\s*\S+\s+\S+\s*\(\s*\);[ \t]*\n", "", netlist.read_text(), flags=re.MULTILINE)
+    copy = out / f"{netlist.stem}.sim.v"
+    copy.write_text(text)
+    return copy
+
+
 def main():
     parser = argparse.ArgumentParser()
     source = parser.add_mutually_exclusive_group(required=True)
@@ -308,7 +317,7 @@ def main():
         fail("a chain holds no flop")
 
     # SIMULATE
-    sources = [HERE / "scan_shift_tb.sv", netlist_path,
+    sources = [HERE / "scan_shift_tb.sv", without_physical_cells(netlist_path, out),
                kit / "sky130_fd_sc_hd" / "verilog" / "primitives.v",
                kit / "sky130_fd_sc_hd" / "verilog" / "sky130_fd_sc_hd.v", *quiet_sram_models(out, kit)]
     for path in sources:
