@@ -199,9 +199,12 @@
 
   // BUS CHECKER
   bit apb_reset_seen = 1'b0;
+  int pclk_edges_in_reset = 0;
 
   always @(negedge pclk) begin
-    if (!presetn) begin
+    if (!presetn && pclk_edges_in_reset < 3)
+      pclk_edges_in_reset++;
+    if (!presetn && pclk_edges_in_reset >= 3) begin
       apb_reset_seen = 1'b1;
       if (pready !== 1'b0 || pslverr !== 1'b0 || prdata !== '0)
         report_error($sformatf("presetn low: pready %b pslverr %b prdata 0x%08h, all must be 0",

@@ -28,6 +28,63 @@
     endcase
   endtask
 
+  // Gate-level runs fill uninitialised variables at random, so every array starts here.
+  function automatic void clear_bench_state();
+    for (int band = 0; band < BANDS; band++) begin
+      atten_write_open[band] = 1'b0;
+      atten_write_value[band] = '0;
+      atten_write_strobes[band] = 0;
+      eval_open[band] = 1'b0;
+      atten_seen[band] = 6'd63;
+      strobe_count[band] = 0;
+      lane_phase[band] = 0.0;
+      lane_random[band] = 1;
+      request_pending[band] = 1'b0;
+      request_update[band] = 0;
+      request_time[band] = 0.0;
+      windows_played[band] = 0;
+      window_start_time[band] = 0.0;
+      lane_busy[band] = 1'b0;
+      lane_step[band] = LANE_FILLER;
+      lane_sample[band] = 0;
+      active_update[band] = 0;
+      clear_request(band);
+      take_request(band);
+      lane_busy[band] = 1'b0;
+      lane_step[band] = LANE_FILLER;
+    end
+    for (int update = 0; update < MAX_UPDATES; update++) begin
+      start_lower[update] = 0.0;
+      start_seen[update] = 0.0;
+      started[update] = 1'b0;
+      dropped[update] = 1'b0;
+      first_after_reset[update] = 1'b0;
+      reset_done[update] = 1'b0;
+      inside_reset_time[update] = 0.0;
+      start_checked[update] = 1'b0;
+      status_checked[update] = 1'b0;
+      align_expected[update] = '0;
+      interval_seen[update] = 0;
+      for (int band = 0; band < BANDS; band++) begin
+        eval_seen[update][band] = 1'b0;
+        eval_strobe_time[update][band] = 0.0;
+        eval_end_time[update][band] = 0.0;
+        atten_before[update][band] = '0;
+        band_checked[update][band] = 1'b0;
+      end
+    end
+    foreach (window_read_values[word])
+      window_read_values[word] = '0;
+    window_jobs_update.delete();
+    window_jobs_band.delete();
+    request_write = 1'b0;
+    request_address = '0;
+    request_data = '0;
+    result_data = '0;
+    result_error = 1'b0;
+    result_aborted = 1'b0;
+  endfunction
+
   // Both resets start low at time 0 and are held past their minimum length.
   task automatic initial_reset();
     #(RESET_MINIMUM + real'(random_range(40, 400)));

@@ -61,6 +61,7 @@ module feedback_controller_tb;
 
   // MAIN
   initial begin
+    clear_bench_state();
     read_options();
     start_clocks();
     start_lanes();

@@ -20,10 +20,17 @@
   realtime      last_core_rise = 0.0;
   realtime      last_rst_edge = 0.0;
 
+  // Gate-level runs start from random flops, so the port is judged only once
+  // the first reset has had three clock edges to act.
+  int core_edges_in_reset = 0;
+
   always @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       core_edges_since_reset = 0;
-      core_reset_seen = 1'b1;
+      if (clk_core && core_edges_in_reset < 3)
+        core_edges_in_reset++;
+      if (core_edges_in_reset >= 3)
+        core_reset_seen = 1'b1;
     end else begin
       last_core_rise = $realtime;
       if (core_edges_since_reset < 1000000)

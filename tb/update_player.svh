@@ -8,6 +8,7 @@
   localparam int PASS_MIN = 225;                // core cycles of one correlation pass at the shortest
   localparam int FFT_MIN = 640;                 // core cycles of one band's FFT at the shortest
   localparam int BAND_CORRELATION_MIN = PASS_MIN * PASSES;
+  localparam logic [31:0] FIRST_ACCESS_VALUE = 32'h0000_00A5;
 
   int          next_update = 0;                 // case update whose start is awaited
   int          current_update = -1;
@@ -136,17 +137,24 @@
     apb_idle_since = $realtime;
   endtask
 
-  // First access after a release: a core reset may still refuse it, an APB reset alone must not.
+  // First access after a release. After presetn alone it is carried out
+  // normally. After rst_n it is a write that the core may still refuse, and a
+  // refused write must leave no trace once the core is ready.
   task automatic first_access_after_reset(bit core);
     logic [31:0] value;
     bit          error;
-    logic [31:0] id_value;
-    id_value = {ID_MAGIC, ID_VERSION, 8'(MAC_COUNT)};
-    apb_read(ADDR_ID, value, error);
-    if (!error && value !== id_value)
-      report_error($sformatf("first read after reset: ID 0x%08h, expected 0x%08h", value, id_value));
-    if (error && !core)
-      report_error("first read after presetn alone completed with pslverr");
+    if (!core) begin
+      apb_read(ADDR_ID, value, error);
+      if (error || value !== id_reset())
+        report_error($sformatf("first read after presetn: ID 0x%08h%s, expected 0x%08h", value,
+                               pick(error, " with pslverr", ""), id_reset()));
+      return;
+    end
+    apb_write(ADDR_RELEASE_COUNT, FIRST_ACCESS_VALUE, error);
+    wait_core_ready();
+    check_register(ADDR_RELEASE_COUNT, error ? 32'(RELEASE_COUNT_RESET) : FIRST_ACCESS_VALUE,
+                   $sformatf("write in the first pclk cycle after rst_n, %s", pick(error, "refused", "accepted")));
+    write_register(ADDR_RELEASE_COUNT, 32'(RELEASE_COUNT_RESET));
   endtask
 
   task automatic pulse_resets(bit core, bit apb, real length);
