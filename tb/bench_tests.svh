@@ -43,14 +43,11 @@
       request_update[band] = 0;
       request_time[band] = 0.0;
       windows_played[band] = 0;
-      window_start_time[band] = 0.0;
-      lane_busy[band] = 1'b0;
       lane_step[band] = LANE_FILLER;
       lane_sample[band] = 0;
       active_update[band] = 0;
       clear_request(band);
       take_request(band);
-      lane_busy[band] = 1'b0;
       lane_step[band] = LANE_FILLER;
     end
     for (int update = 0; update < MAX_UPDATES; update++) begin
@@ -69,7 +66,6 @@
         eval_seen[update][band] = 1'b0;
         eval_strobe_time[update][band] = 0.0;
         eval_end_time[update][band] = 0.0;
-        atten_before[update][band] = '0;
         band_checked[update][band] = 1'b0;
       end
     end

@@ -12,7 +12,6 @@
   bit           eval_seen [MAX_UPDATES][BANDS];
   realtime      eval_strobe_time [MAX_UPDATES][BANDS];
   realtime      eval_end_time [MAX_UPDATES][BANDS];
-  logic [5:0]   atten_before [MAX_UPDATES][BANDS];
   logic [5:0]   atten_seen [BANDS];
   int           strobe_count [BANDS];
   int           core_edges_since_reset = 0;
@@ -47,7 +46,6 @@
     for (int band = 0; band < BANDS; band++) begin
       eval_open[band] = !skipped[band];
       eval_seen[update][band] = 1'b0;
-      atten_before[update][band] = atten_seen[band];
     end
   endfunction
 

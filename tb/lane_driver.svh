@@ -1,4 +1,4 @@
-  // LANE CLOCKS
+  // LANES
   real         lane_phase [BANDS];
   int unsigned lane_random [BANDS];             // filler data
 
@@ -19,8 +19,6 @@
   real request_stop [BANDS];
 
   int      windows_played [BANDS];
-  realtime window_start_time [BANDS];
-  bit      lane_busy [BANDS];
 
   function automatic void clear_request(int lane);
     request_delay[lane] = 0.0;
@@ -90,7 +88,6 @@
     active_stop_sample[lane] = request_stop_sample[lane];
     active_stop[lane] = request_stop[lane];
     request_pending[lane] = 1'b0;
-    lane_busy[lane] = 1'b1;
     lane_sample[lane] = 0;
     if (request_stray_output_mark[lane])
       lane_step[lane] = LANE_STRAY;
@@ -129,18 +126,14 @@
         return filler_pair(lane, n == 0, n == 0);
       end
       LANE_WINDOW: begin
-        if (n == 0) begin
-          window_start_time[lane] = $realtime;
-          if (active_partial[lane] > 0)
-            hold = active_pause[lane];
-        end
+        if (n == 0 && active_partial[lane] > 0)
+          hold = active_pause[lane];
         if (n == active_stop_sample[lane])
           hold = active_stop[lane];
         if (n == SAMPLES - 1) begin
           lane_sample[lane] = 0;
           windows_played[lane]++;
           lane_step[lane] = active_trailing[lane] ? LANE_TRAILING : LANE_FILLER;
-          lane_busy[lane] = active_trailing[lane];
         end
         sample = window_sample(active_update[lane], lane, n);
         frame_in = active_mark[lane] && (n == 0 || (active_every_32[lane] && n % 32 == 0));
@@ -148,7 +141,6 @@
       end
       default: begin
         lane_step[lane] = LANE_FILLER;
-        lane_busy[lane] = 1'b0;
         return filler_pair(lane, 1'b0, 1'b1);
       end
     endcase
@@ -183,7 +175,6 @@
       lane_step[lane] = LANE_FILLER;
       request_pending[lane] = 1'b0;
       windows_played[lane] = 0;
-      lane_busy[lane] = 1'b0;
       clear_request(lane);
     end
     note($sformatf("lane clock phases %.3f %.3f %.3f %.3f ns",

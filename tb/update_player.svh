@@ -586,7 +586,7 @@
     check_eval_strobes(update_total - 1);
     if (!dropped[update_total - 1])
       check_status(update_total - 1, 1'b1);
-    note($sformatf("case done: %0d updates, %0d band register checks, %0d window checks (%0d word mismatches), %0d reads of %.0f ns on average",
+    note($sformatf("case done: %0d updates, %0d band register checks, %0d window checks (%0d word mismatches), %0d reads of %.0f ns on average, at most %0d wait cycles",
                    update_total, band_checks_done, window_checks_done, window_mismatches, apb_reads,
-                   apb_reads > 0 ? apb_read_time / apb_reads : 0.0));
+                   apb_reads > 0 ? apb_read_time / apb_reads : 0.0, apb_waits_max));
   endtask
