@@ -95,10 +95,12 @@ workload       5     reset registers, ``ATTEN`` 32. Band 0 traffic, band 1 G =
                      -20 dB, band 2 G = -3 dB, band 3 traffic with a tone on bin 11
 lanes          3     uniform random samples over the 12-bit range on both taps,
                      x[n] = y[n - d]/2 + noise with d = 3, 9, 17 and 26
-feedback       7     ``AVG_SHIFT`` 1, ``MARGIN`` 1/2, ``RELEASE_COUNT`` 2, ``ATTEN``
-                     10. G = -2 dB with (d, f) = (13, 40), (4, 9) and (31, 2) up to
-                     update 2 (band 2 up to update 3) and no coupling after it,
-                     band 3 G = -20 dB with (22, 57)
+feedback       7     ``AVG_SHIFT`` 1, ``MARGIN`` near 1/2, ``RELEASE_COUNT`` 2,
+                     ``ATTEN`` 10. G = -2 dB with (d, f) = (13, 40), (4, 9) and
+                     (31, 2) up to update 2 (band 2 up to update 3) and no coupling
+                     after it. Band 3 at rms 10, G = -20 dB with (22, 57), then E
+                     just above the threshold in update 5 and just below it in
+                     update 6
 noise_tone     9     ``MARGIN`` 1/2, ``ATTEN`` 30. Band 0 traffic only, band 1 a
                      tone on bin 4 from update 6, band 2 a tone on bin 29 in update
                      0, band 3 a tone between bins 25 and 26 from update 5
@@ -122,12 +124,18 @@ overrun        4     ``UPDATE_PERIOD`` at 3/5 of its reset value, below the engi
                      band captured
 =============  ====  ==============================================================
 
+In band 3 of the feedback case, the loop gain of updates 5 and 6 is found by
+bisection and ``MARGIN`` is the largest value for which update 5 still backs off,
+so that a change of E by 1/1000 flips either decision. The low level keeps E
+near 2^30, where an error in its middle bits is large enough to show.
+
 The printed line of a case gives, per band, one letter an update and the
 attenuation before and after the case: ``.`` hold, ``r`` release, ``V`` margin
 back-off, ``A`` alarm back-off, ``B`` both, ``s`` skipped, ``x`` core reset
 during the update.
 """
 import cmath
+import copy
 import math
 import pathlib
 import random
@@ -225,14 +233,15 @@ class Traffic:
         self.forward = forward
         self.gain = cmath.exp(0.9j)
 
-    def float_window(self, loop_db="same"):
+    def float_window(self, loop_db="same", source=None):
         loop_db = self.loop_db if loop_db == "same" else loop_db
         coupling = 0 if loop_db is None else loop_gain(loop_db, -0.4) / self.gain
-        source = band_noise(self.rng)
+        if source is None:
+            source = band_noise(self.rng)
         return repeater(source, self.gain, self.forward, coupling, self.delay)
 
-    def window(self, loop_db="same", extra=None):
-        x, y = self.float_window(loop_db)
+    def window(self, loop_db="same", extra=None, source=None):
+        x, y = self.float_window(loop_db, source)
         if extra is not None:
             y = [a + b / self.level for a, b in zip(y, extra)]
         return to_window(x, y, self.level)
@@ -417,15 +426,84 @@ def lanes():
     return case
 
 
+# Margin decisions close to the threshold
+NEAR = 1000
+NEAR_ABOVE = 5
+NEAR_BELOW = 6
+
+
+def case_controller(case):
+    controller = model.FeedbackController(case.registers)
+    for band, value in enumerate(case.attenuation):
+        if value is not None:
+            controller.write_attenuation(band, value)
+    return controller
+
+
+def margin_terms(controller, band, window):
+    # E, PXavg and PYavg after the band evaluates the window, its state untouched
+    state = copy.deepcopy(controller.bands[band])
+    controller.evaluate(state, window)
+    return state.energy, state.px_average, state.py_average
+
+
+def threshold_distance(margin, terms):
+    # E 2^16 - MARGIN PXavg PYavg, positive when the band backs off
+    energy, px_average, py_average = terms
+    return (energy << 16) - margin * px_average * py_average
+
+
+def decides_near_threshold(margin, terms):
+    # The decision flips when E moves by 1/NEAR of itself towards the threshold
+    energy, px_average, py_average = terms
+    moved = energy - energy // NEAR if threshold_distance(margin, terms) > 0 else energy + energy // NEAR
+    return (threshold_distance(margin, terms) > 0) != (threshold_distance(margin, (moved, px_average, py_average)) > 0)
+
+
+def coupling_at_threshold(controller, band, traffic, source, margin, low_db=-30.0, high_db=-0.5):
+    # Bisection on the loop gain of one window, ending on the side below the threshold
+    def terms(loop_db):
+        return margin_terms(controller, band, traffic.window(loop_db, source=source))
+
+    if threshold_distance(margin, terms(low_db)) > 0 or threshold_distance(margin, terms(high_db)) <= 0:
+        raise ValueError(f"band {band}: the threshold is not crossed from {low_db} to {high_db} dB")
+    for _ in range(48):
+        middle = (low_db + high_db) / 2
+        if threshold_distance(margin, terms(middle)) > 0:
+            high_db = middle
+        else:
+            low_db = middle
+    return low_db, high_db
+
+
 def feedback():
     case = Case("feedback", 7, avg_shift=1, margin=TRAFFIC_MARGIN, release_count=2, attenuation=(10,) * 4)
     bands = [Traffic(301, 300, -2, delay=13, forward=40), Traffic(302, 300, -2, delay=4, forward=9),
-             Traffic(303, 300, -2, delay=31, forward=2), Traffic(304, 300, -20, delay=22, forward=57)]
+             Traffic(303, 300, -2, delay=31, forward=2), Traffic(304, 10, -20, delay=22, forward=57)]
     coupled_until = (2, 2, 3, 6)
     for update in range(case.updates):
         for band, traffic in enumerate(bands):
             loop_db = traffic.loop_db if update <= coupled_until[band] else None
+            if band == 3 and update >= NEAR_ABOVE:
+                continue
             case.windows[update][band] = traffic.window(loop_db)
+
+    # Band 3 is kept at a low level, so that E has few bits and an error in its
+    # middle bits moves it across the threshold. Update 5 lies just above the
+    # threshold, which MARGIN is set for, and update 6 just below it.
+    traffic = bands[3]
+    controller = case_controller(case)
+    for update in range(NEAR_ABOVE):
+        controller.update(case.windows[update])
+    source = band_noise(traffic.rng)
+    _, above_db = coupling_at_threshold(controller, 3, traffic, source, TRAFFIC_MARGIN)
+    case.windows[NEAR_ABOVE][3] = traffic.window(above_db, source=source)
+    energy, px_average, py_average = margin_terms(controller, 3, case.windows[NEAR_ABOVE][3])
+    case.registers.margin = ((energy << 16) - 1) // (px_average * py_average)
+    controller.update(case.windows[NEAR_ABOVE])
+    source = band_noise(traffic.rng)
+    below_db, _ = coupling_at_threshold(controller, 3, traffic, source, case.registers.margin)
+    case.windows[NEAR_BELOW][3] = traffic.window(below_db, source=source)
     case.run()
 
     for band, traffic in enumerate(bands):
@@ -440,7 +518,17 @@ def feedback():
             clean = events[coupled_until[band] + 1:].lstrip("V")
             case.require(clean.startswith(".r"), f"band {band}: no release two updates after the coupling ends")
         else:
-            case.require(events == ".r.r.r.", f"band {band}: weak coupling does not release every second update")
+            case.require(events == ".r.r.V.", f"band {band}: events {events}, expected .r.r.V.")
+
+    # E of band 3 against the threshold in the last two updates
+    controller = case_controller(case)
+    for update in range(case.updates):
+        if update in (NEAR_ABOVE, NEAR_BELOW):
+            terms = margin_terms(controller, 3, case.windows[update][3])
+            case.require(decides_near_threshold(case.registers.margin, terms),
+                         f"band 3 update {update}: a change of E by 1/{NEAR} does not flip the decision")
+            case.require(terms[0] < 1 << 32, f"band 3 update {update}: E has more than 32 bits")
+        controller.update(case.windows[update])
     return case
 
 
