@@ -32,10 +32,10 @@ FLOORPLAN_DEPENDENCIES := $(call settings,FLOORPLAN,floorplan) flow/scripts/plan
 	flow/scripts/pins.tcl flow/scripts/macro_place.tcl flow/scripts/blockages.tcl flow/scripts/pdn.tcl
 PLACE_DEPENDENCIES := $(call settings,PLACEMENT,place) flow/scripts/netlist.tcl flow/scripts/lane_fences.tcl \
 	flow/scripts/scan_stitch.tcl flow/scripts/place_hook.tcl flow/scripts/padding.tcl
-CTS_DEPENDENCIES := $(call settings,CLOCK TREE,cts) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl
+CTS_DEPENDENCIES := $(call settings,CLOCK TREE,cts) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/sram_clocks.tcl
 ROUTE_DEPENDENCIES := $(call settings,ROUTING,route)
 
-.PHONY: synth floorplan place cts route final image check-floorplan check-floorplan-fault ci clean
+.PHONY: synth floorplan place cts route final image check-floorplan check-floorplan-fault ci ci-function ci-early clean
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -44,7 +44,17 @@ cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 
-ci: place check-floorplan
+# CI: the function checks, the flow through global placement, the early sign-off and the floorplan check.
+SIGNOFF_CONFIG := signoff/feedback_controller.toml
+SIGNOFF_OUT := $(PROJECT_DIR)/build/signoff
+
+ci: ci-function place ci-early check-floorplan
+
+ci-function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+ci-early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
 
 # KIT VIEWS
 $(SRAM_VIEWS)/%.lef $(SRAM_VIEWS)/%.lib: flow/platform/sram_views.py

@@ -7,9 +7,11 @@ One row per run that decided something. Slack figures are at ss (ss_100C_1v60, m
 run                    stage       WNS (ns)   TNS (ns)    hold      overflow  DRC      cells       record
 =====================  ==========  =========  ==========  ========  ========  =======  ==========  =============================
 trial-synthesis        synthesis   -          -           -         -         -        90,488      :doc:`trial-synthesis`
+placement-mac2         global pl.  -0.69      -19.74      -         -         -        76,961      :doc:`placement-mac2`
 =====================  ==========  =========  ==========  ========  ========  =======  ==========  =============================
 
 .. toctree::
    :hidden:
 
    trial-synthesis
+   placement-mac2
