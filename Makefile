@@ -35,7 +35,7 @@ PLACE_DEPENDENCIES := $(call settings,PLACEMENT,place) flow/scripts/netlist.tcl 
 CTS_DEPENDENCIES := $(call settings,CLOCK TREE,cts) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/sram_clocks.tcl
 ROUTE_DEPENDENCIES := $(call settings,ROUTING,route)
 
-.PHONY: synth floorplan place cts route final image check-floorplan check-floorplan-fault ci ci-function ci-early clean
+.PHONY: synth floorplan place cts route final image check-floorplan check-floorplan-fault ci ci-function ci-early four-state scan-shift signoff clean
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -120,6 +120,24 @@ check-floorplan-fault:
 		fi; \
 		grep FAIL $(BUILD_DIR)/fault-$$fault.log; \
 	done
+
+# OWN CHECKS
+# The four-state run on the RTL and on the synthesized netlist, and the scan shift through every chain.
+SCAN_ODB ?= $(or $(lastword $(wildcard $(RESULTS)/3_3_place_gp.odb $(RESULTS)/6_final.odb)),$(RESULTS)/6_final.odb)
+
+four-state: synth
+	$(PYTHON) tests/four_state/run_four_state.py
+	$(PYTHON) tests/four_state/run_four_state.py --netlist $(RESULTS)/1_2_yosys.v
+
+scan-shift:
+	OPENROAD=$(OPENROAD) $(PYTHON) tests/scan_shift/run_scan_shift.py --odb $(SCAN_ODB)
+
+# SIGN-OFF
+# Every stage to GDS, then the whole sign-off run and the project's own checks.
+# Make goes on after a failed check (-k), so that one run reports every miss.
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/feedback_controller
+	$(MAKE) -k check-floorplan four-state scan-shift SCAN_ODB=$(RESULTS)/6_final.odb
 
 clean:
 	rm -rf $(BUILD_DIR)
