@@ -36,4 +36,5 @@ Open after this run:
   squarers. It is the first place to look for area.
 * Many cells are plain two-input gates (29,127 nand2_1), so the mapping of the
   multipliers is worth a second look in the flow.
-* The count at ``MAC_COUNT`` = 2 is to be confirmed by the next synthesis.
+* The next synthesis, at ``MAC_COUNT`` = 2, gave 76,961 cells (see the
+  placement record).
