@@ -16,15 +16,17 @@ added here.
 Each row gives the failing case, its severity, the fix and the test or run that
 covers it. A high severity marks a fault that breaks the function or the
 layout in use, a medium one a fault that shows only under a lane fault, a reset
-or a corner, or as a missed target, and a low one a cost or an inconsistency. No testbench, flow check or layout exists
-yet, so every test below is planned.
+or a corner, or as a missed target, and a low one a cost or an inconsistency.
+The status gives what exists and what has run at commit 213597b, as recorded in
+*Feedback controller: verification*. Every bench run named below passed on
+that commit.
 
 Findings
 --------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 26 22 6
+   :widths: 4 30 8 22 18 18
 
    * - #
      - Failing case
@@ -42,7 +44,7 @@ Findings
        and passes down the delay line.
      - ``+test=feedback``, with a known feedback delay and a different forward
        delay: R peaks at the feedback lag and matches the model.
-     - planned
+     - ``test=feedback`` passes. Every checked window matches the model.
    * - 2
      - The alarm compared single-segment bins with an older mean. An LTE-like
        carrier fills 19 of 32 bins at 1.68 times the mean, and the power of one
@@ -58,7 +60,9 @@ Findings
        alarm over many updates, and a tone does. Assertion in
        ``feedback_controller``: the attenuation register follows the alarm five
        cycles after its bin.
-     - planned
+     - ``test=noise_tone`` passes. The path is asserted in two parts, in
+       ``power_spectrum`` (bin to alarm, four cycles) and ``gain_controller``
+       (alarm to attenuation, one cycle), and not in ``feedback_controller``.
    * - 3
      - The margin check compared the averaged correlation energy with the
        output-tap power of one snapshot. A 10 dB drop in level cuts P at once
@@ -69,7 +73,7 @@ Findings
        ``PY_AVGb``). Row 17 changes the normalisation as well.
      - ``+test=level_step``: a 10 dB level step with unchanged coupling gives
        no back-off.
-     - planned
+     - ``test=level_step`` passes.
    * - 4
      - The history and spectrum SRAMs are not reset. Update 1 after ``rst_n``
        blends R into power-up contents (unknown in simulation, random or all
@@ -82,7 +86,9 @@ Findings
      - ``+test=resets`` checks updates 1 and 2 after each reset. Gate-level
        bench runs from random and all-ones SRAM contents. The four-state Icarus
        run shows no unknown control output after reset.
-     - planned
+     - ``test=resets`` passes. Gate-level bench runs not run yet. The
+       four-state run passes on the RTL and on an older netlist, over 2,000
+       cycles that end before the first update.
    * - 5
      - Sums overflow at full scale. A coherent tone of radius 2047 in both taps
        gives abs(R) = 9.4e8 at every lag, so E = 2.8e19, above 2^64 (1.8e19). A
@@ -94,7 +100,7 @@ Findings
        stays between its old and new values.
      - ``+test=full_scale``: back-off and alarm occur, and every value matches
        the model.
-     - planned
+     - ``test=full_scale`` passes.
    * - 6
      - Snapshot 3 had no legal place. Snapshots 0 to 2 with their channels reach
        x = 2,169 to 2,229 um. Snapshot 3 on the east edge above the keep-out
@@ -106,7 +112,8 @@ Findings
        2,422 um of 2,760 um. Every macro edge with pins gets a channel.
      - ``tests/check_floorplan.py`` in CI (no overlap, keep-out empty,
        orientations, pin sides) and global route without overflow.
-     - planned
+     - ``tests/check_floorplan.py`` exists and runs in CI. Global route not run
+       yet.
    * - 7
      - ``presetn`` in mid-transfer. The core synchronizer has already seen the
        request when ``presetn`` clears the address and data registers of the
@@ -119,7 +126,8 @@ Findings
        whole or not at all.
      - ``+test=apb_reset`` asserts ``presetn`` in every cycle of a write and a
        read: the register holds either the old or the whole new value.
-     - planned
+     - ``test=apb_reset`` passes, with ``presetn`` in each of 13 cycles of a
+       write and of a read.
    * - 8
      - A lane pause shorter than the timeout. Lane 2 stops for 100 core cycles
        after 150 samples. Its FIFO runs empty, the timeout does not fire, and
@@ -133,7 +141,7 @@ Findings
      - ``+test=lane_faults``: after a pause mid-capture the capture restarts
        and the snapshot matches the consecutive samples of the model. A stopped
        lane is skipped and flagged.
-     - planned
+     - ``test=lane_faults`` passes.
    * - 9
      - The lane window was derived with the setup time of a plain flop. The
        capture flops are scan flops, and ``sdfrtn_1`` needs 0.70 to 0.76 ns of
@@ -148,7 +156,7 @@ Findings
      - Signoff timing items (setup and hold on ``lane_data`` and
        ``lane_frame`` at ss and ff) and the per-lane report of data spread and
        capture-flop skew.
-     - planned
+     - Signoff timing not run yet. The per-lane report is not written yet.
    * - 10
      - The engine needed about 9,200 cycles against the required 10,400
        (139 us), because the FFT was counted at 800 cycles instead of about
@@ -160,14 +168,15 @@ Findings
        is update cycles at most that value.
      - ``+test=workload`` prints ``FIGURE update_cycles`` and ``FIGURE
        mac_count``, checked by the goal ``update_period_excess_cycles``.
-     - planned
+     - ``test=workload`` passes and prints 17,600 cycles at ``MAC_COUNT`` 2.
+       The goal is not judged yet.
 
 Lesser concerns
 ---------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 26 22 6
+   :widths: 4 30 8 22 18 18
 
    * - #
      - Failing case
@@ -182,7 +191,7 @@ Lesser concerns
      - The goal follows the formula of the requirements, 28,800/``MAC_COUNT`` +
        3,200 (17,600 at two MACs).
      - ``+test=workload`` with the goal ``update_period_excess_cycles``.
-     - planned
+     - As row 10, with the period at 17,600.
    * - 12
      - P was summed over 225 samples but defined over 256.
      - low
@@ -190,7 +199,8 @@ Lesser concerns
        Q for the alarm is defined over all 256.
      - ``+test=feedback`` and ``+test=level_step`` compare ``PX_AVGb`` and
        ``PY_AVGb`` with the model.
-     - planned
+     - Both pass. Every run compares ``PX_AVGb`` and ``PY_AVGb`` after each
+       evaluation.
    * - 13
      - The test enable of the clock gates came from ``test_mode`` in one place
        and from ``scan_en`` in another.
@@ -198,7 +208,8 @@ Lesser concerns
      - ``scan_en`` drives the test enable of every ``clock_gate``.
      - Scan shift simulation through every chain, with the gated units
        disabled.
-     - planned
+     - The scan shift run passes through all 13 chains, on a netlist that
+       predates ``MAC_COUNT`` 2. To be repeated.
    * - 14
      - In ``shift`` the falling-edge head flop of a lane chain is about 2 mm
        from its scan pin on the north edge, which leaves about 2.3 ns for the
@@ -207,7 +218,7 @@ Lesser concerns
      - The ``scan_in`` of each lane chain is timed against the falling edge of
        its lane clock in ``shift``.
      - Signoff timing items in ``shift`` (setup on ``scan_in[3:0]``).
-     - planned
+     - Signoff timing not run yet.
    * - 15
      - The spectrum SRAM can't take the two read-modify-writes per cycle that
        the last FFT stage would need.
@@ -215,7 +226,7 @@ Lesser concerns
      - The bin sums live in flops, and the SRAM is written once per update.
      - ``+test=noise_tone`` and ``+test=full_scale`` compare the ``SPECTRUM``
        window with the model.
-     - planned
+     - Both pass.
    * - 16
      - With 6 MACs the passes are partly empty (5,400 cycles instead of 4,800
        for the correlation).
@@ -223,14 +234,14 @@ Lesser concerns
      - ``MAC_COUNT`` is 2, 4 or 8, divisors of 32, so every pass fills every
        MAC.
      - ``+test=workload`` at the value in ``fc_pkg`` (``FIGURE mac_count``).
-     - planned
+     - ``test=workload`` passes at ``MAC_COUNT`` 2.
 
 Second reading
 --------------
 
 .. list-table::
    :header-rows: 1
-   :widths: 4 34 8 26 22 6
+   :widths: 4 30 8 22 18 18
 
    * - #
      - Failing case
@@ -250,7 +261,8 @@ Second reading
        square of the loop gain, and the reset value 0x0800 takes a violation at
        about -15 dB at any level.
      - ``+test=level_step`` over a wide range of levels with one ``MARGIN``.
-     - planned
+     - ``test=level_step`` passes. The reset ``MARGIN`` has since become
+       0x8000 (*Feedback controller: specification*, section Margin check).
    * - 18
      - An update start that came due while the engine was busy let a new
        capture overwrite snapshots that the engine was still reading. At the
@@ -262,7 +274,7 @@ Second reading
      - A due start waits until the engine is idle, the next period is counted
        from the start actually made, and ``STATUS.overrun`` is set.
      - ``+test=overrun``.
-     - planned
+     - ``test=overrun`` passes.
    * - 19
      - A core reset during an APB read could return cleared data without
        ``pslverr``. The acknowledge is already in the first synchronizer flop
@@ -274,7 +286,8 @@ Second reading
        normally with the value read before the reset, and any other transfer
        cut by ``rst_n`` completes with ``pslverr``.
      - ``+test=apb_reset`` sweeps ``rst_n`` through every cycle of a transfer.
-     - planned
+     - ``test=apb_reset`` passes, with ``rst_n`` in each of 13 cycles of a read
+       and of a write.
    * - 20
      - The primed bit suppressed every action, so a valid ringing alarm was
        ignored in the first update after reset. If software has written
@@ -285,4 +298,4 @@ Second reading
      - The primed bit controls only the averages and the margin action. The
        alarm acts from the first complete snapshot.
      - ``+test=noise_tone`` with a tone in update 1 after reset.
-     - planned
+     - ``test=noise_tone`` passes. The tone in band 2 backs it off in update 0.

@@ -9,6 +9,7 @@ controller of the repeater, implemented as one hard block in sky130hd.
 
    specification
    interface
+   verification
    physical
    constraints
    design_review

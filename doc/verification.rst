@@ -1,0 +1,568 @@
+Feedback controller: verification
+=================================
+
+The function of the block is judged against a bit-exact reference model. The
+model takes the 256-sample windows of each band and the register values, and
+computes every figure that software or the gain port can see after an update.
+A generator turns it into eleven committed cases, and one top-level testbench
+plays each case on the four lanes, then checks the registers, the windows and
+the gain port against it. Assertions in the RTL watch the internal pipeline
+rules that the ports can't show. The sign-off tool runs the testbench, measures
+its coverage and draws mutants against it. Our own checks add a four-state run,
+a scan shift simulation and the floorplan check.
+
+Every figure below names the run that made it. The runs are listed at the end.
+
+Reference model
+---------------
+
+``model/fc_model.py`` follows *Feedback controller: specification* step by
+step, in Python integers, so no width is assumed anywhere. For each evaluated
+band it computes:
+
+* R[k] for k = 0..31 over n = 31..255, with its running average and the last
+  value, as stored in ``HISTORY_AVG`` and ``HISTORY_LAST``,
+* Px and Py over the 225 samples of lag 0, and their averages ``PX_AVGb`` and
+  ``PY_AVGb``,
+* E from the averaged R, and the exact margin compare against ``MARGIN``,
+* the 32-point fixed-point FFT of the eight segments with the specified
+  twiddles, rounding and butterfly order, the bin sums S[k], Q and the alarm,
+* the spectrum words S[k]/16 saturated at 2^32 - 1 and their averages,
+* the gain decision (back-off, release count, attenuation) and the primed bit.
+
+The widths of the specification are asserted in the model, not trusted: every
+average must fit 32 bits signed, E must stay below 2^68 and every FFT word
+within 18 bits. History and spectrum words start undefined, because the SRAMs
+are not reset. A core reset clears the band state and keeps the memories, and a
+reset in the middle of an update marks every memory word undefined until the
+band's next evaluation rewrites it.
+
+The self-test (``python3 model/fc_model.py --self-test``) compares the model
+with independent arithmetic. Results of the self-test run on commit 213597b:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - check
+     - against
+     - result
+   * - FFT
+     - floating-point DFT, with a bound per word on the rounding of five
+       stages, over 247 segments (constants, tones, random samples and
+       full-scale random signs)
+     - worst error 0.925 of the bound
+   * - correlation
+     - direct complex sum, 6 windows, 192 lags
+     - 0 lags differ, all below 2^31
+   * - Parseval
+     - sum of S[k] against 32 Q, 20 windows
+     - worst 0.035 of the bound
+   * - full scale
+     - constant -2048 - 2048j on both taps, two updates
+     - E = 0x62e08000000000000, bin 0 saturated, alarm in both updates,
+       violation only once primed
+
+Cases
+-----
+
+``model/make_cases.py`` writes ``tests/cases/<test>/`` from fixed seeds. Each
+case has ``setup.hex`` (register values and the control word of each update:
+bands withheld, core reset before or during the update), ``windows.hex`` (the
+256 samples of every band and update) and ``expect.hex`` (per band and update
+the attenuation and flags, the 192 window words, the power averages, Px, Py, Q,
+E and the clean count). Every file starts with a line that marks it as
+generated. The generator refuses a case in which a checked word would depend on
+the power-up contents of an SRAM.
+
+Traffic is band-limited complex noise filling 19 of the 32 bins, passed through
+a repeater model with forward delay f and feedback delay d. Each case also
+checks that it shows what it is meant to show, and the generator exits with 1
+when it doesn't. For example the feedback case requires the correlation peak at
+lag d in every update with -2 dB coupling, and the lanes case requires every sample bit to
+toggle and a swap of the taps to be visible at the peak lag. The case
+parameters are in the generator's own description.
+
+We regenerated the cases of commit 213597b in a scratch copy. Every intent
+check passed, and the 11 folders (1.29 MB) are identical to the committed ones.
+The table gives per band one letter per update (``.`` hold, ``r`` release,
+``V`` margin back-off, ``A`` alarm back-off, ``B`` both, ``s`` skipped, ``x``
+core reset during the update) and the attenuation before and after the case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - U
+     - period
+     - band 0
+     - band 1
+     - band 2
+     - band 3
+   * - workload
+     - 5
+     - 17,600
+     - ``.....`` 32>32
+     - ``.....`` 32>32
+     - ``.VVVV`` 32>36
+     - ``AAAAA`` 32>37
+   * - lanes
+     - 3
+     - 17,000
+     - ``.VV`` 63>63
+     - ``.VV`` 63>63
+     - ``.VV`` 63>63
+     - ``.VV`` 63>63
+   * - feedback
+     - 7
+     - 17,000
+     - ``.VVV.r.`` 10>12
+     - ``.VVVV.r`` 10>13
+     - ``.VVVV.r`` 10>13
+     - ``.r.r.r.`` 10>7
+   * - noise_tone
+     - 9
+     - 17,000
+     - ``.......r.`` 30>29
+     - ``......AAA`` 30>33
+     - ``A.......r`` 30>30
+     - ``.....AAAA`` 30>34
+   * - level_step
+     - 6
+     - 17,000
+     - ``......`` 20>20
+     - ``......`` 20>20
+     - ``.VVVVV`` 20>25
+     - ``.VVVVV`` 20>25
+   * - full_scale
+     - 4
+     - 17,000
+     - ``ABBB`` 61>63
+     - ``ABBB`` 61>63
+     - ``ABBB`` 61>63
+     - ``.VVV`` 61>63
+   * - apb
+     - 3
+     - 17,000
+     - ``.r.`` 5>4
+     - ``.r.`` 20>19
+     - ``.r.`` 40>39
+     - ``.r.`` 63>62
+   * - apb_reset
+     - 5
+     - 17,000
+     - ``rrrrr`` 63>61
+     - ``rrrrr`` 63>61
+     - ``rrrrr`` 63>61
+     - ``rrrrr`` 63>61
+   * - resets
+     - 7
+     - 17,000
+     - ``rrrrxrr`` 63>61
+     - ``rrrrxrr`` 63>61
+     - ``rrrrxrr`` 63>61
+     - ``rrsrxrr`` 63>61
+   * - lane_faults
+     - 4
+     - 17,000
+     - ``rrrr`` 40>36
+     - ``rrrr`` 40>36
+     - ``rssr`` 40>38
+     - ``rrsr`` 40>37
+   * - overrun
+     - 4
+     - 10,560
+     - ``rrrr`` 40>36
+     - ``rrrr`` 40>36
+     - ``rrrr`` 40>36
+     - ``rrrr`` 40>36
+
+The periods follow ``MAC_COUNT`` = 2 in ``fc_pkg``. The generator reads it from
+there, so a change of ``MAC_COUNT`` needs the cases regenerated.
+
+Testbench
+---------
+
+The testbench (``tb/``) was written from the specification and the interface
+note, and it sees the block only through its ports. It has one top module and
+include files, and selects its run with ``+test=``.
+
+Infrastructure
+~~~~~~~~~~~~~~
+
+* Clocks: ``clk_core`` from ``+period_ns`` (13.333 ns), ``pclk`` at 40 ns.
+  Each lane is one process that makes its own clock (32.552 ns, random phase)
+  and center-aligned DDR data, the input tap a quarter period before the rising
+  edge and the output tap a quarter period before the falling edge. Between
+  windows a lane plays random filler without frame marks.
+* APB master: one process serves every transfer, so that the transfer code
+  exists once. Inputs change 1 ns after the rising ``pclk`` edge, and outputs
+  are sampled at the falling edge. Transfers run back to back where the caller
+  allows it.
+* Case player: one loop owns the bus and picks the most urgent job each time
+  (a reset that the case asks for, a poll of ``UPDATE_COUNT``, register checks
+  after each evaluation, ``STATUS`` once per update, the run's own transfers,
+  then window words). The lane windows of an update are started when a poll
+  shows the update start.
+* Gain monitor: judges every ``gain_strobe`` against the case, an ``ATTEN``
+  write or a reset, in every core cycle.
+* Random numbers come from a private generator, so that a run repeats exactly.
+  Every run uses seed 1. A watchdog ends a run that stalls.
+
+Checks common to every run
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Both resets are held low for at least 200 ns at the start. The setup
+  registers are written and read back.
+* ``UPDATE_COUNT`` is polled at least every 200 core cycles and must step by
+  exactly one between polls. At each update start ``BAND_STATE`` must hold the
+  primed bits and flags that the model gives, and ``UPDATE_INTERVAL`` must lie
+  within the bounds that the polls put on the two starts, never below the
+  period, and equal to the period whenever the engine was clearly done before
+  it.
+* Every evaluated band gives exactly one strobe per update, and the attenuation
+  at that strobe equals the model's. The attenuation never moves by more than
+  one step at an engine strobe, never changes without a strobe and changes only
+  on a rising ``clk_core`` edge. A skipped band gives no strobe.
+* After each evaluation ``ATTENb``, ``PX_AVGb``, ``PY_AVGb`` and ``BAND_STATE``
+  are read and compared with the model.
+* ``STATUS`` is read once per update after the capture phase (skipped and
+  alignment bits of this update, overrun of the previous one) and cleared by
+  writing back what was read. A final read follows the last update.
+* The 192 window words of a band (``HISTORY_AVG``, ``HISTORY_LAST``,
+  ``SPECTRUM``) are read and compared, for all four bands in the first two
+  updates after each reset and for two bands in turn later.
+* During ``rst_n`` and just after it, ``gain_atten`` must be 63 in every band
+  with no strobe. While ``presetn`` is low, ``pready``, ``pslverr`` and
+  ``prdata`` must be 0. The gain port, ``pready`` and ``pslverr`` must never
+  be unknown, ``pslverr`` never comes without ``pready``, and ``prdata`` is 0
+  outside the ready cycle of a read.
+* ``pready`` must come within 10 wait cycles. An ``ATTENb`` write gives exactly
+  one strobe before its ``pready``, with the written value on ``gain_atten``,
+  and a refused write gives none.
+
+Runs
+~~~~
+
+The figures come from the bench run of ``signoff run --only design,bench`` on
+commit 213597b. The band and window columns count the checks of that run. Wall
+time is the simulation alone, as Verilator reports it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 4 56 8 8 8
+
+   * - run
+     - U
+     - what it adds to the common checks
+     - band checks
+     - windows
+     - wall (s)
+   * - ``workload``
+     - 5
+     - reset register values, ``UPDATE_PERIOD`` 17,600, traffic, -20 dB and -3 dB
+       coupling and a tone. ``ID`` must report ``MAC_COUNT``. Prints ``FIGURE
+       update_cycles`` (17,600) and ``FIGURE mac_count`` (2)
+     - 20
+     - 14
+     - 2.09
+   * - ``lanes``
+     - 3
+     - full-range random samples with x[n] = y[n - d]/2 + noise (d = 3, 9, 17,
+       26), frame marks every 32 samples, alignment errors on sample 77 of lane 2
+       and sample 0 of lane 3, stray output-tap marks just before and after a
+       window that must not count. The peak lag of each checked window equals the
+       model's
+     - 12
+     - 10
+     - 1.46
+   * - ``feedback``
+     - 7
+     - coupling of -2 dB at three (d, f) pairs that ends after update 2 or 3, and
+       of -20 dB in band 3. The peak lags match the model (13, 4 and 31 while the
+       -2 dB coupling lasts)
+     - 28
+     - 18
+     - 2.94
+   * - ``noise_tone``
+     - 9
+     - traffic alone raises no alarm. Tones on bin 4, on bin 29 in the first
+       (unprimed) update, and between bins 25 and 26
+     - 36
+     - 22
+     - 2.90
+   * - ``level_step``
+     - 6
+     - coupling of -20 dB and -2 dB at peaks of 30 and 2,000, then 10 dB up or
+       down. One ``MARGIN`` decides alike at every level
+     - 24
+     - 16
+     - 1.85
+   * - ``full_scale``
+     - 4
+     - constant -2048 - 2048j, crossed constants, a full-scale tone and
+       full-scale random signs. Spectrum saturation, E above 2^66, back-off at 63
+     - 16
+     - 12
+     - 1.41
+   * - ``apb``
+     - 3
+     - reset values, ignored ``paddr[1:0]``, every read-write field with three
+       patterns, ``pslverr`` on read-only registers, windows and unlisted
+       offsets, write then read back to back, ``ATTEN`` strobes, all bands
+       skipped with overrun (``STATUS`` 0x10F), period 0 acting as 1, ``STATUS``
+       write-1-to-clear bit by bit. Then the case with every threshold off its
+       reset value, and window reads during a write-back, which must show the old
+       word, then the new one, never the old after the new
+     - 12
+     - 6
+     - 1.58
+   * - ``apb_reset``
+     - 5
+     - transfers during a long ``rst_n`` are refused and leave no trace.
+       ``presetn`` in each of 13 ``pclk`` cycles of a write (landed in 11) and of
+       a read. ``rst_n`` in each of 13 cycles of a read and of a write (3 of 13
+       refused in each)
+     - 20
+     - 18
+     - 2.58
+   * - ``resets``
+     - 7
+     - core reset before update 2 with band 3 skipped, which stays unprimed.
+       ``rst_n`` at ten points of a pair's way from a lane into the core, the
+       last with ``presetn``. ``rst_n`` inside update 4, which is not checked.
+       ``presetn`` alone during a read in update 1
+     - 24
+     - 23
+     - 3.10
+   * - ``lane_faults``
+     - 4
+     - in three updates one lane plays 120 samples with a mark, pauses 100 core
+       cycles and then plays its window, so the capture restarts. Withheld bands
+       rotate over no frame marks, a clock stopped from the start and a clock
+       stopped at sample 100, each past the timeout
+     - 16
+     - 10
+     - 1.43
+   * - ``overrun``
+     - 4
+     - ``UPDATE_PERIOD`` 10,560, below the engine time. ``STATUS.overrun`` and
+       intervals above the period. A window held back 798 cycles lengthens the
+       interval by that much within 300 cycles (16,590 before, 17,430 after)
+     - 16
+     - 12
+     - 1.77
+
+Together the runs made 224 band checks and read 161 full sets of window words
+with no mismatch, in 23.1 s of simulation. The longest ``pready`` wait was 5
+cycles in every run. The overrun run also bounds the engine time at
+``MAC_COUNT`` = 2. With a period of 10,560 the interval is 16,590 cycles,
+which includes the bench's delay in starting the lane windows after it sees
+the start, against the reset period of 17,600.
+
+Assertions
+----------
+
+The RTL holds nine concurrent assertions, disabled during ``rst_n``. Every
+bench run passes with them enabled.
+
+======================  ===============================================================
+module                  rule
+======================  ===============================================================
+``fft32``               no butterfly reads a word whose load or write-back is still in
+                        the pipeline (the stall rule)
+``power_spectrum``      the alarm register is set exactly four cycles after its bin
+                        leaves the FFT output register, from the bin sum and threshold
+                        of that bin
+``gain_controller``     an alarm raises the band's attenuation in the next cycle,
+                        unless it is at 63, the band has already stepped or an
+                        ``ATTEN`` write wins
+``gain_controller``     a margin check starts only while the previous one is idle
+``snapshot_store``      the correlator and the FFT never read port 1 of the same
+                        snapshot in one cycle
+``update_sequencer``    the correlator and the FFT never work on the same band
+``correlator``          a pass ends only after the write-back of the previous pass
+``correlator``          a correlation starts only while the correlator is idle
+``energy_accumulator``  no square is loaded while the accumulator is busy
+======================  ===============================================================
+
+The five-cycle path from a bin to ``gain_atten`` is covered by the
+``power_spectrum`` and ``gain_controller`` assertions together. There is no
+assertion in ``feedback_controller`` itself.
+
+Sign-off checks of the function
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 36
+
+   * - check
+     - judges
+     - state
+   * - design
+     - ``design.json``, its files, clocks and resets, and the bench rules (runs,
+       no parameter overrides, no reach into the design, no DPI, no file writes)
+     - passed, 14 of 14 items (commit 213597b)
+   * - bench
+     - every run ends with ``BENCH PASS``, every clock and reset applied as
+       ``design.json`` states
+     - passed, 19 of 19 items (commit 213597b)
+   * - coverage
+     - 90% of lines and branches over all runs
+     - passed, 3 of 3 items (commit f303528)
+   * - mutants
+     - 26 of 30 mutants caught, and 14 of 20 in control logic
+     - passed, 28 of 30 and 15 of 20 (commit f303528)
+   * - gatesim
+     - every run on the synthesized and on the final netlist, from random and
+       all-ones starts
+     - not run
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 52 28
+
+   * - check
+     - content
+     - state
+   * - four-state run (``tests/four_state/``)
+     - Icarus, control outputs checked for X and Z at every falling ``clk_core``
+       and ``pclk`` edge over 2,000 core cycles after a 160 ns reset, with two
+       APB reads (``ID``, ``ATTEN0``)
+     - passes on the RTL and on the synthesized netlist
+   * - scan shift (``tests/scan_shift/``)
+     - chains traced from ``scan_in`` to ``scan_out`` with their clocks and
+       order, then length + 16 pseudo-random bits shifted through all 13 chains
+       at once under Icarus, with ``scan_en`` and ``test_mode`` at 1
+     - passes through all 13 chains on the stitched database after detail
+       placement
+   * - floorplan check (``tests/check_floorplan.py``)
+     - macros, keep-out, pins, orientations, scan flops and chains on the
+       placed database
+     - exists, runs in CI
+   * - per-lane report
+     - data spread and capture-flop skew of each lane
+     - not written yet
+   * - ``clk_core`` tree report
+     - insertion delay and skew of the core tree
+     - not written yet
+   * - clock-slew check
+     - slew on every clock net
+     - not written yet
+
+The four-state run reads ``ID`` 0x46430102 on the RTL and 0x46430104 on the
+netlist, both with 2,666 output checks and no unknown value. The scan shift
+traced 8,867 flops: 468 in each lane chain (25 on the falling edge, placed
+first), 68 in the ``pclk`` chain and 865 or 866 in each of the eight core
+chains.
+
+Both netlist runs come from the synthesis in the build area, which was made before
+``MAC_COUNT`` was set to 2 and before the ringing detector's SRAM read path
+was changed. The netlist reports ``MAC_COUNT`` = 4 and holds four MAC
+instances. Both runs must be repeated on a netlist from the current RTL. The
+three missing checks need the routed layout.
+
+Known gaps and weaknesses
+-------------------------
+
+Open mutant survivors (mutants run of commit f303528). Better tests for them
+are being written:
+
+* ``apb_bridge``: the core-alive guard of the request launch,
+* the test pin of the FFT store clock gate,
+* ``update_sequencer``: ``fft_free``, which only ``MAC_COUNT`` = 8 can reach,
+* ``energy_accumulator``: the column fold, which changes E and so shows only
+  near a margin threshold,
+* the chip select of a snapshot SRAM while idle,
+* the reset of a lane FIFO synchronizer,
+* the enable of a snapshot read register.
+
+Not checked at all:
+
+* ``MAC_COUNT`` = 4 and 8. The bench may not override parameters, and every
+  run uses the value in ``fc_pkg`` (2).
+* Gate-level runs of the bench (gatesim). The recovery from random or all-ones
+  SRAM contents after power-up rests on the RTL runs, where the bench checks no
+  word that depends on them. The ``resets`` and ``apb_reset`` runs show only
+  that an unprimed band replaces the averages left from before a core reset.
+* E, Px, Py, Q and the 37-bit bin sums, which no register shows. They are
+  checked only through the margin and alarm decisions and the saturated
+  spectrum words.
+* Same-cycle meetings that the interface defines: an ``ATTENb`` write in the
+  cycle of an engine step, a ``STATUS`` write-1-to-clear in the cycle in which
+  the engine sets the bit, and a window read in the exact cycle of its write.
+  The race in the ``apb`` run shows old, then new values, but does not aim at
+  the collision cycle.
+* Threshold writes during an update, ``UPDATE_COUNT`` wrap and
+  ``UPDATE_INTERVAL`` saturation.
+* A full lane FIFO, lane clocks off their nominal frequency, jitter and data
+  skew at the pins. The lane window is a timing check.
+* Test mode beyond shifting: no capture cycle, and neither the reset bypass
+  nor the deselected memories are checked in ``test_mode``.
+* Every timing item (lane window, ``scan_in`` in ``shift``, SRAM paths).
+  Sign-off timing and global route have not run.
+
+Weaknesses of what runs:
+
+* One seed per run, so the lane phases and reset lengths never vary.
+* The four-state run ends 2,000 cycles after reset, before the first update
+  starts (17,600 cycles), so the engine never reads the unknown SRAM contents
+  in it.
+* Later updates check the window words of two bands in four.
+
+Where the specification left freedom, the bench takes these readings:
+
+* The update start is seen through polls, so it is known within a bracket of
+  up to 200 core cycles, and ``UPDATE_INTERVAL`` is checked within that bracket
+  with 3 cycles of slack. The lane windows start after the start has been seen,
+  so a frame mark never reaches an armed band before the start.
+* ``STATUS.overrun`` is judged only when the bench's bounds on the engine time
+  lie at least 50 cycles clear of the period.
+* The band registers are read only after the evaluation end, which the bench
+  takes as 2,000 core cycles after a margin back-off and 400 after an alarm
+  back-off. The specification gives no such figure.
+* A window word must be read before the band's next write-back can reach it,
+  by the bench's own minimum figures (capture 600, pass 225 and FFT 640 core
+  cycles). A bench that falls behind fails.
+* The first access after ``rst_n`` is a write in the first ``pclk`` cycle
+  after the release. It may be refused or carried out, but a refused write must
+  leave no trace and an accepted one must land.
+* ``rst_n`` in the setup cycle of a transfer must give ``pslverr``. In a later
+  cycle a read gives ``pslverr`` or the value from before the reset, and a
+  write lands whole or not at all.
+* A write that completed before ``presetn`` must have landed, and the first
+  transfer after ``presetn`` is carried out normally.
+* The reset values of the gain port are checked while ``rst_n`` is low and for
+  two ``clk_core`` edges after its release, where the interface promises three
+  cycles.
+* The gain port and the APB outputs are judged only after the first reset has
+  had three clock edges, and the limit of 10 wait cycles only for transfers that
+  start 40 ``pclk`` cycles or more after a reset edge.
+* An update cut by ``rst_n`` is not checked and its strobes are ignored. The
+  model treats every history and spectrum word as undefined until the band's
+  next evaluation rewrites it.
+* A window held back by the lanes must lengthen the interval by the same number
+  of cycles within 300.
+
+Runs behind the figures
+-----------------------
+
+All on 2026-12-24.
+
+=========================  ==================================================================================
+run                        command and source
+=========================  ==================================================================================
+bench run                  ``signoff run signoff/feedback_controller.toml --only design,bench`` on commit
+                           213597b
+self-test                  ``python3 model/fc_model.py --self-test`` on commit 213597b
+case regeneration          ``python3 model/make_cases.py`` on a scratch copy of commit 213597b
+four-state, RTL            ``python3 tests/four_state/run_four_state.py`` on commit 213597b
+four-state, netlist        the same with ``--netlist`` on the synthesized netlist of the build area
+scan shift                 ``python3 tests/scan_shift/run_scan_shift.py --odb`` on the placed, stitched
+                           database of the build area, scripts of commit 213597b
+mutants and coverage       ``signoff run --only mutants,coverage`` on commit f303528
+=========================  ==================================================================================
