@@ -17,7 +17,7 @@ Each row gives the failing case, its severity, the fix and the test or run that
 covers it. A high severity marks a fault that breaks the function or the
 layout in use, a medium one a fault that shows only under a lane fault, a reset
 or a corner, or as a missed target, and a low one a cost or an inconsistency.
-The status gives what exists and what has run at commit 213597b, as recorded in
+The status gives what exists and what has run at commit c5f4686, as recorded in
 *Feedback controller: verification*. Every bench run named below passed on
 that commit.
 
