@@ -258,8 +258,8 @@ Second reading
      - high
      - E is normalised by both tap powers: a violation is E x 2^16 >
        ``MARGIN`` x PXavg x PYavg, compared exactly. The ratio estimates the
-       square of the loop gain, and the reset value 0x0800 takes a violation at
-       about -15 dB at any level.
+       square of the loop gain at any level. The reset value is 0x8000 (1/2),
+       above the estimate's noise floor on plain traffic.
      - ``+test=level_step`` over a wide range of levels with one ``MARGIN``.
      - ``test=level_step`` passes. The reset ``MARGIN`` has since become
        0x8000 (*Feedback controller: specification*, section Margin check).

@@ -34,8 +34,10 @@ wrappers               -                          ``sram_512x32``, ``sram_256x32
                                                   ``reset_sync``
 =====================  =========================  =================================================================
 
-The size parameter is ``MAC_COUNT`` in ``fc_pkg``: 2, 4 or 8, planned 4. We
-keep to divisors of 32 so that every pass fills every MAC.
+The size parameter is ``MAC_COUNT`` in ``fc_pkg``: 2, 4 or 8. It was planned at
+4 and set to 2 after the trial synthesis, which is the value nearest the size
+estimate (runs, trial synthesis record). We keep to divisors of 32 so that every
+pass fills every MAC.
 
 Number formats
 --------------
@@ -79,10 +81,11 @@ Within an update:
    release decision, ``gain_strobe[b]`` if there was no back-off, and the
    band's primed bit.
 
-At ``MAC_COUNT`` = 4 the capture takes at most 288 lane cycles with a frame mark
-every 32 samples (about 705 core cycles), the correlation 4 x 8 passes of about
-235 cycles (7,520), and the last FFT with its write-back about 1,120, so the
-engine needs about 9,350 cycles of the 10,400-cycle period.
+At ``MAC_COUNT`` = 2 the capture takes at most 288 lane cycles with a frame mark
+every 32 samples (about 705 core cycles), the correlation 4 x 16 passes of about
+229 cycles (about 14,650), and the last FFT with its write-back 1,130, so the
+engine needs about 16,450 cycles of the 17,600-cycle period. At ``MAC_COUNT`` =
+4 the figures are 4 x 8 passes, about 9,380 cycles of 10,400.
 
 Capture
 -------
@@ -272,8 +275,10 @@ cycle  register
 5      attenuation register, which drives ``gain_atten``
 =====  ==============================================================
 
-Five cycles against the limit of six. An assertion in the top level checks that
-the attenuation register reflects an alarm five cycles after its bin.
+Five cycles against the limit of six. Two assertions check the path: one in
+``power_spectrum`` that the alarm register rises four cycles after a bin of the
+last segment that exceeds the threshold, and one in ``gain_controller`` that the
+attenuation register reflects the alarm one cycle later.
 
 Spectrum write-back
 ~~~~~~~~~~~~~~~~~~~
@@ -407,6 +412,7 @@ Verification
 The reference model (``model/``) computes, from the captured windows and the
 register values, every figure that the bench checks: R, averages, tap powers,
 E, the margin decision, the FFT bins, bin sums, alarm, spectrum words and the
-attenuation after each update. It writes the cases under ``tests/cases/``,
+attenuation after each update. ``model/make_cases.py`` uses it to write the
+cases under ``tests/cases/``,
 which the bench (``tb/``) plays on the lanes and checks through the APB and the
 gain port.
