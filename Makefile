@@ -32,8 +32,8 @@ FLOORPLAN_DEPENDENCIES := $(call settings,FLOORPLAN,floorplan) flow/scripts/plan
 	flow/scripts/pins.tcl flow/scripts/macro_place.tcl flow/scripts/blockages.tcl flow/scripts/pdn.tcl
 PLACE_DEPENDENCIES := $(call settings,PLACEMENT,place) flow/scripts/netlist.tcl flow/scripts/lane_fences.tcl \
 	flow/scripts/scan_stitch.tcl flow/scripts/place_hook.tcl flow/scripts/padding.tcl
-CTS_DEPENDENCIES := $(call settings,CLOCK TREE,cts) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/sram_clocks.tcl
-ROUTE_DEPENDENCIES := $(call settings,ROUTING,route)
+CTS_DEPENDENCIES := $(call settings,CLOCK TREE,cts) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/sram_clocks.tcl flow/scripts/shift_hold.tcl
+ROUTE_DEPENDENCIES := $(call settings,ROUTING,route) flow/scripts/route_pre.tcl
 
 .PHONY: synth floorplan place cts route final image check-floorplan check-floorplan-fault ci ci-function ci-early four-state scan-shift signoff clean
 
@@ -87,6 +87,7 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
 # CLOCK TREE
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_DEPENDENCIES)
 	$(ORFS) do-cts
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
 
 # ROUTING
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(ROUTE_DEPENDENCIES)

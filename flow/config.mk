@@ -54,9 +54,15 @@ export PRE_DETAIL_PLACE_TCL = $(SCRIPTS)/padding.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(SCRIPTS)/cts_post.tcl
+export FLOW_SHIFT_SDC_FILE = $(PROJECT_DIR)/flow/constraints/shift.sdc
+# Clusters of up to 30 flops within 80 um gave the shortest core tree of three trials.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 \
+	-sink_clustering_max_diameter 80 -root_buf sky130_fd_sc_hd__clkbuf_16 \
+	-buf_list {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.10
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/route_pre.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export OR_SEED = 1

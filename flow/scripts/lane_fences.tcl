@@ -4,7 +4,8 @@
 # leaves room for the lane clock tree's last buffers and for hold repair once they
 # join the group. The placer diverges on regions here, so the fences are made after
 # global placement and the detailed placer legalizes the flops into them, starting
-# from a spot straight above each flop's own pin.
+# from a spot straight above each flop's own pin. The port buffers move over their
+# pins, just above the fence.
 
 source [file join [file dirname [info script]] plan.tcl]
 source [file join [file dirname [info script]] netlist.tcl]
@@ -12,10 +13,12 @@ set block [ord::get_db_block]
 lassign [plan_boxes] die core keepout
 lassign $core core_x0 core_y0
 
-# Flops whose D the port reaches through port and repair buffers.
+# Flops whose D the port reaches through port and repair buffers; the buffers
+# on the way go in ::lane_buffers.
 proc capture_flops {port_name} {
   set pending [list [[[ord::get_db_block] findBTerm $port_name] getNet]]
   set flops {}
+  set ::lane_buffers {}
   while {[llength $pending] > 0} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -26,6 +29,7 @@ proc capture_flops {port_name} {
       }
       if {[is_buffer_master [[$inst getMaster] getName]]} {
         lappend pending [[$inst findITerm X] getNet]
+        lappend ::lane_buffers $inst
       } elseif {[[$iterm getMTerm] getName] eq "D" && [$inst findITerm SCD] ne "NULL"} {
         lappend flops $inst
       }
@@ -60,6 +64,11 @@ for {set lane 0} {$lane < 4} {incr lane} {
       $inst setLocation $x [plan_dbu [expr {$core_y0 + $row * 2.72}]]
       $group addInst $inst
       incr count
+    }
+    # The port buffer goes straight above the fence, over its pin.
+    foreach buffer $::lane_buffers {
+      $buffer setLocation [expr {$pin_x - [[$buffer getMaster] getWidth] / 2}] \
+        [plan_dbu [expr {$core_y0 + $fence_height + 2.72}]]
     }
   }
   if {$count != 50} {

@@ -1,0 +1,260 @@
+Feedback controller: physical design
+====================================
+
+The block is one flat level in sky130hd with seven OpenRAM macros. The flow is
+OpenROAD-flow-scripts with our own hooks: the floorplan, macro rows, pins,
+blockages, power grid, scan insertion and the lane capture fences are scripts
+under ``flow/scripts`` that find their objects by query, and ``flow/config.mk``
+holds the settings by stage. Everything is built under
+``build/feedback_controller``.
+
+=====================  =============================================================
+command                result
+=====================  =============================================================
+``make synth``         ``results/1_2_yosys.v`` and ``1_synth.odb``
+``make floorplan``     outline, scan swap, pins, macros, blockages, taps, power grid
+``make place``         global placement, lane fences, scan stitch, placement checks
+``make check-floorplan``  the floorplan and scan check on the placed database (CI)
+``make cts``           clock trees and timing repair at both corners
+``make route``         global and detailed routing on met1 to met4
+``make final``         fill, final reports, ``6_final.odb`` and ``6_final.gds``
+=====================  =============================================================
+
+Each stage reruns when its section of ``flow/config.mk`` or one of its scripts
+changes, so a change restarts the flow from the stage that it touches.
+
+Synthesis
+---------
+
+Yosys reads the RTL with ``read_slang`` in the order of ``design.json``. The
+SRAMs and the kit's ``sdlclkp`` are black boxes from their Liberty. We keep the
+hierarchy (``SYNTH_HIERARCHICAL = 1``), so that instance names carry their unit
+and the scripts can find macros and lane flops by path. ``SYNTH_ARGS = -noabc
+-booth`` and an empty ``ADDER_MAP_FILE`` keep the Kogge-Stone adders and the
+Booth multipliers of the coarse pass, which ABC would otherwise map back onto
+ripple chains. The price is a high cell count: the first full synthesis gave
+90,481 cells (634,751 um2), against the plan's estimate of 38,000. This stays
+inside the sign-off bound of 1.5 times the 76,000 cells set in the limits.
+
+Mapping is done against the ss corner (``sky130_fd_sc_hd__ss_100C_1v60``). The
+flow times two corners, slow (ss, 1.60 V, 100 C) and fast (ff, 1.95 V, -40 C).
+The SRAMs have only a typical Liberty, which stands in both corners.
+
+Run-time kit views
+~~~~~~~~~~~~~~~~~~
+
+``flow/platform/sram_views.py`` writes two copies of the OpenRAM views under
+``build/feedback_controller/platform``, since the kit files are not changed and
+not copied into the repository:
+
+* the Liberty without the 0.04 ns ``max_transition`` on the address, mask and
+  control pins, which no cell of the kit can meet (the SDC limits these pins
+  instead),
+* the LEF with ``ANTENNAGATEAREA 0.06`` on every input pin, so that the antenna
+  repair sees the macro gates.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+``flow/scripts/floorplan.py`` reads the synthesized database and sizes the die
+so that standard cells, taps and macros fill 46% of the core less the keep-out
+after global placement. It counts the area that the scan swap adds (each flop
+against its scan twin), the port buffers and timing repair of global placement
+(6% of the logic on the first full run) and the tap cells, one every 28 um of
+each free row. For the first full synthesis:
+
+====================================  ==============
+item                                  area (um2)
+====================================  ==============
+standard cells after synthesis        634,751
+scan swap (9,006 flops)               56,407
+global placement buffers (6%)         41,469
+macros (4 x 284,538 + 3 x 190,713)    1,710,292
+taps (1.64% of the free rows)         about 60,000
+====================================  ==============
+
+The core less the keep-out must therefore hold ((634,751 + 56,407) x 1.06 +
+1,710,292 x 0.984) / (0.46 - 0.0164) = 5.44 mm2. With a die of 1.6:1, a core
+margin of 10.12 um in x and 10.88 um in y, and the keep-out inside the core taken
+off, this gives a die of 3,016.22 x 1,884.96 um and a keep-out of 377.20 um. The
+placed database then measures 45.95%. The plan's first
+estimate (2,760 x 1,725 um) assumed 0.42 mm2 of logic. The generator writes
+``DIE_AREA`` and ``CORE_AREA`` to ``build/feedback_controller/floorplan.mk`` and the
+numbers above to ``floorplan.json``, which the floorplan check reads.
+
+The macros also set a lower bound on the outline: three snapshots and four
+channels must fit west of the keep-out, the north row with five channels must
+fit the core width, and the two rows must leave a logic band of at least 300 um.
+The generator grows the die to that bound and says so if the area alone would
+give less.
+
+Keep-out
+~~~~~~~~
+
+The south-east square of a fifth of the die height is reserved for the
+repeater's sampling-clock PLL. It carries a hard placement blockage and routing
+obstructions on li1 and met1 to met4. The rows end at its west edge, so that no
+tap or filler lands in it. The power grid generator stops its met1 rails and met4
+straps at the obstruction; only the met5 straps of the chip grid cross it.
+
+Macros
+~~~~~~
+
+``flow/scripts/macro_place.tcl`` finds the macros by master and instance path and
+places them in two rows. Every macro edge carries pins (port 0 data on the bottom
+in met4, port 0 controls on the left in met3, ``dout1`` on the top in met4, port 1
+controls on the right in met3), so every edge gets a channel of at least 60 um,
+also toward the die edge and the keep-out. Only R0, MX, MY and R180 are used.
+
+=============  ==========================  ======  ==========================================
+row            macros, west to east        orient  reason
+=============  ==========================  ======  ==========================================
+south          snapshot 0, 1, 2            R0      port 0 (capture writes) faces the lane
+                                                   receivers below, ``dout1`` the logic band
+north          history avg, history last,  MY      port 0 data faces the engine below, port 1
+               spectrum                            controls face the register file in the west,
+                                                   ``dout1`` the window registers in the north
+                                                   channel
+north, east    snapshot 3                  R0      port 0 (capture writes and x reads, 70 pins)
+                                                   faces the logic band
+=============  ==========================  ======  ==========================================
+
+The south row stands on a strip of 200 um for the lane receivers and capture
+writers. The north row leaves a channel of 100 um to the north edge for the APB
+and scan pins. The channels within a row are equal: (2,639.02 - 10.12 - 3 x 683.1)
+/ 4 = 144.9 um in the south row, which ends a channel short of the keep-out, and
+(2,995.98 - 3 x 479.78 - 683.1) / 5 = 174.7 um in the north row. The logic band
+between the rows is 722 um high at snapshot 3. Every macro top edge lies 0.8 um
+above a multiple of 6.9 um (628.70 um in the south row, 1,767.20 um in the north
+row), the offset that routed clean on earlier sky130 blocks.
+
+The vertical channels within each row carry soft placement blockages, so that
+the placer keeps its logic out of them and leaves their mouths to global routing;
+buffers may still go there.
+
+Pins
+~~~~
+
+``flow/scripts/pins.tcl`` places every port on a track: met2 on the north and south
+edges, met3 on the east and west edges.
+
+==========  ===========================================  ==============================================
+edge        ports                                        position
+==========  ===========================================  ==============================================
+south       ``lane_data``, ``lane_frame``, ``lane_clk``  four groups of 26 at 2.76 um, lane 0 westmost;
+                                                         lanes 0 to 2 under their snapshots, lane 3
+                                                         between snapshot 2 and the keep-out. In each
+                                                         group Q[11:0], the clock, I[11:0], the frame
+                                                         bit, so the clock pin is the 13th of 26
+east        ``gain_atten``, ``gain_strobe``              at 4.76 um, band by band from the south,
+                                                         between the keep-out and snapshot 3
+north       APB (``pclk`` in the middle of its group)    at 4.6 um above history avg
+north       ``scan_en``, ``test_mode``, ``scan_in``,     at 4.6 um at the middle of the edge, each
+            ``scan_out``                                 chain's input beside its output
+west        ``rst_n``, ``clk_core``                      in the middle of the logic band
+==========  ===========================================  ==============================================
+
+Lane capture fences
+~~~~~~~~~~~~~~~~~~~
+
+Each lane's 25 rising-edge and 25 falling-edge capture flops are the flops whose D
+the lane's data and frame pins reach through the port buffer. They are kept in an
+exclusive region of 110.4 x 38.08 um (14 rows) centred on the lane's clock pin
+against the south edge, so that every data bit and the clock travel the same
+short distance. The flops fill about a third of the region. The global placer
+diverges on regions in this release (it counts the fixed area of the whole core
+into each region), so ``flow/scripts/lane_fences.tcl`` creates the regions right
+after global placement and moves each flop above its own pin, rising-edge flops in
+the fifth row and falling-edge flops in the tenth. The detailed placer legalizes
+them inside the region. The port buffers move over their pins, just above the
+region.
+
+Power grid
+----------
+
+``flow/scripts/pdn.tcl`` builds one grid for ``VDD`` and ``VSS``:
+
+=======  ==========  ========  ===========================================
+layer    width (um)  pitch     role
+=======  ==========  ========  ===========================================
+met1     0.48        2.72      rails on every row
+met4     1.60        27.14     straps, vias down to the rails
+met5     1.60        27.20     straps, the block's supply pins (chip grid)
+=======  ==========  ========  ===========================================
+
+The SRAM supply rings (``vccd1``, ``vssd1``) have met4 sides; a macro grid joins
+them to the met5 straps that cross each macro, and the core grid keeps its met4
+out of the macros. Global connection rules tie ``VPWR``, ``VPB`` and ``vccd1`` to
+``VDD`` and ``VGND``, ``VNB`` and ``vssd1`` to ``VSS``.
+
+Scan
+----
+
+Swap
+~~~~
+
+``flow/scripts/scan_swap.tcl`` runs after the floorplan and replaces every flop by
+its scan twin of the same function (``dfxtp`` by ``sdfxtp``, ``dfrtp`` by
+``sdfrtp``, ``dfstp`` by ``sdfstp``, ``edfxtp`` by ``sedfxtp`` and so on). Synthesis
+builds the lanes' falling-edge flops, which have no reset, from ``dfxtp`` behind an
+inverter on the lane clock. These become ``sdfrtn_1`` on the lane clock itself, with
+``RESET_B`` tied high, so that every chain sees a real falling-edge flop, and the
+inverter goes. ``SCE`` joins ``scan_en`` at the swap. ``test_mode`` is already in
+the RTL (reset bypass and SRAM deselect), and ``scan_en`` drives the test enable of
+both clock gates.
+
+Chains
+~~~~~~
+
+``flow/scripts/scan_stitch.tcl`` stitches the chains after global placement. It
+traces every flop's clock pin back through buffers, inverters and clock gates to a
+clock port and sorts the flops by domain. No chain crosses a clock, so no lockup
+latch is needed.
+
+=========  =================  ==========================================================
+chain      clock              flops (first full placement)
+=========  =================  ==========================================================
+0 to 3     ``lane_clk[i]``    468 each: the lane's 25 falling-edge capture flops first,
+                              then its rising-edge flops
+4          ``pclk``           68: the APB side of the bridge
+5 to 12    ``clk_core``       865 or 866 each: the core flops split by height into
+                              eight bands of equal count
+=========  =================  ==========================================================
+
+Within a chain the flops follow a serpentine through 40 um strips, west to east and
+back. The falling-edge flops lead the lane chains, so that no captured bit is lost
+on the first shift edge. ``scan_in[i]`` feeds the first flop's ``SCD`` and the last
+flop's ``Q`` replaces the tie that held ``scan_out[i]`` low in the RTL. No chain may
+end on a synchronizer's first stage (the ``meta`` flop of ``sync_bit`` and
+``reset_sync``); the stitch moves another flop to the end where it would.
+
+Checks
+------
+
+The global placement hook fails the flow on any of these, as plain tool commands:
+
+* a constraint in ``flow/constraints/func.sdc`` that matches nothing (the SDC is
+  read again and every "not found" is an error),
+* an unconstrained endpoint, an unclocked register, a combinational loop or a bad
+  generated clock (``check_setup``),
+* a macro that is not fixed, lies outside the core, overlaps another or the
+  keep-out, or is turned by 90 degrees, or a macro supply ring that no met5 via
+  reaches,
+* a supply shape that is not connected (``check_power_grid``) or a supply pin on
+  no net after ``global_connect``.
+
+``tests/check_floorplan.py`` then reads the placed database and prints each item:
+utilization without the keep-out within a point of the floorplan's 46%, the
+keep-out (position, size, hard blockage, routing obstructions, no cells, no signal
+wires, no supply shapes below met5), every port on its edge and layer, lanes in band
+order west of the keep-out with each clock pin in the middle of its group, gain pins
+north of the keep-out, seven macros in R0, MX, MY or R180 without overlap and with
+60 um channels, signal routing on met1 to met4, and the thirteen chains traced from
+``scan_in`` to ``scan_out`` (one clock each, falling-edge flops first in the lane
+chains, no synchronizer first stage at the end, every scan flop on exactly one
+chain, core chains of equal length). ``make check-floorplan-fault`` writes two
+damaged copies of the placed database, one with a macro turned R90 and one with
+``lane_clk[0]`` moved by 20 um, and fails unless the check fails on both.
