@@ -208,8 +208,8 @@ Lesser concerns
      - ``scan_en`` drives the test enable of every ``clock_gate``.
      - Scan shift simulation through every chain, with the gated units
        disabled.
-     - The scan shift run passes through all 13 chains, on a netlist that
-       predates ``MAC_COUNT`` 2. To be repeated.
+     - The scan shift run passes through all 13 chains of the placed
+       ``MAC_COUNT`` = 2 database.
    * - 14
      - In ``shift`` the falling-edge head flop of a lane chain is about 2 mm
        from its scan pin on the north edge, which leaves about 2.3 ns for the

@@ -413,10 +413,10 @@ Sign-off checks of the function
      - passed, 19 of 19 items (commit c5f4686)
    * - coverage
      - 90% of lines and branches over all runs
-     - passed, 3 of 3 items (commit f303528)
+     - passed, 3 of 3 items, 99.9% of lines and 99.5% of branches (after commit bbc365e)
    * - mutants
      - 26 of 30 mutants caught, and 14 of 20 in control logic
-     - passed, 28 of 30 and 15 of 20 (commit f303528)
+     - passed, 29 of 30 and 16 of 20 (after commit bbc365e)
    * - gatesim
      - every run on the synthesized and on the final netlist, from random and
        all-ones starts
@@ -457,33 +457,31 @@ Own checks
      - slew on every clock net
      - not written yet
 
-The four-state run reads ``ID`` 0x46430102 on the RTL and 0x46430104 on the
-netlist, both with 2,666 output checks and no unknown value. The scan shift
-traced 8,867 flops: 468 in each lane chain (25 on the falling edge, placed
-first), 68 in the ``pclk`` chain and 865 or 866 in each of the eight core
-chains.
-
-Both netlist runs come from the synthesis in the build area, which was made before
-``MAC_COUNT`` was set to 2 and before the ringing detector's SRAM read path
-was changed. The netlist reports ``MAC_COUNT`` = 4 and holds four MAC
-instances. Both runs must be repeated on a netlist from the current RTL. The
-three missing checks need the routed layout.
+We ran both checks again on the netlists of the ``MAC_COUNT`` = 2 flow run
+(runs, placement record, build folder ``build/fc_m2``). The four-state run
+passes on the RTL and on the synthesized netlist (``ID`` 0x46430102 on both, no
+unknown control output). The scan shift passes through all 13 chains of the
+placed database: 468 flops in each lane chain (25 on the falling edge, placed
+first), 68 in the ``pclk`` chain and 767 or 768 in each of the eight core
+chains, 8,078 scan flops in all (82 s in Icarus). The three missing checks need
+the routed layout.
 
 Known gaps and weaknesses
 -------------------------
 
-Open mutant survivors (mutants run of commit f303528). Better tests for them
-are being written:
+Mutant survivors after the better tests (mutants run after commit bbc365e: 29 of
+30 caught overall, 16 of 20 in control logic). None of the five left can be
+seen at the ports:
 
-* ``apb_bridge``: the core-alive guard of the request launch,
-* the test pin of the FFT store clock gate,
+* the test pin of the FFT store clock gate: every store flop has its own
+  write enable, so a clock that always runs changes only power,
 * ``update_sequencer``: ``fft_free``, which only ``MAC_COUNT`` = 8 can reach,
-* ``energy_accumulator``: the column fold, which changes E and so shows only
-  near a margin threshold (the feedback case now holds band 3 at that
-  threshold, and mutants have not run on it yet),
-* the chip select of a snapshot SRAM while idle,
-* the reset of a lane FIFO synchronizer,
-* the enable of a snapshot read register.
+  since at 2 a band's correlation outlasts the FFT of the band before it,
+* a snapshot SRAM's port-0 chip select stuck active: the extra idle reads are
+  never captured,
+* a snapshot read register's enable stuck at 1: it reloads the same word,
+* a lane FIFO read-pointer synchronizer that is never reset: the two lane edges
+  that release the lane reset also flush it while the read pointer is still 0.
 
 Not checked at all:
 
@@ -569,5 +567,5 @@ four-state, netlist        the same with ``--netlist`` on the synthesized netlis
                            scripts of commit 213597b
 scan shift                 ``python3 tests/scan_shift/run_scan_shift.py --odb`` on the placed, stitched
                            database of the build area, scripts of commit 213597b
-mutants and coverage       ``signoff run --only mutants,coverage`` on commit f303528
+mutants and coverage       ``signoff run --only mutants,coverage`` after commit bbc365e
 =========================  ==================================================================================
