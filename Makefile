@@ -31,7 +31,7 @@ SYNTH_DEPENDENCIES := $(call settings,SOURCES AND VIEWS|CORNERS|SYNTHESIS,synth)
 FLOORPLAN_DEPENDENCIES := $(call settings,FLOORPLAN,floorplan) flow/scripts/plan.tcl flow/scripts/scan_swap.tcl \
 	flow/scripts/pins.tcl flow/scripts/macro_place.tcl flow/scripts/blockages.tcl flow/scripts/pdn.tcl
 PLACE_DEPENDENCIES := $(call settings,PLACEMENT,place) flow/scripts/netlist.tcl flow/scripts/lane_fences.tcl \
-	flow/scripts/scan_stitch.tcl flow/scripts/place_hook.tcl flow/scripts/padding.tcl
+	flow/scripts/scan_stitch.tcl flow/scripts/place_hook.tcl flow/scripts/padding.tcl flow/scripts/resize_pre.tcl
 CTS_DEPENDENCIES := $(call settings,CLOCK TREE,cts) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/sram_clocks.tcl flow/scripts/shift_hold.tcl
 ROUTE_DEPENDENCIES := $(call settings,ROUTING,route) flow/scripts/route_pre.tcl
 
@@ -81,7 +81,7 @@ $(RESULTS)/2_floorplan.odb: $(BUILD_DIR)/floorplan.mk $(FLOORPLAN_DEPENDENCIES)
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_DEPENDENCIES)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/scripts/resize_pre.tcl
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # CLOCK TREE

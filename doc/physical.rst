@@ -190,6 +190,63 @@ them to the met5 straps that cross each macro, and the core grid keeps its met4
 out of the macros. Global connection rules tie ``VPWR``, ``VPB`` and ``vccd1`` to
 ``VDD`` and ``VGND``, ``VNB`` and ``vssd1`` to ``VSS``.
 
+Clock trees
+-----------
+
+``clk_core`` enters at the west pin, in the middle of the logic band. The pin
+drives a ``clkbuf_16`` placed beside it (``flow/scripts/cts_pre.tcl``); without it
+the port drove the long net to the tree's root itself, 1.2 ns at ss. The tree
+builder then makes an H-tree of ``clkbuf_16`` and ``clkbuf_8`` over clusters of up
+to 30 flops within 80 um, the shortest of the three settings that we tried. The
+two clock gates (MAC array and FFT store, 1,156 and 1,152 flops) get trees of their
+own below the gate.
+
+The SRAM clock pins leave the clock net during tree building, because the builder
+would put the seven macros on a tree of their own and clock them well ahead of the
+registers. ``flow/scripts/sram_clocks.tcl`` then gives each pin a ``clkbuf_8``
+beside the macro edge, fed from the net above the leaf buffer of the nearest
+ungated ``clk_core`` flop, so that the macro sits at the depth of the registers
+around it.
+
+Each lane clock has a local tree from its pin, and ``pclk`` a small one at the
+north edge. Latency at the register clock pins after the tree, from the placement
+parasitics, with one corner loaded at a time:
+
+==============  ==================  ==============  ================
+clock           ss latency (ns)     ss spread (ns)  ff latency (ns)
+==============  ==================  ==============  ================
+``clk_core``    3.46 to 4.80        1.34            1.39 to 1.94
+lane 0 to 2     1.15 to 1.39        0.19            0.46 to 0.57
+lane 3          1.66 to 1.94        0.28            0.66 to 0.77
+``pclk``        0.70 to 0.80        0.10            0.28 to 0.33
+==============  ==================  ==============  ================
+
+The lane trees are inside their budget (3.0 ns, 0.5 ns). The core tree is not: its
+insertion is 1.3 ns over the 3.5 ns target and its spread over twice the 0.6 ns
+target, mostly in the H-tree's six levels from the die centre and in the delay
+buffers that balance the gated branches. A designed trunk along the logic band,
+with the gates and the macro buffers hung on it, is the next step on this tree.
+
+Timing repair
+~~~~~~~~~~~~~
+
+The tree step repairs no timing itself (``SKIP_CTS_REPAIR_TIMING = 1``).
+``flow/scripts/cts_post.tcl`` sets ``::clock_tree_built``, reads the functional SDC
+again, so that the port budgets count from the clock arrival at the registers,
+and repairs setup and then hold at both corners with margins of 0.05 ns and
+0.10 ns. ``flow/scripts/shift_hold.tcl`` then repairs hold under the shift SDC in
+a session of its own (a port delay taken at the mean clock arrival cannot be
+replaced once read), which covers the paths from ``Q`` to ``SCD`` that the
+functional SDC hides. The lane pin nets are kept out of that repair: the shift SDC
+gives them a minimum input delay of 0 against the falling edge, and the delay
+cells that this takes (1.4 ns at ss) broke the functional window's setup by
+0.2 ns at ss.
+
+``scan_en`` and ``test_mode`` are constants in the functional SDC, so the resizer
+would leave ``scan_en`` as one net to all 8,867 scan flops.
+``flow/scripts/resize_pre.tcl`` frees both before ``repair_design``, which then
+builds buffer trees for them.
+
 Scan
 ----
 

@@ -43,10 +43,12 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 
 # PLACEMENT
-export PLACE_DENSITY = 0.56
+# The logic band has room to spare, so cells spread out for the router.
+export PLACE_DENSITY = 0.45
 # The resizer would pick a delay cell as port buffer, which slows every lane bit.
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/place_hook.tcl
+export PRE_RESIZE_TCL = $(SCRIPTS)/resize_pre.tcl
 export PRE_DETAIL_PLACE_TCL = $(SCRIPTS)/padding.tcl
 
 # CLOCK TREE
