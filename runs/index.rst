@@ -8,6 +8,7 @@ run                    stage       WNS (ns)   TNS (ns)    hold      overflow  DR
 =====================  ==========  =========  ==========  ========  ========  =======  ==========  =============================
 trial-synthesis        synthesis   -          -           -         -         -        90,488      :doc:`trial-synthesis`
 placement-mac2         global pl.  -0.69      -19.74      -         -         -        76,961      :doc:`placement-mac2`
+cts-mac2               clock tree  -0.52      -3.12       -         -         -        -           :doc:`cts-mac2`
 =====================  ==========  =========  ==========  ========  ========  =======  ==========  =============================
 
 .. toctree::
@@ -15,3 +16,4 @@ placement-mac2         global pl.  -0.69      -19.74      -         -         - 
 
    trial-synthesis
    placement-mac2
+   cts-mac2
