@@ -12,8 +12,9 @@ OpenRAM SRAMs.
 
 ![Placed layout](runs/layout.png)
 
-**The block is not signed off.** It has been synthesized, placed and put through
-the function checks; routing and the full sign-off run are still open. The
+**The block is not signed off.** It has been synthesized, placed, given its clock trees
+and put through the function checks; routing and the full sign-off run are still
+open. The
 table gives the figures measured so far and the run that made each one.
 
 ## Targets and results
@@ -22,8 +23,9 @@ table gives the figures measured so far and the run that made each one.
 |---|---|---|---|
 | clock | 75 MHz (13.333 ns) at ss, 1.60 V, 100 C | clk_core paths +1.33 ns at global placement, ideal clocks | placement-mac2 |
 | lane inputs | data valid 2.0 ns around each edge | lane_clk3 -0.69 ns (TNS -19.74 ns) at global placement, ideal clocks; to be judged with the lane trees | placement-mac2 |
-| hold at ff, 5% OCV | no violation | not measured: no clock tree on the current netlist | - |
-| clk_core insertion, skew | at most 3.5 ns, 0.6 ns | not measured | - |
+| setup after the clock trees | no violation at ss | WNS -0.52 ns, TNS -3.12 ns in the flow's report, on the core reset release | cts-mac2 |
+| hold at ff, 5% OCV | no violation | not measured by sign-off yet | - |
+| clk_core insertion, skew | at most 3.5 ns, 0.6 ns | latest sink 4.05 ns in the flow's report (missed); skew not yet measured by our own script | cts-mac2 |
 | lane clock insertion, skew | at most 3.0 ns, 0.5 ns | not measured | - |
 | lane data spread | at most 1.0 ns at ss and ff | not measured | - |
 | gain port, APB | 6.0 ns out; 16 ns in, 20 ns out | constrained in `flow/constraints/func.sdc`; early sign-off passes | placement-mac2 |
