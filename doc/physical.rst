@@ -135,14 +135,6 @@ The vertical channels within each row carry soft placement blockages, so that
 the placer keeps its logic out of them and leaves their mouths to global routing;
 buffers may still go there.
 
-Global routing works on tiles of 6.9 um (15 met2 tracks) from the die origin. A
-tile that a macro edge cuts has no capacity across that edge, and the first global
-route overflowed in 104 such tiles along the macro top edges, where cells sat in
-the free part of the tile. The free part of every cut tile around a macro therefore
-carries a hard placement blockage. The top-edge offset of 0.8 um keeps the
-``dout1`` pins (0.53 um below the edge) in the tile above the edge, so that they
-are reached without crossing into the macro.
-
 Pins
 ~~~~
 

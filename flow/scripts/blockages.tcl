@@ -62,25 +62,3 @@ foreach row {{snapshot0 snapshot1 snapshot2} {history_avg history_last spectrum 
   set east [expr {[lindex $row end] eq "snapshot2" ? [lindex $keepout 0] : $core_x1}]
   channel $west $east $row_y0 $row_y1
 }
-
-# MACRO EDGES
-# Global routing works on 6.9 um tiles (15 met2 tracks) from the die origin. A tile
-# that a macro edge cuts has no capacity across that edge, so cells placed in the
-# free part of it overflowed there. The free part of every cut tile gets a hard blockage.
-set tile 6.9
-foreach role [dict keys $slots] {
-  lassign [dict get $slots $role] x y orientation width height
-  set x1 [expr {$x + $width}]
-  set y1 [expr {$y + $height}]
-  set strips [list \
-    [list $x [expr {floor($y / $tile) * $tile}] $x1 $y] \
-    [list $x $y1 $x1 [expr {ceil($y1 / $tile) * $tile}]] \
-    [list [expr {floor($x / $tile) * $tile}] $y $x $y1] \
-    [list $x1 $y [expr {ceil($x1 / $tile) * $tile}] $y1]]
-  foreach strip $strips {
-    lassign $strip sx0 sy0 sx1 sy1
-    if {$sx1 - $sx0 > 0.01 && $sy1 - $sy0 > 0.01} {
-      odb::dbBlockage_create $block {*}[dbu_box $strip]
-    }
-  }
-}
