@@ -17,3 +17,9 @@ cts-mac2               clock tree  -0.52      -3.12       -         -         - 
    trial-synthesis
    placement-mac2
    cts-mac2
+
+The test command (``.ci/run``, which runs ``make ci``) passed on a clean clone
+of commit 2938cd6 with an empty HOME in 26.6 minutes: design, bench, coverage
+and mutants passed, the flow reached global placement, the early run passed
+(lock not applicable outside the project's own checkout), and the floorplan and
+scan check passed.
