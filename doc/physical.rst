@@ -135,6 +135,15 @@ The vertical channels within each row carry soft placement blockages, so that
 the placer keeps its logic out of them and leaves their mouths to global routing;
 buffers may still go there.
 
+Global routing works on tiles of 6.9 um (15 met2 tracks) from the die origin. A
+tile that a macro edge cuts has no capacity across that edge, and the first global
+route overflowed in 104 such tiles along the macro top edges, where cells sat in
+the free part of the tile. The tap step therefore ends the rows 6.9 um short of
+every macro (``flow/scripts/tapcell.tcl``), which keeps the free part of every cut
+tile empty. The top-edge offset of 0.8 um keeps the ``dout1`` pins (0.53 um below
+the edge) in the tile above the edge, so that they are reached without crossing
+into the macro.
+
 Pins
 ~~~~
 
@@ -242,10 +251,11 @@ gives them a minimum input delay of 0 against the falling edge, and the delay
 cells that this takes (1.4 ns at ss) broke the functional window's setup by
 0.2 ns at ss.
 
-``scan_en`` and ``test_mode`` are constants in the functional SDC, so the resizer
-would leave ``scan_en`` as one net to all 8,867 scan flops.
-``flow/scripts/resize_pre.tcl`` frees both before ``repair_design``, which then
-builds buffer trees for them.
+``scan_en`` and ``test_mode`` are constants in the functional SDC, so the port
+buffering skips them and the resizer would leave ``scan_en`` as one net to all
+8,867 scan flops (global routing saw it with 8,870 pins).
+``flow/scripts/resize_pre.tcl`` frees both and gives each a port buffer before
+``repair_design``, which then builds buffer trees for them.
 
 Scan
 ----
