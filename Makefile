@@ -29,7 +29,7 @@ settings = $(shell mkdir -p $(BUILD_DIR)/settings && \
 
 SYNTH_DEPENDENCIES := $(call settings,SOURCES AND VIEWS|CORNERS|SYNTHESIS,synth)
 FLOORPLAN_DEPENDENCIES := $(call settings,FLOORPLAN,floorplan) flow/scripts/plan.tcl flow/scripts/scan_swap.tcl \
-	flow/scripts/pins.tcl flow/scripts/macro_place.tcl flow/scripts/blockages.tcl flow/scripts/pdn.tcl
+	flow/scripts/pins.tcl flow/scripts/macro_place.tcl flow/scripts/blockages.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
 PLACE_DEPENDENCIES := $(call settings,PLACEMENT,place) flow/scripts/netlist.tcl flow/scripts/lane_fences.tcl \
 	flow/scripts/scan_stitch.tcl flow/scripts/place_hook.tcl flow/scripts/padding.tcl flow/scripts/resize_pre.tcl
 CTS_DEPENDENCIES := $(call settings,CLOCK TREE,cts) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/sram_clocks.tcl flow/scripts/shift_hold.tcl

@@ -135,6 +135,15 @@ The vertical channels within each row carry soft placement blockages, so that
 the placer keeps its logic out of them and leaves their mouths to global routing;
 buffers may still go there.
 
+Global routing works on tiles of 6.9 um (15 met2 tracks) from the die origin. A
+tile that a macro edge cuts has no capacity across that edge, and the first global
+route overflowed in 104 such tiles along the macro top edges, where cells sat in
+the free part of the tile. The tap step therefore ends the rows 6.9 um short of
+every macro (``flow/scripts/tapcell.tcl``), which keeps the free part of every cut
+tile empty. The top-edge offset of 0.8 um keeps the ``dout1`` pins (0.53 um below
+the edge) in the tile above the edge, so that they are reached without crossing
+into the macro.
+
 Pins
 ~~~~
 
@@ -215,14 +224,14 @@ parasitics, with one corner loaded at a time:
 ==============  ==================  ==============  ================
 clock           ss latency (ns)     ss spread (ns)  ff latency (ns)
 ==============  ==================  ==============  ================
-``clk_core``    3.46 to 4.80        1.34            1.39 to 1.94
-lane 0 to 2     1.15 to 1.39        0.19            0.46 to 0.57
-lane 3          1.66 to 1.94        0.28            0.66 to 0.77
-``pclk``        0.70 to 0.80        0.10            0.28 to 0.33
+``clk_core``    3.43 to 4.97        1.53            1.38 to 2.00
+lane 0 to 2     1.15 to 1.43        0.19            0.46 to 0.58
+lane 3          1.64 to 2.01        0.37            0.65 to 0.80
+``pclk``        0.71 to 0.80        0.09            0.28 to 0.32
 ==============  ==================  ==============  ================
 
 The lane trees are inside their budget (3.0 ns, 0.5 ns). The core tree is not: its
-insertion is 1.3 ns over the 3.5 ns target and its spread over twice the 0.6 ns
+insertion is 1.5 ns over the 3.5 ns target and its spread over twice the 0.6 ns
 target, mostly in the H-tree's six levels from the die centre and in the delay
 buffers that balance the gated branches. A designed trunk along the logic band,
 with the gates and the macro buffers hung on it, is the next step on this tree.
@@ -242,10 +251,27 @@ gives them a minimum input delay of 0 against the falling edge, and the delay
 cells that this takes (1.4 ns at ss) broke the functional window's setup by
 0.2 ns at ss.
 
-``scan_en`` and ``test_mode`` are constants in the functional SDC, so the resizer
-would leave ``scan_en`` as one net to all 8,867 scan flops.
-``flow/scripts/resize_pre.tcl`` frees both before ``repair_design``, which then
-builds buffer trees for them.
+``scan_en`` and ``test_mode`` are constants in the functional SDC, so the port
+buffering skips them and the resizer would leave ``scan_en`` as one net to all
+8,867 scan flops (global routing saw it with 8,870 pins).
+``flow/scripts/resize_pre.tcl`` frees both and gives each a port buffer before
+``repair_design``, which then builds buffer trees for them.
+
+Routing
+-------
+
+Signals route on met1 to met4 and clocks on met3 and met4; met5 carries only the
+supply. ``flow/scripts/route_pre.tcl`` holds back 35% of met1, 30% of met2 and 10%
+of met3 and met4 for pin access and vias; the placer never sees these values.
+Global routing then finishes with no overflow (22% of the resources used, 5.3 m of
+wire). Antenna repair has five rounds in global routing, against the gate area that
+the run-time SRAM LEFs give the macro inputs.
+
+The incremental reroute after repair still reports one unit of overflow in a tile
+just above the top edge of history last, on a ``dout1`` net, and stops. That tile
+row has no vertical capacity because the macro edge cuts it; the choice is between
+moving the tile grid (``global_route -grid_origin``) so that tile edges meet the
+macro top edges, and stopping the core met4 straps further from the macros.
 
 Scan
 ----

@@ -38,6 +38,7 @@ export POST_FLOORPLAN_TCL = $(SCRIPTS)/scan_swap.tcl
 export IO_CONSTRAINTS = $(SCRIPTS)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(SCRIPTS)/macro_place.tcl
 export POST_MACRO_PLACE_TCL = $(SCRIPTS)/blockages.tcl
+export TAPCELL_TCL = $(SCRIPTS)/tapcell.tcl
 export PDN_TCL = $(SCRIPTS)/pdn.tcl
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4

@@ -1,3 +1,7 @@
-# scan_en and test_mode are constants in the functional SDC, so repair_design would
-# leave scan_en as one net to every scan flop. Freed here, both get buffer trees.
+# scan_en and test_mode are constants in the functional SDC, so the port buffering
+# skipped them and repair_design would leave scan_en as one net to every scan flop.
+# Freed, and given a port buffer each, both get buffer trees from repair_design.
 unset_case_analysis [get_ports {scan_en test_mode}]
+foreach port {scan_en test_mode} {
+  insert_buffer -net $port -buffer_cell sky130_fd_sc_hd__buf_4 -buffer_name ${port}_port_buffer
+}
