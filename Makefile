@@ -133,6 +133,9 @@ four-state: synth
 scan-shift:
 	OPENROAD=$(OPENROAD) $(PYTHON) tests/scan_shift/run_scan_shift.py --odb $(SCAN_ODB)
 
+# The clock reports on a clock-tree or routed database.
+include tests/clock_reports/targets.mk
+
 # SIGN-OFF
 # Every stage to GDS, then the whole sign-off run and the project's own checks.
 # Make goes on after a failed check (-k), so that one run reports every miss.
