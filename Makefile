@@ -21,19 +21,26 @@ ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) "RTL_FILES=$(RTL_FILES)" SDC_FILE=$(abspath $(FLOW_SDC)) \
 	"LIB_FILES=$(KIT_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_MACROS:%=$(SRAM_VIEWS)/%.lib)"
 
-# Each stage reruns when its own section of flow/config.mk or one of its scripts changes.
-settings = $(shell mkdir -p $(BUILD_DIR)/settings && \
-	awk '/^\# [A-Z ]+$$/ {section = substr($$0, 3)} section ~ /^($(1))$$/' flow/config.mk > $(BUILD_DIR)/settings/$(2).new && \
-	(cmp -s $(BUILD_DIR)/settings/$(2).new $(BUILD_DIR)/settings/$(2) || cp $(BUILD_DIR)/settings/$(2).new $(BUILD_DIR)/settings/$(2)) && \
-	echo $(BUILD_DIR)/settings/$(2))
+# Each stage reruns when the content of its inputs changes: its own sections of
+# flow/config.mk, its scripts and, for synthesis, the RTL and the SDC. Dates don't
+# count, so a fresh checkout reuses the results of a build folder that it finds.
+# A missing input leaves a target that has no rule, which stops make.
+stamp = $(shell mkdir -p $(BUILD_DIR)/stamps && \
+	{ awk '/^\# [A-Z ]+$$/ {section = substr($$0, 3)} section ~ /^($(2))$$/' flow/config.mk && sha256sum $(3); } > $(BUILD_DIR)/stamps/$(1).new && \
+	(cmp -s $(BUILD_DIR)/stamps/$(1).new $(BUILD_DIR)/stamps/$(1) || cp $(BUILD_DIR)/stamps/$(1).new $(BUILD_DIR)/stamps/$(1)) && \
+	echo $(BUILD_DIR)/stamps/$(1) || echo missing-input-of-$(1))
 
-SYNTH_DEPENDENCIES := $(call settings,SOURCES AND VIEWS|CORNERS|SYNTHESIS,synth)
-FLOORPLAN_DEPENDENCIES := $(call settings,FLOORPLAN,floorplan) flow/scripts/plan.tcl flow/scripts/scan_swap.tcl \
-	flow/scripts/pins.tcl flow/scripts/macro_place.tcl flow/scripts/blockages.tcl flow/scripts/tapcell.tcl flow/scripts/pdn.tcl
-PLACE_DEPENDENCIES := $(call settings,PLACEMENT,place) flow/scripts/netlist.tcl flow/scripts/lane_fences.tcl \
-	flow/scripts/scan_stitch.tcl flow/scripts/place_hook.tcl flow/scripts/padding.tcl flow/scripts/resize_pre.tcl
-CTS_DEPENDENCIES := $(call settings,CLOCK TREE,cts) flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl flow/scripts/sram_clocks.tcl flow/scripts/shift_hold.tcl
-ROUTE_DEPENDENCIES := $(call settings,ROUTING,route) flow/scripts/route_pre.tcl
+VIEW_DEPENDENCIES := $(call stamp,views,SOURCES AND VIEWS,flow/platform/sram_views.py)
+SYNTH_DEPENDENCIES := $(call stamp,synth,SOURCES AND VIEWS|CORNERS|SYNTHESIS,$(RTL_FILES) design.json \
+	$(FLOW_SDC) $(wildcard flow/constraints/*.tcl))
+FLOORPLAN_DEPENDENCIES := $(call stamp,floorplan,FLOORPLAN,flow/scripts/floorplan.py flow/scripts/plan.tcl \
+	flow/scripts/scan_swap.tcl flow/scripts/pins.tcl flow/scripts/macro_place.tcl flow/scripts/blockages.tcl \
+	flow/scripts/tapcell.tcl flow/scripts/pdn.tcl)
+PLACE_DEPENDENCIES := $(call stamp,place,PLACEMENT,flow/scripts/netlist.tcl flow/scripts/lane_fences.tcl \
+	flow/scripts/scan_stitch.tcl flow/scripts/place_hook.tcl flow/scripts/padding.tcl flow/scripts/resize_pre.tcl)
+CTS_DEPENDENCIES := $(call stamp,cts,CLOCK TREE,flow/scripts/cts_pre.tcl flow/scripts/cts_post.tcl \
+	flow/scripts/sram_clocks.tcl flow/scripts/shift_hold.tcl flow/constraints/shift.sdc)
+ROUTE_DEPENDENCIES := $(call stamp,route,ROUTING,flow/scripts/route_pre.tcl flow/scripts/route_post.tcl)
 
 .PHONY: synth floorplan place cts route final image check-floorplan check-floorplan-fault ci ci-function ci-early four-state scan-shift signoff clean
 
@@ -57,19 +64,19 @@ ci-early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/3_3_place_gp.odb --out $(SIGNOFF_OUT)/early
 
 # KIT VIEWS
-$(SRAM_VIEWS)/%.lef $(SRAM_VIEWS)/%.lib: flow/platform/sram_views.py
+$(SRAM_VIEWS)/%.lef $(SRAM_VIEWS)/%.lib: $(VIEW_DEPENDENCIES)
 	$(PYTHON) flow/platform/sram_views.py --out $(SRAM_VIEWS)
 
 # SYNTHESIS
 # The flow reads the SDC from a copy beside its results, so the files that it sources go there too.
-$(RESULTS)/1_synth.odb: $(RTL_FILES) design.json $(SYNTH_DEPENDENCIES) $(FLOW_SDC) \
+$(RESULTS)/1_synth.odb: $(SYNTH_DEPENDENCIES) \
 		$(SRAM_MACROS:%=$(SRAM_VIEWS)/%.lef) $(SRAM_MACROS:%=$(SRAM_VIEWS)/%.lib)
 	mkdir -p $(RESULTS)
 	cp $(wildcard flow/constraints/*.tcl) $(RESULTS)/
 	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
 # FLOORPLAN
-$(BUILD_DIR)/floorplan.mk: $(RESULTS)/1_synth.odb flow/scripts/floorplan.py
+$(BUILD_DIR)/floorplan.mk: $(RESULTS)/1_synth.odb $(FLOORPLAN_DEPENDENCIES)
 	$(OPENROAD) -python -exit -no_splash flow/scripts/floorplan.py \
 		--odb $(RESULTS)/1_synth.odb --out $(BUILD_DIR)
 
@@ -81,7 +88,7 @@ $(RESULTS)/2_floorplan.odb: $(BUILD_DIR)/floorplan.mk $(FLOORPLAN_DEPENDENCIES)
 $(RESULTS)/3_3_place_gp.odb: $(RESULTS)/2_floorplan.odb $(PLACE_DEPENDENCIES)
 	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
-$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb flow/scripts/resize_pre.tcl
+$(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(PLACE_DEPENDENCIES)
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # CLOCK TREE
@@ -138,10 +145,14 @@ include tests/clock_reports/targets.mk
 
 # SIGN-OFF
 # Every stage to GDS, then the whole sign-off run and the project's own checks.
-# Make goes on after a failed check (-k), so that one run reports every miss.
+# Every check runs even after a miss, so that one run reports them all.
+OWN_CHECKS := check-floorplan four-state scan-shift
+
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/feedback_controller
-	$(MAKE) -k check-floorplan four-state scan-shift SCAN_ODB=$(RESULTS)/6_final.odb
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/feedback_controller || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) SCAN_ODB=$(RESULTS)/6_final.odb || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -67,5 +67,10 @@ export HOLD_SLACK_MARGIN = 0.10
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/route_pre.tcl
-export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+# Antennas are repaired in POST_GLOBAL_ROUTE_TCL, and once more after detailed
+# routing, since each later round costs a whole detailed route.
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/route_post.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 export OR_SEED = 1
