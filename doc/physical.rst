@@ -246,10 +246,8 @@ and repairs setup and then hold at both corners with margins of 0.05 ns and
 0.10 ns. ``flow/scripts/shift_hold.tcl`` then repairs hold under the shift SDC in
 a session of its own (a port delay taken at the mean clock arrival cannot be
 replaced once read), which covers the paths from ``Q`` to ``SCD`` that the
-functional SDC hides. The lane pin nets are kept out of that repair: the shift SDC
-gives them a minimum input delay of 0 against the falling edge, and the delay
-cells that this takes (1.4 ns at ss) broke the functional window's setup by
-0.2 ns at ss.
+functional SDC hides. The lane pins carry the functional window in the shift SDC
+too, so this repair leaves their nets alone (doc/constraints.rst, Shift mode).
 
 ``scan_en`` and ``test_mode`` are constants in the functional SDC, so the port
 buffering skips them and the resizer would leave ``scan_en`` as one net to all
@@ -264,14 +262,16 @@ Signals route on met1 to met4 and clocks on met3 and met4; met5 carries only the
 supply. ``flow/scripts/route_pre.tcl`` holds back 35% of met1, 30% of met2 and 10%
 of met3 and met4 for pin access and vias; the placer never sees these values.
 Global routing then finishes with no overflow (22% of the resources used, 5.3 m of
-wire). Antenna repair has five rounds in global routing, against the gate area that
-the run-time SRAM LEFs give the macro inputs.
+wire).
 
-The incremental reroute after repair still reports one unit of overflow in a tile
-just above the top edge of history last, on a ``dout1`` net, and stops. That tile
-row has no vertical capacity because the macro edge cuts it; the choice is between
-moving the tile grid (``global_route -grid_origin``) so that tile edges meet the
-macro top edges, and stopping the core met4 straps further from the macros.
+Antennas are repaired in ``flow/scripts/route_post.tcl`` after the timing repair at
+global route, in five rounds with a ratio margin of 30%, against the gate area that
+the run-time SRAM LEFs give the macro inputs. About 680 nets break the rule after
+the first route, most on met3. The stock repair in the global route step reroutes
+without allowing overflow, and one unit of overflow in a tile just above the top
+edge of history last, whose vertical capacity the macro edge cuts, stopped the
+step. Our repair allows the overflow and leaves it to the detailed router. One
+more round of repair follows detailed routing (``MAX_REPAIR_ANTENNAS_ITER_DRT``).
 
 Scan
 ----
