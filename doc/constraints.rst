@@ -216,8 +216,8 @@ flops they clear (``clk_core`` and the four lane clocks for ``rst_n``,
 Shift mode
 ----------
 
-Every port except the lane pins is timed with 16 ns on input and 20 ns on
-output of the 40 ns clock, from the mean clock arrival.
+Every port is timed with 16 ns on input and 20 ns on output of the 40 ns
+clock, from the mean clock arrival.
 
 * Each chain's ``scan_in`` and ``scan_out`` are timed against the clock of
   its chain. A lane chain starts with falling-edge flops, and its head flop is
@@ -226,12 +226,11 @@ output of the 40 ns clock, from the mean clock arrival.
   is the scan-input setup of ``sdfrtn_1`` at ss). Against the rising edge only
   2.3 ns would remain.
 * Lane data and frame still reach the D pins of the capture flops, although
-  nothing is captured while shifting. The tester drives them with the
-  functional window, so they carry the ``func`` budgets (``-max 14.276`` and
-  ``-min 2.0`` against both lane clock edges, from the clock pin). With a
-  minimum of 0 against the falling edge, the shift hold repair added 1.4 ns of
-  delay cells to the lane nets at ss, which broke the functional window's setup
-  by 0.2 ns.
+  nothing is captured while shifting. They are timed against the falling edge
+  of their lane clock. The rising-edge capture flops then get half a cycle,
+  20 - 16 - 0.80 = 3.2 ns less 0.46 to 0.67 ns of setup, and the falling-edge
+  flops, which need 0.72 ns, get a whole cycle. Hold on these paths is the
+  pin-to-flop delay itself, since both sides count from the mean arrival.
 * The gain port and the APB ports keep their own clocks.
 
 Derates and design rules

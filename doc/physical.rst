@@ -246,8 +246,11 @@ and repairs setup and then hold at both corners with margins of 0.05 ns and
 0.10 ns. ``flow/scripts/shift_hold.tcl`` then repairs hold under the shift SDC in
 a session of its own (a port delay taken at the mean clock arrival cannot be
 replaced once read), which covers the paths from ``Q`` to ``SCD`` that the
-functional SDC hides. The lane pins carry the functional window in the shift SDC
-too, so this repair leaves their nets alone (doc/constraints.rst, Shift mode).
+functional SDC hides. The lane pin nets are kept out of that repair: the shift SDC
+gives them a minimum input delay of 0 against the falling edge, as the
+specification's shift budgets require, and the delay cells that this takes (1.4 ns
+at ss) broke the functional window's setup by 0.2 ns at ss. The remaining shift
+hold misses on the lane capture flops are listed in the run record.
 
 ``scan_en`` and ``test_mode`` are constants in the functional SDC, so the port
 buffering skips them and the resizer would leave ``scan_en`` as one net to all

@@ -24,18 +24,15 @@ source [file join [file dirname [info script]] common.tcl]
 source /opt/signoff/sdc.tcl
 
 # LANES
-# The scan flops still time D while they shift. The tester drives the lane pins with
-# the functional window, so they get the functional budgets and no hold repair of
-# their own that would break the window at ss.
+# Timed against the falling edge, so that the rising-edge capture flops, which
+# need less setup, get the half cycle after the tester's 16 ns.
 foreach lane {0 1 2 3} {
   set lane_inputs [get_ports "lane_frame\[$lane\]"]
   for {set bit [expr {24 * $lane}]} {$bit < 24 * $lane + 24} {incr bit} {
     lappend lane_inputs [get_ports "lane_data\[$bit\]"]
   }
-  set_input_delay -clock lane_clk$lane -max 14.276 $lane_inputs
-  set_input_delay -clock lane_clk$lane -min 2.0 $lane_inputs
-  set_input_delay -clock lane_clk$lane -clock_fall -add_delay -max 14.276 $lane_inputs
-  set_input_delay -clock lane_clk$lane -clock_fall -add_delay -min 2.0 $lane_inputs
+  set_input_delay {*}[at_mean_arrival lane_clk$lane] -clock_fall -max 16.0 $lane_inputs
+  set_input_delay {*}[at_mean_arrival lane_clk$lane] -clock_fall -min 0.0 $lane_inputs
 }
 
 # APB

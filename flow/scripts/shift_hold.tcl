@@ -12,7 +12,28 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 source [file join [file dirname [info script]] padding.tcl]
 estimate_parasitics -placement
 
+# The lane pins keep their functional window. Shift timing gives them a minimum
+# input delay of 0 against the falling edge, and the delay cells that it would take
+# (1.4 ns at ss) break the window's setup at ss.
+source [file join [file dirname [info script]] netlist.tcl]
+set block [ord::get_db_block]
+set lane_nets {}
+foreach bterm [$block getBTerms] {
+  if {![regexp {^lane_(data|frame)} [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  lappend lane_nets [$net getName]
+  foreach iterm [$net getITerms] {
+    if {[is_buffer_master [[[$iterm getInst] getMaster] getName]]} {
+      lappend lane_nets [[[[$iterm getInst] findITerm X] getNet] getName]
+    }
+  }
+}
+set_dont_touch [get_nets $lane_nets]
+
 repair_timing_helper -hold
+unset_dont_touch [get_nets $lane_nets]
 detailed_placement
 check_placement
 write_db $::env(RESULTS_DIR)/4_cts.odb
