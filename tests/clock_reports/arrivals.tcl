@@ -122,7 +122,7 @@ foreach net $::traced_nets {
   while {[$pins has_next]} {
     set pin [$pins next]
     if {[$pin is_driver] && [dict exists $unannotated [get_full_name $pin]]} {
-      fail "net [get_full_name $net] has no parasitics"
+      fail "net [get_full_name $net] has no parasitics in $parasitics[expr {$spef ne "" ? ", which belongs to another database" : ""}]"
     }
   }
   $pins finish

@@ -26,8 +26,8 @@ proc delay_chain {iterm count} {
 }
 
 # LATE CAPTURE
-# Four delay cells before the rising-edge capture flop of lane_data[0], which
-# is about 3 ns at ss and 1 ns at ff of extra data delay on one bit of lane 0.
+# Four delay cells before the rising-edge capture flop of lane_data[0], about
+# 4.7 ns at ss and 1.5 ns at ff of extra data delay on one bit of lane 0.
 set ::traced_nets {}
 set plant $::env(CLOCK_REPORT_PLANT)
 if {$plant ni {late-capture late-sram-clock}} {
@@ -43,12 +43,12 @@ if {$plant eq "late-capture"} {
   if {$target eq ""} {
     fail "no rising-edge capture flop on lane_data\[0\]"
   }
-  set iterm [sta::sta_to_db_pin $target]
-  delay_chain $iterm 4
+  set target_name [get_full_name $target]
+  delay_chain [sta::sta_to_db_pin $target] 4
 }
 
 # LATE SRAM CLOCK
-# Three delay cells before clk0 of the first macro by name.
+# Three delay cells before clk0 of the first macro by name, about 4.5 ns at ss.
 if {$plant eq "late-sram-clock"} {
   set macros {}
   foreach inst [$block getInsts] {
@@ -64,10 +64,11 @@ if {$plant eq "late-sram-clock"} {
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     fail "[$macro getName] has no connected clk0"
   }
+  set target_name [string map {\\ {}} [$macro getName]]/clk0
   delay_chain $iterm 3
 }
 
 set notes [open $::env(CLOCK_REPORT_OUT) w]
-puts $notes "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+puts $notes $target_name
 close $notes
 write_db $::env(CLOCK_REPORT_WRITE)
