@@ -33,7 +33,8 @@ set lines 0
 
 # LANES
 # Each capture flop with its data delays from the pin (rise and fall, late and
-# early) and its clock arrival on the active edge from the lane clock pin.
+# early) and its clock arrival on the active edge from the lane clock pin. The
+# lane clock's network is walked only for the parasitics check below.
 if {$::env(CLOCK_REPORT_WHAT) eq "lanes"} {
   for {set lane 0} {$lane < 4} {incr lane} {
     set names [list "lane_frame\[$lane\]"]
@@ -41,6 +42,7 @@ if {$::env(CLOCK_REPORT_WHAT) eq "lanes"} {
       lappend names "lane_data\[$bit\]"
     }
     set clock_port "lane_clk\[$lane\]"
+    clock_sinks $clock_port
     foreach name $names {
       lassign [capture_pins $name] captures others
       foreach pin $others {

@@ -74,6 +74,9 @@ def report(args):
                 low = min(sink["late"] for sink in group)
                 high = max(sink["late"] for sink in group)
                 print(f"  {name:16} {len(group):5}  {figure(low)} to {figure(high)} ns, spread {figure(high - low)}")
+        leaves = [sink["late"] for sink in sinks if sink["kind"] != "gate"]
+        print(f"  {'without gates':16} {len(leaves):5}  {figure(min(leaves))} to {figure(max(leaves))} ns, "
+              f"spread {figure(max(leaves) - min(leaves))}")
         for sink in sorted(sinks, key=lambda sink: sink["pin"]):
             if sink["kind"] != "register":
                 print(f"  {sink['pin']}  {figure(sink['late'])} ns ({sink['edge']})")

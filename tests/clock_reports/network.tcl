@@ -113,8 +113,10 @@ proc capture_pins {port_name} {
     foreach pin [net_loads $net] {
       if {[is_buffer $pin]} {
         set next [[clock_passes_to $pin] net]
-        lappend pending $next
-        lappend ::traced_nets $next
+        if {$next ne "NULL"} {
+          lappend pending $next
+          lappend ::traced_nets $next
+        }
       } elseif {[[$pin liberty_port] name] eq "D" && [data_pin_clock $pin] ne ""} {
         lappend captures $pin
       } else {
@@ -126,10 +128,11 @@ proc capture_pins {port_name} {
 }
 
 # CLOCK SINKS
-# The tree builder's dummy loads (clkload*) leave their outputs open, which ends
-# the walk there. Every clock input on the clock's network from its port, as {pin kind edge}.
-# Buffers, inverters and clock gates pass the clock on; a clock gate's own clock
-# pin is a sink too. A load that is none of these stops the report.
+# Every clock input on the clock's network from its port, as {pin kind edge}.
+# Buffers, inverters and clock gates pass the clock on, and a clock gate's own
+# clock pin is a sink too. A load that is none of these stops the report. The
+# tree builder's dummy loads (clkload*) leave their outputs open, which ends the
+# walk there.
 proc clock_sinks {port_name} {
   set pending [list [port_net $port_name]]
   set sinks {}

@@ -135,7 +135,8 @@ def read_table(path):
         record = dict(zip(RECORDS[kind], fields[1:]))
         for name in TIMES & record.keys():
             if record[name] == "none":
-                raise CannotRun(f"no {name.replace('_', ' ')} arrival at {record['pin']} ({path.name} line {number})")
+                pin = record["clock_pin"] if name.startswith("clock") else record["pin"]
+                raise CannotRun(f"no {name.replace('_', ' ')} arrival at {pin} ({path.name} line {number})")
             try:
                 record[name] = float(record[name])
             except ValueError:
