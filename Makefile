@@ -146,7 +146,7 @@ include tests/clock_reports/targets.mk
 # SIGN-OFF
 # Every stage to GDS, then the whole sign-off run and the project's own checks.
 # Every check runs even after a miss, so that one run reports them all.
-OWN_CHECKS := check-floorplan four-state scan-shift
+OWN_CHECKS := check-floorplan four-state scan-shift lane-report clock-tree-report
 
 signoff: final
 	status=0; \

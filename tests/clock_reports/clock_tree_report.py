@@ -12,6 +12,8 @@ KINDS = {"register": "registers", "gate": "clock gates", "macro": "SRAM clock pi
 
 
 def tree_figures(clock, sinks):
+    # A clock gate's own pin is a point inside the tree, not a sink: its registers are.
+    sinks = [sink for sink in sinks if sink["kind"] != "gate"]
     if not sinks:
         raise CannotRun(f"no sink traced on {clock}")
     die_if_no_tree(clock, max(sink["stages"] for sink in sinks))
@@ -62,8 +64,8 @@ def report(args):
     print(f"Target for clk_core at {JUDGED_CORNER}: insertion at most {INSERTION_LIMIT} ns and skew at most "
           f"{SKEW_LIMIT} ns over every sink. The ff figures and pclk are for information.")
     print("Arrival is the late arrival of the sink's active edge from the clock pin, counted from the edge at the "
-          "pin, so the delay of the SDC's driving cell into the pin is part of it. A clock gate's own clock pin is a "
-          "sink, and its registers are sinks behind it.")
+          "pin, so the delay of the SDC's driving cell into the pin is part of it. The sinks are the register and "
+          "SRAM clock pins. A clock gate's own clock pin is inside the tree and is listed below only for information.")
 
     print()
     for corner, sinks in details:
