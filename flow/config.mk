@@ -59,6 +59,8 @@ export PRE_CTS_TCL = $(SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(SCRIPTS)/cts_post.tcl
 export FLOW_SHIFT_SDC_FILE = $(PROJECT_DIR)/flow/constraints/shift.sdc
 # Clusters of up to 30 flops within 80 um gave the shortest core tree of three trials.
+# cts_pre.tcl adds -clk_nets with the core trunk's taps, the gated nets, the lanes and
+# pclk, so that the builder makes only the local trees and leaves the trunk as placed.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 \
 	-sink_clustering_max_diameter 80 -root_buf sky130_fd_sc_hd__clkbuf_16 \
 	-buf_list {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}

@@ -1,3 +1,75 @@
+source [file join [file dirname [info script]] netlist.tcl]
+
+# FLOPS ABOVE THE LEAVES
+# The builder leaves a flop that forms a cluster of its own on a tree buffer above the
+# leaves, which clocks it a level early (0.5 ns at ss). Such a flop joins the nearest
+# leaf of its own tree. Dummy loads have no output net and do not count as buffers.
+proc tree_root {net roots} {
+  while {[$net getName] ni $roots} {
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_buffer_master [[[$driver getInst] getMaster] getName]]} {
+      return ""
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return [$net getName]
+}
+
+set leaves [dict create]
+set strays {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![is_buffer_master [[$inst getMaster] getName]] || [$inst findITerm X] eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set flops {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set output [[$iterm getInst] findITerm X]
+    if {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend flops $iterm
+    } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
+      incr buffers
+    }
+  }
+  if {[llength $flops] == 0} {
+    continue
+  }
+  set root [tree_root $net $::core_trunk_nets]
+  if {$root eq ""} {
+    continue
+  }
+  if {$buffers == 0} {
+    dict lappend leaves $root [list {*}[$inst getLocation] $net]
+  } else {
+    foreach iterm $flops {
+      lappend strays [list $root $iterm]
+    }
+  }
+}
+foreach stray $strays {
+  lassign $stray root iterm
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_distance 1e18
+  foreach leaf [dict get $leaves $root] {
+    set distance [expr {abs([lindex $leaf 0] - $x) + abs([lindex $leaf 1] - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best [lindex $leaf 2]
+    }
+  }
+  $iterm disconnect
+  $iterm connect $best
+}
+utl::info FLW 964 "[llength $strays] flops moved from tree buffers to leaves"
+
 source [file join [file dirname [info script]] sram_clocks.tcl]
 global_connect
 

@@ -16,21 +16,17 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 
-# CORE CLOCK ROOT
-# The pin drives a clock buffer right beside it, so that the tree starts at the west
-# edge with a strong driver instead of a long port net (1.2 ns at ss on the first trial).
-set block [ord::get_db_block]
-set port [$block findBTerm clk_core]
-set port_net [$port getNet]
-set root_net [odb::dbNet_create $block clk_core_root]
-$root_net setSigType CLOCK
-foreach iterm [$port_net getITerms] {
-  $iterm disconnect
-  $iterm connect $root_net
+source [file join [file dirname [info script]] core_trunk.tcl]
+
+# TREE NETS
+# The builder makes trees only below the listed nets, so that the trunk stays as built.
+set tree_nets $::core_trunk_nets
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    set net [[[ord::get_db_block] findBTerm [get_full_name $source]] getNet]
+    if {[$net getName] ne "clk_core"} {
+      lappend tree_nets [$net getName]
+    }
+  }
 }
-set root [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__clkbuf_16] clk_core_root_buffer]
-[$root findITerm A] connect $port_net
-[$root findITerm X] connect $root_net
-set pin_box [[lindex [$port getBPins] 0] getBBox]
-$root setLocation [expr {[[$block getCoreArea] xMin] + 2000}] [$pin_box yMin]
-$root setPlacementStatus PLACED
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $tree_nets]]]
