@@ -202,13 +202,36 @@ out of the macros. Global connection rules tie ``VPWR``, ``VPB`` and ``vccd1`` t
 Clock trees
 -----------
 
-``clk_core`` enters at the west pin, in the middle of the logic band. The pin
-drives a ``clkbuf_16`` placed beside it (``flow/scripts/cts_pre.tcl``); without it
-the port drove the long net to the tree's root itself, 1.2 ns at ss. The tree
-builder then makes an H-tree of ``clkbuf_16`` and ``clkbuf_8`` over clusters of up
-to 30 flops within 80 um, the shortest of the three settings that we tried. The
-two clock gates (MAC array and FFT store, 1,156 and 1,152 flops) get trees of their
-own below the gate.
+``clk_core`` enters at the west pin, in the middle of the logic band, and runs east
+as a designed trunk (``flow/scripts/core_trunk.tcl``, called from
+``flow/scripts/cts_pre.tcl``):
+
+* The pin drives a ``clkbuf_16`` beside it. Its net runs 1.74 mm east along the
+  middle of the band and feeds two spine drivers, three branch buffers and the MAC
+  array's clock gate.
+* The band is split into two halves of equal width, each with a spine of about
+  1.2 to 1.3 mm. The west spine driver sits in the middle of its spine and the east
+  one at the west end of its own, where the root net ends.
+* Sixteen ``clkbuf_16`` taps stand on the trunk line. Each drives 256 flops grouped
+  by x, so the taps are 110 to 390 um apart. Below each tap the tree builder makes
+  only a local tree: a root buffer, one H-tree level and leaves of up to 30 flops
+  within 80 um (``clock_tree_synthesis -clk_nets`` with the tap nets).
+* Three branch buffers on the root net drop down the nearest channels to the south
+  and north strips of logic, each to a tap at the channel mouth.
+* Both clock gates are placed in the middle of their registers. Their enable nets
+  get a ``buf_4`` beside the driver and one every 300 um, since nothing repairs slew
+  after the tree. The FFT store gate lies beyond the east end of the root net and
+  has a root buffer of its own at the pin and a feed buffer.
+* The root, spine, branch and gate feed nets carry a non-default rule at double
+  width and spacing on met3 (east and west) and met4 (the channel drops).
+
+At ss the stages take about 0.68 ns (root), 0.82 ns (spine), 0.41 ns (tap) and
+1.0 to 1.4 ns (local tree). The tree builder moves each listed net's driver to the
+middle of its sinks, by up to 1.4 mm for one branch buffer, so every trunk buffer
+is placed on free row sites and fixed. It also leaves a flop that forms a cluster
+on its own on a buffer above the leaves, about 0.5 ns early, and
+``flow/scripts/cts_post.tcl`` moves such flops to the nearest leaf of their own
+tree.
 
 The SRAM clock pins leave the clock net during tree building, because the builder
 would put the seven macros on a tree of their own and clock them well ahead of the
@@ -218,23 +241,26 @@ ungated ``clk_core`` flop, so that the macro sits at the depth of the registers
 around it.
 
 Each lane clock has a local tree from its pin, and ``pclk`` a small one at the
-north edge. Latency at the register clock pins after the tree, from the placement
-parasitics, with one corner loaded at a time:
+north edge. Latency at the register and SRAM clock pins after the tree, from the
+placement parasitics, with one corner loaded at a time (the stock H-tree of the
+first placement in the last column):
 
-==============  ==================  ==============  ================
-clock           ss latency (ns)     ss spread (ns)  ff latency (ns)
-==============  ==================  ==============  ================
-``clk_core``    3.43 to 4.97        1.53            1.38 to 2.00
-lane 0 to 2     1.15 to 1.43        0.19            0.46 to 0.58
-lane 3          1.64 to 2.01        0.37            0.65 to 0.80
-``pclk``        0.71 to 0.80        0.09            0.28 to 0.32
-==============  ==================  ==============  ================
+=================================  ================  ==========  ===============  ============
+sinks                              ss latency (ns)   ss spread   ff latency (ns)  stock, ss
+=================================  ================  ==========  ===============  ============
+``clk_core`` ungated (4,619)       3.00 to 3.46      0.46        1.21 to 1.40     4.05 to 4.97
+MAC gate subtree (1,156)           3.07 to 3.33      0.26        1.20 to 1.31     4.35 to 4.95
+FFT store gate subtree (1,152)     3.25 to 3.40      0.15        1.30 to 1.36     4.66 to 4.81
+SRAM clock pins (14)               3.00 to 3.35      0.35        1.20 to 1.33     3.80 to 4.86
+lane 0 to 2                        1.27 to 1.43      0.07        0.51 to 0.58     same
+lane 3                             1.82 to 2.01      0.20        0.72 to 0.80     same
+``pclk``                           0.78 to 0.80      0.02        0.32             same
+=================================  ================  ==========  ===============  ============
 
-The lane trees are inside their budget (3.0 ns, 0.5 ns). The core tree is not: its
-insertion is 1.5 ns over the 3.5 ns target and its spread over twice the 0.6 ns
-target, mostly in the H-tree's six levels from the die centre and in the delay
-buffers that balance the gated branches. A designed trunk along the logic band,
-with the gates and the macro buffers hung on it, is the next step on this tree.
+The core tree then meets its targets (3.5 ns insertion, 0.6 ns skew over every
+register and SRAM clock pin), and the lane trees theirs (3.0 ns, 0.5 ns). These
+figures use placement parasitics, with met3 resistance for every clock net. The
+routed figures are in the run records.
 
 Timing repair
 ~~~~~~~~~~~~~
