@@ -148,10 +148,11 @@ include tests/clock_reports/targets.mk
 # Every stage to GDS, then the whole sign-off run and the project's own checks.
 # Every check runs even after a miss, so that one run reports them all.
 OWN_CHECKS := check-floorplan four-state scan-shift lane-report clock-tree-report
+SIGNOFF_ARGS ?=
 
 signoff: final
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/feedback_controller || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/feedback_controller || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) SCAN_ODB=$(RESULTS)/6_final.odb || status=1; \
 	exit $$status
 

@@ -70,9 +70,9 @@ export HOLD_SLACK_MARGIN = 0.10
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(SCRIPTS)/route_pre.tcl
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
-# Antennas are repaired in POST_GLOBAL_ROUTE_TCL, and once more after detailed
-# routing, since each later round costs a whole detailed route.
+# Antennas are repaired in POST_GLOBAL_ROUTE_TCL, and in up to three rounds after
+# detailed routing, each of which reroutes the changed nets.
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = $(SCRIPTS)/route_post.tcl
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export OR_SEED = 1

@@ -29,6 +29,12 @@ max_slew_ns = 0.75
 name = ["*u_macro/addr0", "*u_macro/addr1", "*u_macro/wmask0"]
 reason = "the SRAM Liberty limits these inputs to 0.04 ns, which no standard cell can drive; they are held to the SDC's 0.75 ns, and the SRAM tables are flat beyond 0.04 ns"
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]", "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]", "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]", "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "APB addresses are word aligned, so paddr[1:0] are not decoded (interface note, APB), and no writable register is wider than 16 bits, so pwdata[31:16] are never stored"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"

@@ -73,6 +73,58 @@ utl::info FLW 964 "[llength $strays] flops moved from tree buffers to leaves"
 source [file join [file dirname [info script]] sram_clocks.tcl]
 global_connect
 
+# LANE TREE NAMES
+# The tree builder names its buffers and nets after the port, as in
+# clknet_leaf_0_lane_clk[0]. In the written netlist such a name reads as a bus bit,
+# and sign-off then found no parasitics on any net of the lane trees, so the index
+# becomes a suffix. The port nets keep their names.
+set block [ord::get_db_block]
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+  set name [$object getName]
+  if {![regsub -all {lane_clk\[([0-3])\]} $name {lane_clk_\1} new_name]} {
+    continue
+  }
+  if {[string match "*dbNet*" $object] && [llength [$object getBTerms]] > 0} {
+    continue
+  }
+  $object rename $new_name
+  incr renamed
+}
+utl::info FLW 965 "$renamed lane tree buffers and nets renamed"
+
+# SCAN INPUT BUFFERS
+# The chains are stitched after the port buffers, so a scan input can reach its
+# first flop with no buffer between.
+set buffer_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+foreach bterm [$block getBTerms] {
+  if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getInst] getMaster] ne $buffer_master} {
+      lappend loads $iterm
+    }
+  }
+  if {[llength $loads] == 0} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master scan_in_${chain}_buffer]
+  set buffered_net [odb::dbNet_create $block scan_in_${chain}_buffered]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $buffered_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $buffered_net
+  $buffer setLocation {*}[[[lindex $loads 0] getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 966 "scan_in\[$chain\] buffered before [llength $loads] loads"
+}
+global_connect
+
 # TIMING REPAIR ON THE BUILT TREE
 # The SDC is read again with the tree built, so that port budgets count from the clock arrival at the registers.
 set ::clock_tree_built 1
