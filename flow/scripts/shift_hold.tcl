@@ -34,6 +34,12 @@ set_dont_touch [get_nets $lane_nets]
 
 repair_timing_helper -hold
 unset_dont_touch [get_nets $lane_nets]
+
+# The lane pins are then repaired alone, with a small margin. Their shift hold
+# misses were 40 ps at ff on the first routed run, and a small margin keeps the
+# added delay well inside the 1.2 ns of setup slack that the functional window
+# leaves at ss.
+repair_timing -hold -hold_margin 0.03 -verbose
 detailed_placement
 check_placement
 write_db $::env(RESULTS_DIR)/4_cts.odb
