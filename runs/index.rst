@@ -1,7 +1,7 @@
 Runs
 ====
 
-One row per run that decided something. Slack figures are at ss (ss_100C_1v60, max RC) unless a row says otherwise.
+One row per run that decided something. Slack figures are at ss (ss_100C_1v60, max RC) unless a row says otherwise. The hold column is the worst hold slack over modes and corners, and the cells column counts the placed cells from the clock tree on. Rows from the sign-off stage are signoff's own figures.
 
 =====================  ==========  =========  ==========  ========  ========  =======  ==========  =============================
 run                    stage       WNS (ns)   TNS (ns)    hold      overflow  DRC      cells       record
@@ -9,6 +9,7 @@ run                    stage       WNS (ns)   TNS (ns)    hold      overflow  DR
 trial-synthesis        synthesis   -          -           -         -         -        90,488      :doc:`trial-synthesis`
 placement-mac2         global pl.  -0.69      -19.74      -         -         -        76,961      :doc:`placement-mac2`
 cts-mac2               clock tree  -0.52      -3.12       -         -         -        -           :doc:`cts-mac2`
+route-stock            sign-off    +0.95      0           -0.040    0         0        87,143      :doc:`route-stock`
 =====================  ==========  =========  ==========  ========  ========  =======  ==========  =============================
 
 .. toctree::
@@ -17,6 +18,7 @@ cts-mac2               clock tree  -0.52      -3.12       -         -         - 
    trial-synthesis
    placement-mac2
    cts-mac2
+   route-stock
 
 The test command (``.ci/run``, which runs ``make ci``) passed on a clean clone
 of commit 2938cd6 with an empty HOME in 26.6 minutes: design, bench, coverage
