@@ -12,6 +12,8 @@ cts-mac2               clock tree  -0.52      -3.12       -         -         - 
 route-stock            sign-off    +0.95      0           -0.040    0         0        87,143      :doc:`route-stock`
 =====================  ==========  =========  ==========  ========  ========  =======  ==========  =============================
 
+The RTL is frozen at commit e2a06bf (:doc:`rtl-freeze`).
+
 .. toctree::
    :hidden:
 
@@ -19,6 +21,7 @@ route-stock            sign-off    +0.95      0           -0.040    0         0 
    placement-mac2
    cts-mac2
    route-stock
+   rtl-freeze
 
 The test command (``.ci/run``, which runs ``make ci``) passed on a clean clone
 of commit 2938cd6 with an empty HOME in 26.6 minutes: design, bench, coverage
