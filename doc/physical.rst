@@ -273,10 +273,17 @@ and repairs setup and then hold at both corners with margins of 0.05 ns and
 a session of its own (a port delay taken at the mean clock arrival cannot be
 replaced once read), which covers the paths from ``Q`` to ``SCD`` that the
 functional SDC hides. The lane pin nets are kept out of that repair: the shift SDC
-gives them a minimum input delay of 0 against the falling edge, as the
-specification's shift budgets require, and the delay cells that this takes (1.4 ns
-at ss) broke the functional window's setup by 0.2 ns at ss. The remaining shift
-hold misses on the lane capture flops are listed in the run record.
+gives them a minimum input delay of 0 from the mean clock arrival, as the
+specification's shift budgets require, and the delay cells that a 0.10 ns margin
+takes (1.4 ns at ss) broke the functional window's setup by 0.2 ns at ss. A second
+repair then takes the lane pins alone with a margin of 0.03 ns. Their misses are
+tens of picoseconds at ff, and the window leaves 1.23 ns of setup slack at ss.
+
+The tree step also renames the lane tree buffers and nets, which the tree builder
+names after the port (``clknet_leaf_0_lane_clk[0]``). Such a name reads as a bus
+bit in the written netlist, and sign-off then found no parasitics on the lane
+trees. Every ``scan_in`` port gets a ``buf_4`` there too, since the chains are
+stitched after the port buffers.
 
 ``scan_en`` and ``test_mode`` are constants in the functional SDC, so the port
 buffering skips them and the resizer would leave ``scan_en`` as one net to all
