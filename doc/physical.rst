@@ -306,8 +306,16 @@ the run-time SRAM LEFs give the macro inputs. About 680 nets break the rule afte
 the first route, most on met3. The stock repair in the global route step reroutes
 without allowing overflow, and one unit of overflow in a tile just above the top
 edge of history last, whose vertical capacity the macro edge cuts, stopped the
-step. Our repair allows the overflow and leaves it to the detailed router. One
-more round of repair follows detailed routing (``MAX_REPAIR_ANTENNAS_ITER_DRT``).
+step. Our repair allows the overflow and leaves it to the detailed router. The
+diodes load their nets, and on the first routed run 305 diode pins broke the
+0.75 ns slew limit at ss, so the design rules are repaired once more after the
+antenna repair and the changed nets are routed again. Up to three rounds of
+antenna repair follow detailed routing (``MAX_REPAIR_ANTENNAS_ITER_DRT``); one
+round left seven nets over the rule, most of them on SRAM address pins.
+
+Detailed routing converged from 49,954 violations after the first iteration to
+none after nine, in 45 minutes on eight threads (runs/route-stock.rst). Most of
+the early violations are met1 shorts, since met1 carries 41% of the wire.
 
 Scan
 ----
