@@ -306,12 +306,17 @@ the run-time SRAM LEFs give the macro inputs. About 680 nets break the rule afte
 the first route, most on met3. The stock repair in the global route step reroutes
 without allowing overflow, and one unit of overflow in a tile just above the top
 edge of history last, whose vertical capacity the macro edge cuts, stopped the
-step. Our repair allows the overflow and leaves it to the detailed router. The
-diodes load their nets, and on the first routed run 305 diode pins broke the
-0.75 ns slew limit at ss, so the design rules are repaired once more after the
-antenna repair and the changed nets are routed again. Up to three rounds of
-antenna repair follow detailed routing (``MAX_REPAIR_ANTENNAS_ITER_DRT``); one
-round left seven nets over the rule, most of them on SRAM address pins.
+step. Our repair allows the overflow and leaves it to the detailed router. It
+runs on placement parasitics, because with the stage's global-route parasitics it
+stopped after its last round with EST-0104 (inconsistent parasitics state) on the
+trunk tree. Up to three rounds of antenna repair follow detailed routing
+(``MAX_REPAIR_ANTENNAS_ITER_DRT``); one round left seven nets over the rule, most
+of them on SRAM address pins.
+
+The diodes load their nets, and on the first routed run 305 diode pins broke the
+0.75 ns slew limit at ss. A design-rule repair after the antenna repair, with an
+incremental reroute, crashed the global route step (signal 11), so it is not in
+the flow, and the slew stays a listed miss.
 
 Detailed routing converged from 49,954 violations after the first iteration to
 none after nine, in 45 minutes on eight threads (runs/route-stock.rst). Most of
