@@ -86,8 +86,9 @@ Causes and fixes for the next pass
   bus bit, so sign-off found no parasitics for these nets and could not run power
   and IR. ``flow/scripts/cts_post.tcl`` now renames them to ``lane_clk_0``.
 * The diodes were added after the last design-rule repair, and nets with several
-  of them broke the slew limit. ``route_post.tcl`` repairs the design rules again
-  after the antenna repair, and up to three antenna rounds follow detailed routing.
+  of them broke the slew limit. A repair after the antenna repair was tried on the
+  next pass and crashed the global route step, so only the antenna rounds after
+  detailed routing grew, from one to up to three.
 * The chains are stitched after the port buffers were placed, which left the scan
   inputs on their first flop directly. Every ``scan_in`` now gets a ``buf_4``.
 * The shift SDC times the lane pins with a minimum of 0 from the mean clock
