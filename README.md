@@ -10,33 +10,36 @@ results through a 32-bit APB3 slave. The block is one flat level,
 `feedback_controller`, in sky130hd at 75 MHz (ss, 1.60 V, 100 C), with seven
 OpenRAM SRAMs.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-**The block is not signed off.** It has been synthesized, placed, given its clock trees
-and put through the function checks; routing and the full sign-off run are still
-open. The
-table gives the figures measured so far and the run that made each one.
+**The block is not signed off.** It has been taken to a routed GDS, and the whole
+`signoff run` has reached its verdict on it: SIGNOFF FAIL in the run route-stock
+(runs/route-stock.rst), with DRC, LVS, gate-level simulation, equivalence and setup
+passing and the misses listed in `signoff/pending`. The RTL is frozen
+(runs/rtl-freeze.rst). The table gives each figure with the run that made it.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 75 MHz (13.333 ns) at ss, 1.60 V, 100 C | clk_core paths +1.33 ns at global placement, ideal clocks | placement-mac2 |
-| lane inputs | data valid 2.0 ns around each edge | lane_clk3 -0.69 ns (TNS -19.74 ns) at global placement, ideal clocks; to be judged with the lane trees | placement-mac2 |
-| setup after the clock trees | no violation at ss | WNS -0.52 ns, TNS -3.12 ns in the flow's report, on the core reset release | cts-mac2 |
-| hold at ff, 5% OCV | no violation | not measured by sign-off yet | - |
-| clk_core insertion, skew | at most 3.5 ns, 0.6 ns | latest sink 4.05 ns in the flow's report (missed); skew not yet measured by our own script | cts-mac2 |
-| lane clock insertion, skew | at most 3.0 ns, 0.5 ns | not measured | - |
-| lane data spread | at most 1.0 ns at ss and ff | not measured | - |
-| gain port, APB | 6.0 ns out; 16 ns in, 20 ns out | constrained in `flow/constraints/func.sdc`; early sign-off passes | placement-mac2 |
-| utilization | 46% at start | 45% after global placement (46% planned by the floorplan) | placement-mac2 |
-| keep-out, pin sides, macro orientation, scan chains | requirements' floorplan | floorplan check passes: 13 chains, keep-out empty | placement-mac2 |
-| static IR drop | at most 3% per rail | not measured | - |
+| clock | 75 MHz (13.333 ns) at ss, 1.60 V, 100 C | func setup +0.95 ns at ss, +1.37 ns at tt, +1.42 ns at ff | route-stock |
+| hold, 5% OCV | no violation in any mode and corner | func +0.32 / +0.15 / +0.09 ns at ss / tt / ff; shift -0.040 ns at ff and -0.018 ns at tt on 100 lane endpoints (missed) | route-stock |
+| lane inputs | data valid 2.0 ns around each edge | lane setup +1.23 ns at ss; func hold met | route-stock |
+| clk_core insertion, skew | at most 3.5 ns, 0.6 ns at ss | stock tree 4.97 ns and 1.17 ns (missed, placement parasitics); designed trunk 3.46 ns and 0.46 ns at placement | cts-mac2, physical note |
+| lane clock insertion, skew, data spread | at most 3.0, 0.5 and 1.0 ns at ss and ff | at most 2.00, 0.35 and 0.02 ns at ss on the stock tree (placement parasitics) | clock reports on cts-mac2 |
+| port skew at port registers | signoff's limits | clk_core 0.60 ns at ss against 0.5 (missed) | route-stock |
+| clock-pin slew at tt | at most 150 ps | 349 ps on 167 of 8,078 pins (missed) | route-stock |
+| global route | no overflow | 0 overflow, 20.5% of the resources | route-stock |
+| DRC, LVS | clean | 0 DRC violations (SRAMs as black boxes, density not checked); LVS matches | route-stock |
+| antennas | none | 7 nets over the rule (missed) | route-stock |
+| static IR drop | at most 3% per rail | not measured: the lane tree names broke the parasitics (missed) | route-stock |
+| utilization | 46% at start | 45.7% | route-stock |
+| keep-out, pin sides, macro orientation, scan chains | requirements' floorplan | floorplan check passes: 13 chains, keep-out empty | CI run of 3e453ed |
 | update interval | at most 28,800/MAC_COUNT + 3,200 | 17,600 core cycles at MAC_COUNT 2 (235 us) | bench, workload run |
 | alarm to gain port | at most 6 core cycles | 5 cycles by construction, checked by assertions | bench |
-| size | about 38,000 cells | 76,961 cells with the SRAMs at MAC_COUNT 2 | placement-mac2 |
-| SRAM area | seven SRAMs, 1,710,000 um2 or more | 1,710,292 um2 | placement-mac2 |
-| function | bench, coverage, mutants | 11 runs pass; coverage 99.9% lines, 99.5% branches; mutants 29 of 30 and 16 of 20 | signoff --only design,bench,coverage,mutants |
+| size | about 38,000 cells | 76,954 cells with the SRAMs at MAC_COUNT 2 | route-stock |
+| SRAM area | seven SRAMs, 1,710,000 um2 or more | 1,710,292 um2 | route-stock |
+| function | bench, coverage, mutants, gate level | 11 runs pass on RTL, the synthesized and the final netlist from three random and all-ones starts; coverage 99.9% lines, 99.5% branches; mutants 29 of 30 and 16 of 20 | route-stock |
 
 The runs are recorded in `runs/` (`runs/index.rst`). The SRAMs have only a typical
 Liberty, so every figure on a path through them is an estimate.
@@ -49,11 +52,16 @@ Liberty, so every figure on a path through them is an estimate.
 | `python3 model/make_cases.py` | regenerates the bench cases under `tests/cases/` from the reference model |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage, into `build/feedback_controller/` |
 | `make cts`, `make route`, `make final` | clock trees, routing, fill and GDS |
-| `make signoff` | every level from a clean checkout to GDS, then the whole `signoff run` and the project's own checks |
+| `make signoff` | every level from a clean checkout to GDS, then the whole `signoff run` and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make four-state`, `make scan-shift` | the four-state Icarus run and the scan shift simulation |
+| `make lane-report`, `make clock-tree-report` | per-lane data spread, capture-flop skew and insertion at ss and ff, and the clk_core tree over every register and SRAM clock pin |
+| `make check-floorplan-fault`, `make clock-reports-fault` | each own check on a damaged copy, which must fail |
 
 `.ci/run` calls `make ci` on a clean checkout. `build/` is a working folder and
 is never committed.
+Each flow stage reruns when the content of its inputs changes (RTL, SDC, its
+section of `flow/config.mk` and its scripts), not their dates, so a fresh
+checkout reuses a build folder whose results match.
 
 ### Tools
 
@@ -79,4 +87,4 @@ kit in `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`.
 
 ## Open items
 
-What is not met yet stands in `signoff/pending`, one row each with its figure.
+What is not met yet stands in `signoff/pending`, one row each with its figure. The SDC sets no clock-path slew limit, so no own clock-slew script is needed; signoff's clock check holds the clock pins to 150 ps at tt.
