@@ -18,7 +18,8 @@ covers it. A high severity marks a fault that breaks the function or the
 layout in use, a medium one a fault that shows only under a lane fault, a reset
 or a corner, or as a missed target, and a low one a cost or an inconsistency.
 The status gives what exists and what has run at commit c5f4686, as recorded in
-*Feedback controller: verification*. Every bench run named below passed on
+*Feedback controller: verification*, and for rows 4, 6 and 9 the first routed
+pass (run route-stock). Every bench run named below passed on
 that commit.
 
 Findings
@@ -86,9 +87,10 @@ Findings
      - ``+test=resets`` checks updates 1 and 2 after each reset. Gate-level
        bench runs from random and all-ones SRAM contents. The four-state Icarus
        run shows no unknown control output after reset.
-     - ``test=resets`` passes. Gate-level bench runs not run yet. The
-       four-state run passes on the RTL and on an older netlist, over 2,000
-       cycles that end before the first update.
+     - ``test=resets`` passes. In the sign-off run route-stock every bench run
+       passes on the synthesized and on the final netlist from three random
+       starts and from all ones. The four-state run passes on the RTL and on an
+       older netlist, over 2,000 cycles that end before the first update.
    * - 5
      - Sums overflow at full scale. A coherent tone of radius 2047 in both taps
        gives abs(R) = 9.4e8 at every lag, so E = 2.8e19, above 2^64 (1.8e19). A
@@ -112,8 +114,9 @@ Findings
        2,422 um of 2,760 um. Every macro edge with pins gets a channel.
      - ``tests/check_floorplan.py`` in CI (no overlap, keep-out empty,
        orientations, pin sides) and global route without overflow.
-     - ``tests/check_floorplan.py`` exists and runs in CI. Global route not run
-       yet.
+     - ``tests/check_floorplan.py`` passes in CI. Global route of route-stock
+       ends with no overflow (20.5% of the resources), and sign-off's macro
+       and placement checks pass.
    * - 7
      - ``presetn`` in mid-transfer. The core synchronizer has already seen the
        request when ``presetn`` clears the address and data registers of the
@@ -156,7 +159,11 @@ Findings
      - Signoff timing items (setup and hold on ``lane_data`` and
        ``lane_frame`` at ss and ff) and the per-lane report of data spread and
        capture-flop skew.
-     - Signoff timing not run yet. The per-lane report is not written yet.
+     - In route-stock the lane setup slack is +1.23 ns at ss and lane hold in
+       ``func`` is met at every corner. The per-lane report gives at most
+       0.02 ns of data spread, 0.35 ns of skew and 2.00 ns of insertion at ss
+       on the clock tree database (placement parasitics); on a routed database
+       it has not run yet.
    * - 10
      - The engine needed about 9,200 cycles against the required 10,400
        (139 us), because the FFT was counted at 800 cycles instead of about
