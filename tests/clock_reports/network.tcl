@@ -149,6 +149,9 @@ proc clock_sinks {port_name} {
       set output [clock_passes_to $pin]
       if {[$cell is_buffer] || [$cell is_inverter]} {
         lappend pending [$output net]
+      } elseif {[string match "*__diode_*" [$cell name]]} {
+        # Antenna diodes only load the clock net.
+        continue
       } elseif {$edge ne "" && $output ne ""} {
         lappend sinks [list $pin gate $edge]
         lappend pending [$output net]
