@@ -101,9 +101,11 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_DEPENDENCIES)
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(ROUTE_DEPENDENCIES)
 	$(ORFS) do-route
 
+# ORFS's own target for the GDS follows dates back to synthesis, and on a reused
+# build folder it started the whole flow again, so the merge runs as do-gds.
 $(RESULTS)/6_final.gds: $(RESULTS)/5_route.odb
 	$(ORFS) do-finish
-	$(ORFS) $(RESULTS)/6_final.gds
+	$(ORFS) do-gds
 
 # PICTURE
 # A small picture of a stage's database: cells coloured by unit, macros, blockages and pins.
