@@ -248,7 +248,7 @@ foreach gate $gates {
   set stages [expr {int(ceil((abs($x - $from_x) + abs($y - $from_y)) / (300.0 * $dbu)))}]
   for {set stage 0} {$stage < $stages} {incr stage} {
     set buffer [odb::dbInst_create $block $enable_master "[$gate getName]_enable_$stage"]
-    set net [odb::dbNet_create $block "[$gate getName]_enable_$stage"]
+    set net [odb::dbNet_create $block "[$gate getName]_enable_net_$stage"]
     [$buffer findITerm A] connect $enable_net
     [$buffer findITerm X] connect $net
     $buffer setLocation [expr {round($from_x + ($x - $from_x) * $stage / double($stages))}] \
