@@ -25,8 +25,8 @@ passing and the misses listed in `signoff/pending`. The RTL is frozen
 | clock | 75 MHz (13.333 ns) at ss, 1.60 V, 100 C | func setup +0.95 ns at ss, +1.37 ns at tt, +1.42 ns at ff | route-stock |
 | hold, 5% OCV | no violation in any mode and corner | func +0.32 / +0.15 / +0.09 ns at ss / tt / ff; shift -0.040 ns at ff and -0.018 ns at tt on 100 lane endpoints (missed) | route-stock |
 | lane inputs | data valid 2.0 ns around each edge | lane setup +1.23 ns at ss; func hold met | route-stock |
-| clk_core insertion, skew | at most 3.5 ns, 0.6 ns at ss | stock tree 4.97 ns and 1.17 ns (missed, placement parasitics); designed trunk 3.46 ns and 0.46 ns at placement | cts-mac2, physical note |
-| lane clock insertion, skew, data spread | at most 3.0, 0.5 and 1.0 ns at ss and ff | at most 2.00, 0.35 and 0.02 ns at ss on the stock tree (placement parasitics) | clock reports on cts-mac2 |
+| clk_core insertion, skew | at most 3.5 ns, 0.6 ns at ss over every register and SRAM clock pin | designed trunk, routed: 3.47 ns and 0.67 ns (skew missed, global-route estimate); stock tree 4.97 ns and 1.17 ns at placement | route-trunk, own clock tree report |
+| lane clock insertion, skew, data spread | at most 3.0, 0.5 and 1.0 ns at ss and ff | at most 1.80, 0.28 and 0.18 ns at ss (lane 3), routed, global-route estimate | route-trunk, own lane report |
 | port skew at port registers | signoff's limits | clk_core 0.60 ns at ss against 0.5 (missed) | route-stock |
 | clock-pin slew at tt | at most 150 ps | 349 ps on 167 of 8,078 pins (missed) | route-stock |
 | global route | no overflow | 0 overflow, 20.5% of the resources | route-stock |
