@@ -276,8 +276,11 @@ functional SDC hides. The lane pin nets are kept out of that repair: the shift S
 gives them a minimum input delay of 0 from the mean clock arrival, as the
 specification's shift budgets require, and the delay cells that a 0.10 ns margin
 takes (1.4 ns at ss) broke the functional window's setup by 0.2 ns at ss. A second
-repair then takes the lane pins alone with a margin of 0.03 ns. Their misses are
-tens of picoseconds at ff, and the window leaves 1.23 ns of setup slack at ss.
+repair then takes the lane pins alone with a margin of 0.03 ns. Their misses were
+tens of picoseconds at ff, but the repair put a hold buffer before every
+falling-edge capture flop, and the functional setup of the lane window fell from
++1.23 ns to +0.09 ns at ss (runs/route-trunk.rst). This repair still needs a bound
+from the functional window.
 
 The tree step also renames the lane tree buffers and nets, which the tree builder
 names after the port (``clknet_leaf_0_lane_clk[0]``). Such a name reads as a bus

@@ -62,4 +62,32 @@ clock-tree stage yet.
 
 The lane data delay rose from about 0.3 ns to 1.50 to 1.69 ns at ss, because the
 shift hold repair of the lane pins put one hold buffer before each falling-edge
-capture flop.
+capture flop. Shift hold now passes at every corner, but the functional setup of
+the lane window fell from +1.23 ns to +0.09 ns at ss (lane 0), against the 30 ps
+margin's expected cost of a few tenths. The next pass must bound that repair by
+the functional window, for example with a smaller delay cell or a setup check in
+``func`` after it.
+
+Sign-off
+--------
+
+Every timing item passes in both modes and at all three corners:
+
+=======  ======  =====================  =====================
+mode     corner  setup (ns)             hold (ns)
+=======  ======  =====================  =====================
+func     ss      +0.09 (lane 0)         +0.32
+func     tt      +0.84                  +0.15
+func     ff      +1.08                  +0.09
+shift    ss      +1.06                  +0.46
+shift    tt      +2.16                  +0.20
+shift    ff      +2.53                  +0.10
+=======  ======  =====================  =====================
+
+The ``clk_core`` group alone has +0.67 ns at ss. Port skew passes with the trunk.
+Global and detailed routing, grid, macros, placement and corners pass. Clock-pin
+slew at tt is up to 175 ps on 614 pins (limit 150), against 349 ps on 167 pins
+with the stock tree. Four antenna nets remain, all on SRAM address pins. The
+checks that read the routed netlist (gate-level runs, equivalence, RTL, structure,
+crossings, power and IR) stopped on the name clash above. The worst paths are in
+runs/route-trunk-paths.txt.
