@@ -12,27 +12,31 @@ OpenRAM SRAMs.
 
 ![Routed layout](runs/layout.png)
 
-**The block is not signed off.** It has been taken to a routed GDS, and the whole
-`signoff run` has reached its verdict on it: SIGNOFF FAIL in the run route-stock
-(runs/route-stock.rst), with DRC, LVS, gate-level simulation, equivalence and setup
-passing and the misses listed in `signoff/pending`. The RTL is frozen
-(runs/rtl-freeze.rst). The table gives each figure with the run that made it.
+**The block is not signed off.** It has been taken to a routed GDS twice, and the
+whole `signoff run` has reached its verdict on both: SIGNOFF FAIL in route-stock
+(runs/route-stock.rst, stock clock tree) and in route-trunk (runs/route-trunk.rst,
+designed core trunk). Setup and hold pass in both modes at every corner in
+route-trunk; route-stock also passed DRC, LVS, gate-level simulation and
+equivalence, which route-trunk could not run on its netlist. The misses are
+listed in `signoff/pending`. The RTL is frozen (runs/rtl-freeze.rst). The table
+gives each figure with the run that made it, and the picture shows the cells of
+route-trunk.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 75 MHz (13.333 ns) at ss, 1.60 V, 100 C | func setup +0.95 ns at ss, +1.37 ns at tt, +1.42 ns at ff | route-stock |
-| hold, 5% OCV | no violation in any mode and corner | func +0.32 / +0.15 / +0.09 ns at ss / tt / ff; shift -0.040 ns at ff and -0.018 ns at tt on 100 lane endpoints (missed) | route-stock |
-| lane inputs | data valid 2.0 ns around each edge | lane setup +1.23 ns at ss; func hold met | route-stock |
+| clock | 75 MHz (13.333 ns) at ss, 1.60 V, 100 C | func setup +0.09 ns at ss (lane 0), +0.84 ns at tt, +1.08 ns at ff; clk_core paths +0.67 ns at ss | route-trunk |
+| hold, 5% OCV | no violation in any mode and corner | func +0.32 / +0.15 / +0.09 ns and shift +0.46 / +0.20 / +0.10 ns at ss / tt / ff | route-trunk |
+| lane inputs | data valid 2.0 ns around each edge | setup +0.09 ns at ss on lane 0, after the shift hold buffers (route-stock had +1.23 ns); hold met | route-trunk |
 | clk_core insertion, skew | at most 3.5 ns, 0.6 ns at ss over every register and SRAM clock pin | designed trunk, routed: 3.47 ns and 0.67 ns (skew missed, global-route estimate); stock tree 4.97 ns and 1.17 ns at placement | route-trunk, own clock tree report |
 | lane clock insertion, skew, data spread | at most 3.0, 0.5 and 1.0 ns at ss and ff | at most 1.80, 0.28 and 0.18 ns at ss (lane 3), routed, global-route estimate | route-trunk, own lane report |
-| port skew at port registers | signoff's limits | clk_core 0.60 ns at ss against 0.5 (missed) | route-stock |
-| clock-pin slew at tt | at most 150 ps | 349 ps on 167 of 8,078 pins (missed) | route-stock |
+| port skew at port registers | signoff's limits | passes (route-stock: clk_core 0.60 ns against 0.5) | route-trunk |
+| clock-pin slew at tt | at most 150 ps | 175 ps on 614 of 8,078 pins (missed; stock tree 349 ps on 167) | route-trunk |
 | global route | no overflow | 0 overflow, 20.5% of the resources | route-stock |
 | DRC, LVS | clean | 0 DRC violations (SRAMs as black boxes, density not checked); LVS matches | route-stock |
-| antennas | none | 7 nets over the rule (missed) | route-stock |
-| static IR drop | at most 3% per rail | not measured: the lane tree names broke the parasitics (missed) | route-stock |
+| antennas | none | 4 nets over the rule, on SRAM address pins (missed) | route-trunk |
+| static IR drop | at most 3% per rail | not measured: power and IR could not read the routed netlists of either run (missed) | route-stock, route-trunk |
 | utilization | 46% at start | 45.7% | route-stock |
 | keep-out, pin sides, macro orientation, scan chains | requirements' floorplan | floorplan check passes: 13 chains, keep-out empty | CI run of 3e453ed |
 | update interval | at most 28,800/MAC_COUNT + 3,200 | 17,600 core cycles at MAC_COUNT 2 (235 us) | bench, workload run |
