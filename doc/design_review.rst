@@ -18,8 +18,8 @@ covers it. A high severity marks a fault that breaks the function or the
 layout in use, a medium one a fault that shows only under a lane fault, a reset
 or a corner, or as a missed target, and a low one a cost or an inconsistency.
 The status gives what exists and what has run at commit c5f4686, as recorded in
-*Feedback controller: verification*, and for rows 4, 6 and 9 the first routed
-pass (run route-stock). Every bench run named below passed on
+*Feedback controller: verification*, and for rows 4, 6 and 9 the routed passes
+(runs route-stock and route-trunk). Every bench run named below passed on
 that commit.
 
 Findings
@@ -160,10 +160,10 @@ Findings
        ``lane_frame`` at ss and ff) and the per-lane report of data spread and
        capture-flop skew.
      - In route-stock the lane setup slack is +1.23 ns at ss and lane hold in
-       ``func`` is met at every corner. The per-lane report gives at most
-       0.02 ns of data spread, 0.35 ns of skew and 2.00 ns of insertion at ss
-       on the clock tree database (placement parasitics); on a routed database
-       it has not run yet.
+       ``func`` is met at every corner. In route-trunk the shift hold buffers
+       cut the setup to +0.09 ns at ss, and the per-lane report on the routed
+       database (global-route estimate) gives at most 0.18 ns of data spread,
+       0.28 ns of skew and 1.80 ns of insertion, at ss and ff.
    * - 10
      - The engine needed about 9,200 cycles against the required 10,400
        (139 us), because the FFT was counted at 800 cycles instead of about
