@@ -16,8 +16,8 @@ OpenRAM SRAMs.
 whole `signoff run` has reached its verdict on both: SIGNOFF FAIL in route-stock
 (runs/route-stock.rst, stock clock tree) and in route-trunk (runs/route-trunk.rst,
 designed core trunk). Setup and hold pass in both modes at every corner in
-route-trunk; route-stock also passed DRC, LVS, gate-level simulation and
-equivalence, which route-trunk could not run on its netlist. The misses are
+route-trunk, and LVS passes in both; route-stock also passed DRC, gate-level
+simulation and equivalence, which route-trunk could not run on its netlist. The misses are
 listed in `signoff/pending`. The RTL is frozen (runs/rtl-freeze.rst). The table
 gives each figure with the run that made it, and the picture shows the cells of
 route-trunk.
