@@ -10,7 +10,7 @@ trial-synthesis        synthesis   -          -           -         -         - 
 placement-mac2         global pl.  -0.69      -19.74      -         -         -        76,961      :doc:`placement-mac2`
 cts-mac2               clock tree  -0.52      -3.12       -         -         -        -           :doc:`cts-mac2`
 route-stock            sign-off    +0.95      0           -0.040    0         0        87,143      :doc:`route-stock`
-route-trunk            sign-off    +0.09      0           +0.093    0         0        -           :doc:`route-trunk`
+route-trunk            sign-off    +0.09      0           +0.093    0         0        87,019      :doc:`route-trunk`
 =====================  ==========  =========  ==========  ========  ========  =======  ==========  =============================
 
 The RTL is frozen at commit e2a06bf (:doc:`rtl-freeze`).

@@ -16,7 +16,7 @@ OpenRAM SRAMs.
 whole `signoff run` has reached its verdict on both: SIGNOFF FAIL in route-stock
 (runs/route-stock.rst, stock clock tree) and in route-trunk (runs/route-trunk.rst,
 designed core trunk). Setup and hold pass in both modes at every corner in
-route-trunk, and LVS passes in both; route-stock also passed DRC, gate-level
+route-trunk, and DRC and LVS pass in both; route-stock also passed gate-level
 simulation and equivalence, which route-trunk could not run on its netlist. The misses are
 listed in `signoff/pending`. The RTL is frozen (runs/rtl-freeze.rst). The table
 gives each figure with the run that made it, and the picture shows the cells of
@@ -34,7 +34,7 @@ route-trunk.
 | port skew at port registers | signoff's limits | passes (route-stock: clk_core 0.60 ns against 0.5) | route-trunk |
 | clock-pin slew at tt | at most 150 ps | 175 ps on 614 of 8,078 pins (missed; stock tree 349 ps on 167) | route-trunk |
 | global route | no overflow | 0 overflow, 20.5% of the resources | route-stock |
-| DRC, LVS | clean | 0 DRC violations (SRAMs as black boxes, density not checked); LVS matches | route-stock |
+| DRC, LVS | clean | 0 DRC violations (SRAMs as black boxes, density not checked); LVS matches | route-stock, route-trunk |
 | antennas | none | 4 nets over the rule, on SRAM address pins (missed) | route-trunk |
 | static IR drop | at most 3% per rail | not measured: power and IR could not read the routed netlists of either run (missed) | route-stock, route-trunk |
 | utilization | 46% at start | 45.7% | route-stock |
