@@ -13,7 +13,7 @@ route-stock            sign-off    +0.95      0           -0.040    0         0 
 route-trunk            sign-off    +0.09      0           +0.093    0         0        87,019      :doc:`route-trunk`
 =====================  ==========  =========  ==========  ========  ========  =======  ==========  =============================
 
-The RTL is frozen at commit e2a06bf (:doc:`rtl-freeze`).
+The RTL is frozen at commit e2a06bf (:doc:`rtl-freeze`). ``runs/signoff.csv`` is generated: ``signoff run --record`` wrote it in route-trunk, and ``make signoff SIGNOFF_ARGS=--record`` renews it.
 
 .. toctree::
    :hidden:

@@ -71,7 +71,7 @@ the functional window, for example with a smaller delay cell or a setup check in
 Sign-off
 --------
 
-The run took 28 minutes of DRC among 47 in all::
+The run took 35 minutes, 28 of them in DRC::
 
     figures: synth_cells=76954 cell_area_um2=6.9115e+05 wire_length_um=3.4348e+06
       period_ns=13.333 setup_slack_ns=0.090536 hold_slack_ns=0.093507
