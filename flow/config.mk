@@ -58,11 +58,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(SCRIPTS)/cts_post.tcl
 export FLOW_SHIFT_SDC_FILE = $(PROJECT_DIR)/flow/constraints/shift.sdc
-# Clusters of up to 30 flops within 80 um gave the shortest core tree of three trials.
+# Clusters of up to 16 flops within 50 um. With 30 within 80 um (route-trunk) the
+# leaves came out as strips up to 427 um long below the taps, and 759 clock pins saw
+# more than 150 ps of slew at tt at placement; with 16 within 50 um, one did.
 # cts_pre.tcl adds -clk_nets with the core trunk's taps, the gated nets, the lanes and
 # pclk, so that the builder makes only the local trees and leaves the trunk as placed.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 30 \
-	-sink_clustering_max_diameter 80 -root_buf sky130_fd_sc_hd__clkbuf_16 \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 16 \
+	-sink_clustering_max_diameter 50 -root_buf sky130_fd_sc_hd__clkbuf_16 \
 	-buf_list {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.10

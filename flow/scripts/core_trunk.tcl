@@ -221,9 +221,12 @@ foreach strip [list $south $north] channels [list [channels $south_row [$core xM
 # CLOCK GATES
 # Each gate moves to the middle of its own registers and hangs on the root net, which
 # the deeper tree below a gate (two or three levels against one) makes up for. A gate
-# beyond the root net's east end gets a root buffer of its own at the pin and a feed
-# buffer at the root net's end, which together are as fast as the root buffer alone
-# on its heavier net.
+# beyond the root net's east end gets a root buffer of its own at the pin, whose net
+# runs straight to the gate. In route-trunk that net ended on a feed buffer at the
+# root net's end, which drove the gate: the FFT store gate's clock pin then saw 1.25
+# ns at ss against 0.81 ns on the root net, and its registers, seven stages deep,
+# were the latest sinks of the tree (3.47 ns at placement). A feed buffer on the root
+# net itself was later still (1.36 ns).
 set gated_nets {}
 set enable_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
 set reach [expr {200 * $dbu}]
@@ -264,10 +267,8 @@ foreach gate $gates {
     set gate_root_net [trunk_net $block clk_core_gate_root_$count]
     trunk_buffer $block $trunk_master clk_core_gate_root_${count}_buffer [expr {[$core xMin] + 4 * $dbu}] \
       $trunk_y $port_net $gate_root_net
-    set feed_net [trunk_net $block clk_core_feed_$count]
-    trunk_buffer $block $trunk_master clk_core_feed_${count}_buffer $east_x $trunk_y $gate_root_net $feed_net
-    [$gate findITerm CLK] connect $feed_net
-    lappend feed_nets $gate_root_net $feed_net
+    [$gate findITerm CLK] connect $gate_root_net
+    lappend feed_nets $gate_root_net
     incr count
   }
   lappend gated_nets [$gated_net getName]
@@ -275,8 +276,9 @@ foreach gate $gates {
 }
 
 # ROUTING RULE
-# The root, spine, branch and feed nets are long and shared by many sinks, so they get
-# double width and spacing on met3 and met4, which halves their resistance and coupling.
+# The root, spine, branch and gate root nets are long and shared by many sinks, so
+# they get double width and spacing on met3 and met4, which halves their resistance
+# and coupling.
 create_ndr -name clock_trunk -width {met3:met4 *2} -spacing {met3:met4 *2}
 foreach net [list $root_net $west_net $east_net {*}$feed_nets] {
   assign_ndr -ndr clock_trunk -net [$net getName]

@@ -70,6 +70,79 @@ foreach stray $strays {
 }
 utl::info FLW 964 "[llength $strays] flops moved from tree buffers to leaves"
 
+# CROWDED BRANCHES
+# The builder's H-tree below a tap can hang many leaves on one branch buffer: one
+# under the east end tap drove 16 leaf buffers over 0.40 pF (0.61 ns of slew at ss),
+# and its 205 flops were the latest of the tree by 0.1 ns. A branch buffer of the
+# core trunk's trees with more than eight buffers on its net is split in two: the
+# loads are halved along the longer side of their spread, the second half gets a
+# buffer of the same master at its centre, driven from the branch buffer's input
+# net, and the branch buffer moves to the centre of the first half. The depth of the
+# tree stays the same. The MAC gate's tree is left as built: its registers are the
+# earliest of the tree, and with its branches split they came 0.1 ns earlier still
+# (2.80 ns at ss against a latest sink at 3.42 ns).
+proc centre_of_pins {pins} {
+  set xs [lmap pin $pins {lindex [[$pin getInst] getLocation] 0}]
+  set ys [lmap pin $pins {lindex [[$pin getInst] getLocation] 1}]
+  return [list [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}] \
+    [expr {round(([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2.0)}]]
+}
+
+set block [ord::get_db_block]
+set crowded {}
+foreach inst [$block getInsts] {
+  if {![is_buffer_master [[$inst getMaster] getName]] || [$inst findITerm X] eq "NULL"} {
+    continue
+  }
+  set net [[$inst findITerm X] getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set loads {}
+  set others 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set output [[$iterm getInst] findITerm X]
+    if {[is_buffer_master [[[$iterm getInst] getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      lappend loads $iterm
+    } else {
+      incr others
+    }
+  }
+  set root [tree_root $net $::core_trunk_nets]
+  if {$others == 0 && [llength $loads] > 8 && $root ni {"" u_correlator/mac_clk}} {
+    lappend crowded [list $inst $loads]
+  }
+}
+set split 0
+foreach entry $crowded {
+  lassign $entry inst loads
+  set xs [lmap pin $loads {lindex [[$pin getInst] getLocation] 0}]
+  set ys [lmap pin $loads {lindex [[$pin getInst] getLocation] 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap pin $loads {list $pin [lindex [[$pin getInst] getLocation] $axis]}]]
+  set half [expr {[llength $sorted] / 2}]
+  set first [lmap item [lrange $sorted 0 [expr {$half - 1}]] {lindex $item 0}]
+  set second [lmap item [lrange $sorted $half end] {lindex $item 0}]
+  set buffer [odb::dbInst_create $block [$inst getMaster] clkbuf_branch_split_$split]
+  set net [odb::dbNet_create $block clknet_branch_split_$split]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+  [$buffer findITerm X] connect $net
+  foreach pin $second {
+    $pin disconnect
+    $pin connect $net
+  }
+  $buffer setLocation {*}[centre_of_pins $second]
+  $buffer setPlacementStatus PLACED
+  $inst setLocation {*}[centre_of_pins $first]
+  utl::info FLW 968 "[$inst getName]: [llength $loads] buffers on its net, split in two"
+  incr split
+}
+
 source [file join [file dirname [info script]] sram_clocks.tcl]
 global_connect
 
@@ -78,7 +151,6 @@ global_connect
 # clknet_leaf_0_lane_clk[0]. In the written netlist such a name reads as a bus bit,
 # and sign-off then found no parasitics on any net of the lane trees, so the index
 # becomes a suffix. The port nets keep their names.
-set block [ord::get_db_block]
 set renamed 0
 foreach object [concat [$block getInsts] [$block getNets]] {
   set name [$object getName]
