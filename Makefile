@@ -41,7 +41,8 @@ PLACE_DEPENDENCIES := $(call stamp,place,PLACEMENT,flow/scripts/netlist.tcl flow
 CTS_DEPENDENCIES := $(call stamp,cts,CLOCK TREE,flow/scripts/cts_pre.tcl flow/scripts/core_trunk.tcl \
 	flow/scripts/cts_post.tcl flow/scripts/netlist.tcl flow/scripts/sram_clocks.tcl flow/scripts/shift_hold.tcl \
 	flow/constraints/shift.sdc)
-ROUTE_DEPENDENCIES := $(call stamp,route,ROUTING,flow/scripts/route_pre.tcl flow/scripts/route_post.tcl)
+ROUTE_DEPENDENCIES := $(call stamp,route,ROUTING,flow/scripts/route_pre.tcl flow/scripts/route_post.tcl \
+	flow/scripts/padding.tcl)
 
 .PHONY: synth floorplan place cts route final image check-floorplan check-floorplan-fault ci ci-function ci-early four-state scan-shift signoff clean
 
@@ -93,9 +94,14 @@ $(RESULTS)/3_place.odb: $(RESULTS)/3_3_place_gp.odb $(PLACE_DEPENDENCIES)
 	$(ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # CLOCK TREE
+# The shift hold repair writes a database of its own, which then becomes the stage's
+# result, so that each step's database stays in the results folder.
 $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_DEPENDENCIES)
+	rm -f $(RESULTS)/4_2_shift_hold.odb
 	$(ORFS) do-cts
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/shift_hold.tcl RUN_LOG_NAME_STEM=4_2_shift_hold
+	test -s $(RESULTS)/4_2_shift_hold.odb
+	cp $(RESULTS)/4_2_shift_hold.odb $(RESULTS)/4_cts.odb
 
 # ROUTING
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(ROUTE_DEPENDENCIES)

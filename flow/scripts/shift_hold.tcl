@@ -42,4 +42,5 @@ unset_dont_touch [get_nets $lane_nets]
 repair_timing -hold -hold_margin 0.03 -verbose
 detailed_placement
 check_placement
-write_db $::env(RESULTS_DIR)/4_cts.odb
+# The Makefile takes this database as the clock tree stage's only if it was written.
+write_db $::env(RESULTS_DIR)/4_2_shift_hold.odb
