@@ -214,19 +214,32 @@ as a designed trunk (``flow/scripts/core_trunk.tcl``, called from
   one at the west end of its own, where the root net ends.
 * Sixteen ``clkbuf_16`` taps stand on the trunk line. Each drives 256 flops grouped
   by x, so the taps are 110 to 390 um apart. Below each tap the tree builder makes
-  only a local tree: a root buffer, one H-tree level and leaves of up to 30 flops
-  within 80 um (``clock_tree_synthesis -clk_nets`` with the tap nets).
+  only a local tree: a root buffer, one or two H-tree levels and leaves of up to 16
+  flops within 50 um (``clock_tree_synthesis -clk_nets`` with the tap nets). With
+  leaves of up to 30 flops within 80 um (route-trunk) the builder made strips up to
+  427 um long below the taps, and 759 clock pins had more than 150 ps of slew at tt
+  at placement (614 after routing); with 16 within 50 um, one pin had, on lane 3.
+* The builder's H-tree hung up to 16 leaf buffers on one branch buffer (0.40 pF,
+  0.61 ns of slew at ss), and the 205 flops below it were the latest of the tree.
+  ``flow/scripts/cts_post.tcl`` splits a branch buffer of the core trees with more
+  than eight buffers on its net in two, each half of the loads with its own buffer
+  of the same depth. The MAC gate's tree keeps its branches: its registers are the
+  earliest of the tree, and split they came another 0.1 ns earlier.
 * Three branch buffers on the root net drop down the nearest channels to the south
   and north strips of logic, each to a tap at the channel mouth.
 * Both clock gates are placed in the middle of their registers. Their enable nets
   get a ``buf_4`` beside the driver and one every 300 um, since nothing repairs slew
-  after the tree. The FFT store gate lies beyond the east end of the root net and
-  has a root buffer of its own at the pin and a feed buffer.
-* The root, spine, branch and gate feed nets carry a non-default rule at double
+  after the tree. The MAC gate hangs on the root net. The FFT store gate lies
+  600 um beyond the east end of the root net and has a root buffer of its own at
+  the pin, whose net runs straight to the gate. In route-trunk that net ended on a
+  feed buffer at the root net's end: the gate's clock pin then saw 1.25 ns at ss
+  against 0.81 ns on the root net, and its 1,152 registers, seven stages deep, were
+  the latest sinks (3.47 ns at placement). Without the feed buffer it sees 0.82 ns.
+* The root, spine, branch and gate root nets carry a non-default rule at double
   width and spacing on met3 (east and west) and met4 (the channel drops).
 
-At ss the stages take about 0.68 ns (root), 0.82 ns (spine), 0.41 ns (tap) and
-1.0 to 1.4 ns (local tree). The tree builder moves each listed net's driver to the
+At ss the stages take about 0.61 to 0.68 ns (root, 0.43 pF on one ``clkbuf_16``),
+0.76 to 0.84 ns (spine), 0.37 to 0.41 ns (tap) and 0.9 to 1.5 ns (local tree). The tree builder moves each listed net's driver to the
 middle of its sinks, by up to 1.4 mm for one branch buffer, so every trunk buffer
 is placed on free row sites and fixed. It also leaves a flop that forms a cluster
 on its own on a buffer above the leaves, about 0.5 ns early, and
@@ -241,21 +254,21 @@ ungated ``clk_core`` flop, so that the macro sits at the depth of the registers
 around it.
 
 Each lane clock has a local tree from its pin, and ``pclk`` a small one at the
-north edge. Latency at the register and SRAM clock pins after the tree, from the
-placement parasitics, with one corner loaded at a time (the stock H-tree of the
-first placement in the last column):
+north edge. Latency at the register and SRAM clock pins after the tree of run
+release-2 (runs/release-2.rst), from the placement parasitics, with one corner
+loaded at a time (the stock H-tree of the first placement had 4.05 to 4.97 ns on
+``clk_core`` at ss):
 
-=================================  ================  ==========  ===============  ============
-sinks                              ss latency (ns)   ss spread   ff latency (ns)  stock, ss
-=================================  ================  ==========  ===============  ============
-``clk_core`` ungated (4,619)       3.00 to 3.46      0.46        1.21 to 1.40     4.05 to 4.97
-MAC gate subtree (1,156)           3.07 to 3.33      0.26        1.20 to 1.31     4.35 to 4.95
-FFT store gate subtree (1,152)     3.25 to 3.40      0.15        1.30 to 1.36     4.66 to 4.81
-SRAM clock pins (14)               3.00 to 3.35      0.35        1.20 to 1.33     3.80 to 4.86
-lane 0 to 2                        1.27 to 1.43      0.07        0.51 to 0.58     same
-lane 3                             1.82 to 2.01      0.20        0.72 to 0.80     same
-``pclk``                           0.78 to 0.80      0.02        0.32             same
-=================================  ================  ==========  ===============  ============
+=================================  ================  ==========  ===============
+sinks                              ss latency (ns)   ss spread   ff latency (ns)
+=================================  ================  ==========  ===============
+``clk_core``, every sink (6,152)   2.90 to 3.42      0.52        1.13 to 1.37
+FFT store gate subtree (1,152)     3.05 to 3.40      0.35        1.21 to 1.35
+SRAM clock pins (14)               2.97 to 3.33      0.37        1.19 to 1.34
+lane 0 to 2                        1.00 to 1.36      0.36        0.41 to 0.55
+lane 3                             1.58 to 1.93      0.35        0.64 to 0.77
+``pclk``                           0.78 to 0.79      0.01        0.31 to 0.32
+=================================  ================  ==========  ===============
 
 The core tree then meets its targets (3.5 ns insertion, 0.6 ns skew over every
 register and SRAM clock pin), and the lane trees theirs (3.0 ns, 0.5 ns). These
