@@ -19,7 +19,7 @@ layout in use, a medium one a fault that shows only under a lane fault, a reset
 or a corner, or as a missed target, and a low one a cost or an inconsistency.
 The status gives what exists and what has run at commit c5f4686, as recorded in
 *Feedback controller: verification*, and for rows 4, 6 and 9 the routed passes
-(runs route-stock and route-trunk). Every bench run named below passed on
+(runs route-stock, route-trunk, release-1 and release-2). Every bench run named below passed on
 that commit.
 
 Findings
@@ -87,9 +87,9 @@ Findings
      - ``+test=resets`` checks updates 1 and 2 after each reset. Gate-level
        bench runs from random and all-ones SRAM contents. The four-state Icarus
        run shows no unknown control output after reset.
-     - ``test=resets`` passes. In the sign-off run route-stock every bench run
-       passes on the synthesized and on the final netlist from three random
-       starts and from all ones. The four-state run passes on the RTL and on an
+     - ``test=resets`` passes. In the sign-off runs route-stock, release-1 and
+       release-2 every bench run passes on the synthesized and on the final
+       netlist from three random starts and from all ones. The four-state run passes on the RTL and on an
        older netlist, over 2,000 cycles that end before the first update.
    * - 5
      - Sums overflow at full scale. A coherent tone of radius 2047 in both taps
@@ -114,9 +114,9 @@ Findings
        2,422 um of 2,760 um. Every macro edge with pins gets a channel.
      - ``tests/check_floorplan.py`` in CI (no overlap, keep-out empty,
        orientations, pin sides) and global route without overflow.
-     - ``tests/check_floorplan.py`` passes in CI. Global route of route-stock
-       ends with no overflow (20.5% of the resources), and sign-off's macro
-       and placement checks pass.
+     - ``tests/check_floorplan.py`` passes in CI and in release-2. Global route
+       of release-2 ends with no overflow (20.8% of the resources), and
+       sign-off's macro and placement checks pass.
    * - 7
      - ``presetn`` in mid-transfer. The core synchronizer has already seen the
        request when ``presetn`` clears the address and data registers of the
@@ -161,9 +161,10 @@ Findings
        capture-flop skew.
      - In route-stock the lane setup slack is +1.23 ns at ss and lane hold in
        ``func`` is met at every corner. In route-trunk the shift hold buffers
-       cut the setup to +0.09 ns at ss, and the per-lane report on the routed
-       database (global-route estimate) gives at most 0.18 ns of data spread,
-       0.28 ns of skew and 1.80 ns of insertion, at ss and ff.
+       cut the setup to +0.09 ns at ss; release-2 has +0.08 ns. Its per-lane
+       report on the routed database, with sign-off's parasitics, gives at most
+       0.16 ns of data spread, 0.37 ns of skew and 1.82 ns of insertion, at ss
+       and ff.
    * - 10
      - The engine needed about 9,200 cycles against the required 10,400
        (139 us), because the FFT was counted at 800 cycles instead of about

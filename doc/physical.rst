@@ -332,7 +332,13 @@ of them on SRAM address pins.
 The diodes load their nets, and on the first routed run 305 diode pins broke the
 0.75 ns slew limit at ss. A design-rule repair after the antenna repair, with an
 incremental reroute, crashed the global route step (signal 11), so it is not in
-the flow, and the slew stays a listed miss.
+the flow. Instead ``flow/scripts/route_pre.tcl`` gives the stage's own repair,
+which runs before the antenna repair, margins of 20% on slew and load. With them,
+release-2 had 8 pins over the slew limit and 4 SRAM outputs over their 27.56 fF
+(246 and 9 in release-1, without them; the clock trees changed too); both stay
+listed misses. A design-rule repair on
+the routed database was tried and is not in the flow: OpenRCX extraction in the
+same session left wires that the detailed router then refused (runs/release-2.rst).
 
 Detailed routing converged from 49,954 violations after the first iteration to
 none after nine, in 45 minutes on eight threads (runs/route-stock.rst). Most of

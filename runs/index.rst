@@ -11,9 +11,11 @@ placement-mac2         global pl.  -0.69      -19.74      -         -         - 
 cts-mac2               clock tree  -0.52      -3.12       -         -         -        -           :doc:`cts-mac2`
 route-stock            sign-off    +0.95      0           -0.040    0         0        87,143      :doc:`route-stock`
 route-trunk            sign-off    +0.09      0           +0.093    0         0        87,019      :doc:`route-trunk`
+release-1              sign-off    +0.09      0           +0.094    0         0        87,019      :doc:`release-1`
+release-2              sign-off    +0.08      0           +0.086    0         0        87,421      :doc:`release-2`
 =====================  ==========  =========  ==========  ========  ========  =======  ==========  =============================
 
-The RTL is frozen at commit e2a06bf (:doc:`rtl-freeze`). ``runs/signoff.csv`` is generated: ``signoff run --record`` wrote it in route-trunk, and ``make signoff SIGNOFF_ARGS=--record`` renews it.
+The RTL is frozen at commit e2a06bf (:doc:`rtl-freeze`). ``runs/signoff.csv`` is generated: ``make signoff SIGNOFF_ARGS=--record`` wrote it in release-2 and renews it.
 
 .. toctree::
    :hidden:
@@ -24,6 +26,8 @@ The RTL is frozen at commit e2a06bf (:doc:`rtl-freeze`). ``runs/signoff.csv`` is
    route-stock
    rtl-freeze
    route-trunk
+   release-1
+   release-2
 
 The test command (``.ci/run``, which runs ``make ci``) passed on a clean clone
 of commit 2938cd6 with an empty HOME in 26.6 minutes: design, bench, coverage

@@ -12,38 +12,41 @@ OpenRAM SRAMs.
 
 ![Routed layout](runs/layout.png)
 
-**The block is not signed off.** It has been taken to a routed GDS twice, and the
-whole `signoff run` has reached its verdict on both: SIGNOFF FAIL in route-stock
-(runs/route-stock.rst, stock clock tree) and in route-trunk (runs/route-trunk.rst,
-designed core trunk). Setup and hold pass in both modes at every corner in
-route-trunk, and DRC and LVS pass in both; route-stock also passed gate-level
-simulation and equivalence, which route-trunk could not run on its netlist. The misses are
-listed in `signoff/pending`. The RTL is frozen (runs/rtl-freeze.rst). The table
+**The block is not signed off.** One `make signoff` has run to its verdict from
+an empty build folder (release-1, runs/release-1.rst) and one from a clean
+checkout of the current flow (release-2, runs/release-2.rst): SIGNOFF FAIL in
+both. In release-2 setup and hold pass in both modes at every corner, DRC and LVS
+pass, and gate-level simulation, equivalence, crossings, power and IR drop pass on
+the routed netlist. The misses are listed in `signoff/pending`: antennas on four
+SRAM inputs, 8 pins over the slew limit and 4 SRAM outputs over their load limit,
+one clock pin over 150 ps at tt, and the clk_core skew of the own clock tree
+report (0.63 ns against 0.6). The RTL is frozen (runs/rtl-freeze.rst). The table
 gives each figure with the run that made it, and the picture shows the cells of
-route-trunk.
+release-2.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 75 MHz (13.333 ns) at ss, 1.60 V, 100 C | func setup +0.09 ns at ss (lane 0), +0.84 ns at tt, +1.08 ns at ff; clk_core paths +0.67 ns at ss | route-trunk |
-| hold, 5% OCV | no violation in any mode and corner | func +0.32 / +0.15 / +0.09 ns and shift +0.46 / +0.20 / +0.10 ns at ss / tt / ff | route-trunk |
-| lane inputs | data valid 2.0 ns around each edge | setup +0.09 ns at ss on lane 0, after the shift hold buffers (route-stock had +1.23 ns); hold met | route-trunk |
-| clk_core insertion, skew | at most 3.5 ns, 0.6 ns at ss over every register and SRAM clock pin | designed trunk, routed: 3.47 ns and 0.67 ns (skew missed, global-route estimate); stock tree 4.97 ns and 1.17 ns at placement | route-trunk, own clock tree report |
-| lane clock insertion, skew, data spread | at most 3.0, 0.5 and 1.0 ns at ss and ff | at most 1.80, 0.28 and 0.18 ns at ss (lane 3), routed, global-route estimate | route-trunk, own lane report |
-| port skew at port registers | signoff's limits | passes (route-stock: clk_core 0.60 ns against 0.5) | route-trunk |
-| clock-pin slew at tt | at most 150 ps | 175 ps on 614 of 8,078 pins (missed; stock tree 349 ps on 167) | route-trunk |
-| global route | no overflow | 0 overflow, 20.5% of the resources | route-stock |
-| DRC, LVS | clean | 0 DRC violations (SRAMs as black boxes, density not checked); LVS matches | route-stock, route-trunk |
-| antennas | none | 4 nets over the rule, on SRAM address pins (missed) | route-trunk |
-| static IR drop | at most 3% per rail | not measured: power and IR could not read the routed netlists of either run (missed) | route-stock, route-trunk |
-| utilization | 46% at start | 45.7% | route-stock |
-| keep-out, pin sides, macro orientation, scan chains | requirements' floorplan | floorplan check passes: 13 chains, keep-out empty | CI run of 3e453ed |
+| clock | 75 MHz (13.333 ns) at ss, 1.60 V, 100 C | func setup +0.08 ns at ss (lane 0), +0.84 ns at tt, +1.06 ns at ff | release-2 |
+| hold, 5% OCV | no violation in any mode and corner | func +0.30 / +0.14 / +0.09 ns and shift +0.49 / +0.19 / +0.09 ns at ss / tt / ff | release-2 |
+| lane inputs | data valid 2.0 ns around each edge | setup +0.08 ns at ss on lane 0, after the shift hold buffers (route-stock had +1.23 ns); hold met | release-2 |
+| clk_core insertion, skew | at most 3.5 ns, 0.6 ns at ss over every register and SRAM clock pin | 3.27 ns and 0.63 ns routed (skew missed; 0.52 ns at placement); release-1 3.29 and 0.69 ns; stock tree 4.97 and 1.17 ns at placement | release-2, own clock tree report |
+| lane clock insertion, skew, data spread | at most 3.0, 0.5 and 1.0 ns at ss and ff | at most 1.82, 0.37 and 0.16 ns at ss (lane 3 insertion, lane 2 skew), routed, sign-off parasitics | release-2, own lane report |
+| port skew at port registers | signoff's limits | passes (route-stock: clk_core 0.60 ns against 0.5) | release-2 |
+| clock-pin slew at tt | at most 150 ps | 182 ps on 1 of 8,078 pins, a lane 3 flop (missed); release-1 175 ps on 614 pins | release-2 |
+| global route | no overflow | 0 overflow, 20.8% of the resources | release-2 |
+| DRC, LVS | clean | 0 DRC violations (SRAMs as black boxes, density not checked); LVS matches | release-1, release-2 |
+| antennas | none | 4 nets over the rule, on inputs of one SRAM (missed) | release-2 |
+| slew, load | 0.75 ns at ss; Liberty loads | 8 pins over 0.75 ns (0.98 ns worst), 4 SRAM outputs over 27.56 fF (missed); release-1 246 and 9 | release-2 |
+| static IR drop | at most 3% per rail | 0.06% (1.09 mV), ideal supplies over the met5 pins; power 127 mW at tt on the workload | release-2 |
+| utilization | 46% at start | 45.86% without the keep-out at placement; 703,116 um2 of cells after routing | release-2 |
+| keep-out, pin sides, macro orientation, scan chains | requirements' floorplan | floorplan check passes: 13 chains, keep-out empty | release-2, CI run of 3756898 |
 | update interval | at most 28,800/MAC_COUNT + 3,200 | 17,600 core cycles at MAC_COUNT 2 (235 us) | bench, workload run |
 | alarm to gain port | at most 6 core cycles | 5 cycles by construction, checked by assertions | bench |
-| size | about 38,000 cells | 76,954 cells with the SRAMs at MAC_COUNT 2 | route-stock |
+| size | about 38,000 cells | 76,954 cells with the SRAMs at MAC_COUNT 2 | release-2 |
 | SRAM area | seven SRAMs, 1,710,000 um2 or more | 1,710,292 um2 | route-stock |
-| function | bench, coverage, mutants, gate level | 11 runs pass on RTL, the synthesized and the final netlist from three random and all-ones starts; coverage 99.9% lines, 99.5% branches; mutants 29 of 30 and 16 of 20 | route-stock |
+| function | bench, coverage, mutants, gate level | 11 runs pass on RTL, the synthesized and the final netlist from three random and all-ones starts; coverage 99.9% lines, 99.5% branches; mutants 29 of 30 and 16 of 20 | release-2 |
 
 The runs are recorded in `runs/` (`runs/index.rst`). The SRAMs have only a typical
 Liberty, so every figure on a path through them is an estimate.
