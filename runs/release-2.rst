@@ -112,5 +112,8 @@ that the script had not touched. A plain ``detailed_route`` on the same database
 read it without that error, and one after ``extract_parasitics`` stopped with it,
 so the extraction in the same session left those wires. The plain run stopped
 instead with DRT-1231 (a pin without an access point) in its first iteration.
-Both have to be settled before a routed ECO can be part of the flow; the script is
-not in the repository.
+On release-2's routed database, extraction in a session of its own and then
+``read_spef`` and ``detailed_route -droute_end_iter 1`` in a second session ran
+without either error, but reported 474 violations after that one iteration of an
+unchanged, clean database, for a reason not yet known. These have to be settled
+before a routed ECO can be part of the flow; the script is not in the repository.
