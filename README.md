@@ -14,8 +14,10 @@ OpenRAM SRAMs.
 
 **The block is not signed off.** One `make signoff` has run to its verdict from
 an empty build folder (release-1, runs/release-1.rst) and one from a clean
-checkout of the current flow (release-2, runs/release-2.rst): SIGNOFF FAIL in
-both. In release-2 setup and hold pass in both modes at every corner, DRC and LVS
+checkout of the current flow (release-2, runs/release-2.rst), whose stages make
+found current in a reused build folder (its record says how they were built).
+Release-1 ended in SIGNOFF FAIL, on stale pending rows among others, and release-2
+in SIGNOFF OPEN: every item that fails is on the pending list. In release-2 setup and hold pass in both modes at every corner, DRC and LVS
 pass, and gate-level simulation, equivalence, crossings, power and IR drop pass on
 the routed netlist. The misses are listed in `signoff/pending`: antennas on four
 SRAM inputs, 8 pins over the slew limit and 4 SRAM outputs over their load limit,
