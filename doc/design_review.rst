@@ -71,7 +71,7 @@ Findings
        about 8 updates and the band backs off 4 dB with the coupling unchanged.
      - high
      - The tap powers are averaged with the same weight as R (``PX_AVGb``,
-       ``PY_AVGb``). Row 17 changes the normalisation as well.
+       ``PY_AVGb``). Row 18 changes the normalisation as well.
      - ``+test=level_step``: a 10 dB level step with unchanged coupling gives
        no back-off.
      - ``test=level_step`` passes.
@@ -83,7 +83,7 @@ Findings
      - high
      - A primed bit per band, cleared by ``rst_n``. The first complete
        evaluation loads the averages directly and takes no margin action (the
-       alarm acts, see row 20).
+       alarm acts, see row 21).
      - ``+test=resets`` checks updates 1 and 2 after each reset. Gate-level
        bench runs from random and all-ones SRAM contents. The four-state Icarus
        run shows no unknown control output after reset.
@@ -178,6 +178,21 @@ Findings
        mac_count``, checked by the goal ``update_period_excess_cycles``.
      - ``test=workload`` passes and prints 17,600 cycles at ``MAC_COUNT`` 2.
        The goal is not judged yet.
+   * - 11
+     - In ``shift`` the lane pins had a minimum input delay of 0 from the mean
+       clock arrival. The hold repair that this minimum called for moved the
+       lane data about 1.15 ns later at ss, and the functional lane setup
+       slack fell from +1.23 ns (route-stock) to +0.08 ns (release-2). The
+       lane data are not sampled in shift, and the lane window is not tied to
+       a mode.
+     - medium
+     - In ``shift`` the lane pins keep the lane window against the pin on both
+       edges of the 40 ns clock (2.0 to 18.0 ns), in the locked limits and the
+       shift SDC. The separate hold repair of the lane pins is gone.
+     - Signoff setup and hold on ``lane_data`` and ``lane_frame`` in both
+       modes at ss and ff, and the per-lane report with setup and hold slack
+       per lane and edge.
+     - See the closing run in *Feedback controller: runs*.
 
 Lesser concerns
 ---------------
@@ -192,7 +207,7 @@ Lesser concerns
      - Fix
      - Covered by
      - Status
-   * - 11
+   * - 12
      - At ``MAC_COUNT`` = 2 the interval is about 16,400 cycles, above a fixed
        goal of 10,400.
      - low
@@ -200,7 +215,7 @@ Lesser concerns
        3,200 (17,600 at two MACs).
      - ``+test=workload`` with the goal ``update_period_excess_cycles``.
      - As row 10, with the period at 17,600.
-   * - 12
+   * - 13
      - P was summed over 225 samples but defined over 256.
      - low
      - Px and Py are defined over the 225 samples of lag 0 (n = 31 to 255).
@@ -209,7 +224,7 @@ Lesser concerns
        ``PY_AVGb`` with the model.
      - Both pass. Every run compares ``PX_AVGb`` and ``PY_AVGb`` after each
        evaluation.
-   * - 13
+   * - 14
      - The test enable of the clock gates came from ``test_mode`` in one place
        and from ``scan_en`` in another.
      - low
@@ -218,7 +233,7 @@ Lesser concerns
        disabled.
      - The scan shift run passes through all 13 chains of the placed
        ``MAC_COUNT`` = 2 database.
-   * - 14
+   * - 15
      - In ``shift`` the falling-edge head flop of a lane chain is about 2 mm
        from its scan pin on the north edge, which leaves about 2.3 ns for the
        path.
@@ -227,7 +242,7 @@ Lesser concerns
        its lane clock in ``shift``.
      - Signoff timing items in ``shift`` (setup on ``scan_in[3:0]``).
      - Signoff timing not run yet.
-   * - 15
+   * - 16
      - The spectrum SRAM can't take the two read-modify-writes per cycle that
        the last FFT stage would need.
      - low
@@ -235,7 +250,7 @@ Lesser concerns
      - ``+test=noise_tone`` and ``+test=full_scale`` compare the ``SPECTRUM``
        window with the model.
      - Both pass.
-   * - 16
+   * - 17
      - With 6 MACs the passes are partly empty (5,400 cycles instead of 4,800
        for the correlation).
      - low
@@ -257,7 +272,7 @@ Second reading
      - Fix
      - Covered by
      - Status
-   * - 17
+   * - 18
      - The margin check compared a fourth-order quantity (E, the sum of
        abs(R)^2) with a second-order one (P), so its decision depended on the
        signal level. With feedback at -40 dB and abs(y) = 100, E/P is 225, and
@@ -271,7 +286,7 @@ Second reading
      - ``+test=level_step`` over a wide range of levels with one ``MARGIN``.
      - ``test=level_step`` passes. The reset ``MARGIN`` has since become
        0x8000 (*Feedback controller: specification*, section Margin check).
-   * - 18
+   * - 19
      - An update start that came due while the engine was busy let a new
        capture overwrite snapshots that the engine was still reading. At the
        reset values, a capture that ends just before ``CAPTURE_TIMEOUT``
@@ -283,7 +298,7 @@ Second reading
        from the start actually made, and ``STATUS.overrun`` is set.
      - ``+test=overrun``.
      - ``test=overrun`` passes.
-   * - 19
+   * - 20
      - A core reset during an APB read could return cleared data without
        ``pslverr``. The acknowledge is already in the first synchronizer flop
        of the bridge when ``rst_n`` clears the read data in the core, so the
@@ -296,7 +311,7 @@ Second reading
      - ``+test=apb_reset`` sweeps ``rst_n`` through every cycle of a transfer.
      - ``test=apb_reset`` passes, with ``rst_n`` in each of 13 cycles of a read
        and of a write.
-   * - 20
+   * - 21
      - The primed bit suppressed every action, so a valid ringing alarm was
        ignored in the first update after reset. If software has written
        ``ATTENb`` during the first period, ringing then goes unanswered for a

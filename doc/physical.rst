@@ -33,8 +33,11 @@ and the scripts can find macros and lane flops by path. ``SYNTH_ARGS = -noabc
 -booth`` and an empty ``ADDER_MAP_FILE`` keep the Kogge-Stone adders and the
 Booth multipliers of the coarse pass, which ABC would otherwise map back onto
 ripple chains. The price is a high cell count: the first full synthesis gave
-90,481 cells (634,751 um2), against the plan's estimate of 38,000. This stays
-inside the sign-off bound of 1.5 times the 76,000 cells set in the limits.
+90,481 cells (634,751 um2) at four MACs and 76,954 at two, against the
+requirements' estimate of 38,000. Most of the difference is the ringing
+detector's working store, bin sums and squarers (about 40,000 cells). The plan
+was corrected to about 77,000 cells at ``MAC_COUNT`` 2, the count of the trial
+synthesis, and the size check allows 1.5 times the limits' 76,000.
 
 Mapping is done against the ss corner (``sky130_fd_sc_hd__ss_100C_1v60``). The
 flow times two corners, slow (ss, 1.60 V, 100 C) and fast (ff, 1.95 V, -40 C).

@@ -69,6 +69,14 @@ modes = ["func"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 50.0]
 
+# The lane window holds in every mode: valid 2.0 ns around each edge of a 40 ns shift clock.
+[[timing.port]]
+name = ["lane_data*", "lane_frame*"]
+modes = ["shift"]
+input_ns = [2.0, 18.0]
+against = "pin"
+both_edges = true
+
 [[timing.port]]
 name = ["*"]
 modes = ["shift"]
@@ -89,3 +97,8 @@ max = 0
 [[goal]]
 figure = "macro_area_um2"
 min = 1710000
+
+# Outline of the 46% starting utilization at RTL freeze (1.6:1, keep-out excluded)
+[[goal]]
+figure = "die_area_um2"
+max = 5500000

@@ -24,15 +24,17 @@ source [file join [file dirname [info script]] common.tcl]
 source /opt/signoff/sdc.tcl
 
 # LANES
-# Timed against the falling edge, so that the rising-edge capture flops, which
-# need less setup, get the half cycle after the tester's 16 ns.
+# The lane window of func holds here too, at the 40 ns shift clock: valid 2.0 ns
+# either side of every edge at the pins, so 18.0 ns is the maximum on both edges.
 foreach lane {0 1 2 3} {
   set lane_inputs [get_ports "lane_frame\[$lane\]"]
   for {set bit [expr {24 * $lane}]} {$bit < 24 * $lane + 24} {incr bit} {
     lappend lane_inputs [get_ports "lane_data\[$bit\]"]
   }
-  set_input_delay {*}[at_mean_arrival lane_clk$lane] -clock_fall -max 16.0 $lane_inputs
-  set_input_delay {*}[at_mean_arrival lane_clk$lane] -clock_fall -min 0.0 $lane_inputs
+  set_input_delay -clock lane_clk$lane -max 18.0 $lane_inputs
+  set_input_delay -clock lane_clk$lane -min 2.0 $lane_inputs
+  set_input_delay -clock lane_clk$lane -clock_fall -add_delay -max 18.0 $lane_inputs
+  set_input_delay -clock lane_clk$lane -clock_fall -add_delay -min 2.0 $lane_inputs
 }
 
 # APB
