@@ -5,6 +5,7 @@ RESULTS := $(BUILD_DIR)/results
 NUM_CORES := 8
 PYTHON ?= python3
 OPENROAD ?= openroad
+STA ?= sta
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC ?= $(firstword $(wildcard flow/constraints/func.sdc) $(BUILD_DIR)/scratch.sdc)
@@ -44,7 +45,7 @@ CTS_DEPENDENCIES := $(call stamp,cts,CLOCK TREE,flow/scripts/cts_pre.tcl flow/sc
 ROUTE_DEPENDENCIES := $(call stamp,route,ROUTING,flow/scripts/route_pre.tcl flow/scripts/route_post.tcl \
 	flow/scripts/padding.tcl)
 
-.PHONY: synth floorplan place cts route final image check-floorplan check-floorplan-fault ci ci-function ci-early four-state scan-shift signoff clean
+.PHONY: synth floorplan place cts route final image check-floorplan check-floorplan-fault ci ci-function ci-early four-state scan-shift views views-fault integration-figures signoff clean
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -152,8 +153,114 @@ scan-shift:
 # The clock reports on a clock-tree or routed database.
 include tests/clock_reports/targets.mk
 
+# VIEWS
+# What chip integration takes from the block, made from whichever final database
+# is current and read back with the tool that consumes each view. Figures and logs
+# of the view sessions go to views_work, beside the views.
+VIEWS := $(BUILD_DIR)/views
+VIEW_WORK := $(BUILD_DIR)/views_work
+VIEW_MODES := func shift
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_THREADS ?= 2
+VIEW_JOBS ?= 2
+SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_COUNTS := sky130_sram_2kbyte_1rw1r_32x512_8=4 sky130_sram_1kbyte_1rw1r_32x256_8=3
+PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
+ARRIVAL_TCL := /opt/signoff/sdc.tcl
+RUN ?= release-2
+
+# The platform's OpenRCX rules hold a single nominal model, so each corner takes
+# the kit's rules for that corner.
+RCX_KIT := $(PDK_ROOT)/sky130A/libs.tech/openlane
+RCX_ss_100C_1v60 := $(RCX_KIT)/rules.openrcx.sky130A.max.calibre
+RCX_tt_025C_1v80 := $(RCX_KIT)/rules.openrcx.sky130A.nom.calibre
+RCX_ff_n40C_1v95 := $(RCX_KIT)/rules.openrcx.sky130A.min.calibre
+
+view_libs = $(KIT_LIB)/sky130_fd_sc_hd__$(1).lib $(SRAM_MACROS:%=$(SRAM_VIEWS)/%.lib)
+view_log = $(VIEW_WORK)/logs/$(1).log
+# A session's log stays in views_work, and its tail is shown when it fails.
+view_run = mkdir -p $(VIEWS) $(VIEW_WORK)/logs $(VIEW_WORK)/figures $(@D) && \
+	{ $(2) > $(call view_log,$(1)) 2>&1 || { tail -n 20 $(call view_log,$(1)); exit 1; }; }
+VIEW_OPENROAD = $(OPENROAD) -no_splash -no_init -threads $(VIEW_THREADS) -exit
+
+VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pg.v \
+	$(VIEW_CORNERS:%=$(VIEWS)/spef/%.spef) \
+	$(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/sdc/$(mode)_%.sdc) \
+		$(VIEW_CORNERS:%=$(VIEWS)/lib/$(DESIGN)_$(mode)_%.lib))
+
+VIEW_CHECK = $(PYTHON) flow/views/check_views.py --design $(DESIGN) \
+	--modes $(VIEW_MODES) --corners $(VIEW_CORNERS) --kit-lib $(KIT_LIB) --sram-views $(SRAM_VIEWS) \
+	--sram-gds $(SRAM_KIT)/gds $(SRAM_COUNTS:%=--macro %) --tech-lef $(PLATFORM_LEF)/sky130_fd_sc_hd.tlef \
+	--cell-lef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef --jobs $(VIEW_JOBS) \
+	--openroad $(OPENROAD) --sta $(STA) --python-exe $(PYTHON_EXE)
+
+views: $(VIEW_FILES)
+	$(VIEW_CHECK) --views $(VIEWS) --work $(VIEW_WORK)
+
+# The GDS's own rule follows the flow back to synthesis, so the view follows the
+# final database, which the same stage writes just before it.
+$(VIEWS)/$(DESIGN).gds: $(RESULTS)/6_final.odb flow/views/gds.py
+	$(call view_run,gds,$(PYTHON_EXE) flow/views/gds.py --gds $(RESULTS)/6_final.gds --out $@ \
+		--kit-gds $(SRAM_KIT)/gds $(SRAM_MACROS:%=--macro %))
+
+$(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pg.v $(VIEW_WORK)/figures/outline.tsv &: \
+		$(RESULTS)/6_final.odb flow/views/abstract.tcl flow/views/ports.tcl
+	$(call view_run,abstract,VIEWS_ODB=$< VIEWS_LEF=$(VIEWS)/$(DESIGN).lef VIEWS_NETLIST=$(VIEWS)/$(DESIGN).v \
+		VIEWS_PG_NETLIST=$(VIEWS)/$(DESIGN).pg.v VIEWS_OUTLINE=$(VIEW_WORK)/figures/outline.tsv \
+		$(VIEW_OPENROAD) flow/views/abstract.tcl)
+
+$(VIEWS)/spef/%.spef: $(RESULTS)/6_final.odb flow/views/extract.tcl
+	$(call view_run,extract_$*,VIEWS_ODB=$< VIEWS_CORNER=$* VIEWS_RULES=$(RCX_$*) VIEWS_SPEF=$@ \
+		$(OPENROAD) -no_splash -no_init -threads 1 -exit flow/views/extract.tcl)
+
+# Each corner is written in a session of its own, because with several corners
+# loaded the fast model gets the slow delays and hides hold misses.
+define view_mode_corner
+$(VIEWS)/sdc/$(1)_$(2).sdc: $(RESULTS)/6_final.odb $(VIEWS)/spef/$(2).spef $(call view_libs,$(2)) \
+		flow/constraints/$(1).sdc flow/constraints/common.tcl $(ARRIVAL_TCL) \
+		flow/views/constraints.tcl flow/views/ports.tcl
+	$$(call view_run,sdc_$(1)_$(2),VIEWS_LIBS="$(call view_libs,$(2))" VIEWS_ODB=$(RESULTS)/6_final.odb \
+		VIEWS_SPEF=$(VIEWS)/spef/$(2).spef VIEWS_FLOW_SDC=flow/constraints/$(1).sdc VIEWS_CORNER=$(2) \
+		VIEWS_SDC=$$@ VIEWS_SLACKS=$(VIEW_WORK)/figures/slacks_$(1)_$(2).tsv \
+		$(VIEW_OPENROAD) flow/views/constraints.tcl)
+
+$(VIEWS)/lib/$(DESIGN)_$(1)_$(2).lib: $(VIEWS)/$(DESIGN).v $(VIEWS)/spef/$(2).spef $(VIEWS)/sdc/$(1)_$(2).sdc \
+		$(ARRIVAL_TCL) flow/views/model.tcl flow/views/ports.tcl
+	$$(call view_run,lib_$(1)_$(2),VIEWS_LIBS="$(call view_libs,$(2))" VIEWS_NETLIST=$(VIEWS)/$(DESIGN).v \
+		VIEWS_DESIGN=$(DESIGN) VIEWS_SPEF=$(VIEWS)/spef/$(2).spef VIEWS_SDC=$(VIEWS)/sdc/$(1)_$(2).sdc \
+		VIEWS_LIB=$$@ VIEWS_LIBRARY=$(DESIGN)_$(1)_$(2) VIEWS_MACROS="$(SRAM_MACROS)" \
+		VIEWS_SRAM_PORTS=$(VIEW_WORK)/figures/sram_ports_$(1)_$(2).tsv VIEWS_ARRIVAL_TCL=$(ARRIVAL_TCL) \
+		VIEWS_INSERTION=$(VIEW_WORK)/figures/insertion_$(1)_$(2).tsv \
+		$(STA) -no_splash -no_init -threads $(VIEW_THREADS) -exit flow/views/model.tcl)
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_mode_corner,$(mode),$(corner)))))
+
+# The read-back must fail on a copy of the views with one view cut in half.
+VIEW_FAULTS := lef:$(DESIGN).lef netlist:$(DESIGN).v gds:$(DESIGN).gds lib:lib/$(DESIGN)_func_ss_100C_1v60.lib \
+	sdc:sdc/func_ss_100C_1v60.sdc
+
+views-fault: $(VIEW_FILES)
+	for fault in $(VIEW_FAULTS); do \
+		check=$${fault%%:*}; file=$${fault#*:}; copy=$(VIEW_WORK)/fault-$$check; \
+		rm -rf $$copy && mkdir -p $$copy/views/lib $$copy/views/sdc $$copy/views/spef && \
+		for view in $(VIEW_FILES:$(VIEWS)/%=%); do ln -s $(VIEWS)/$$view $$copy/views/$$view; done && \
+		rm $$copy/views/$$file && head -c $$(( $$(stat -c %s $(VIEWS)/$$file) / 2 )) $(VIEWS)/$$file > $$copy/views/$$file && \
+		cp -r $(VIEW_WORK)/figures $$copy/figures || exit 1; \
+		if $(VIEW_CHECK) --views $$copy/views --work $$copy --only $$check --modes func --corners ss_100C_1v60 \
+				> $$copy/check.log 2>&1; then \
+			echo "the read-back passed a cut $$file"; exit 1; \
+		fi; \
+		grep "^FAIL" $$copy/check.log; \
+	done
+
+# The tables of the integration notes, printed from the views of run $(RUN).
+integration-figures:
+	$(PYTHON) flow/views/figures.py --views $(VIEWS) --work $(VIEW_WORK) --design $(DESIGN) --run $(RUN) \
+		> $(VIEW_WORK)/integration_figures.rst
+	cat $(VIEW_WORK)/integration_figures.rst
+
 # SIGN-OFF
-# Every stage to GDS, then the whole sign-off run and the project's own checks.
+# Every stage to GDS, then the whole sign-off run, the project's own checks and the views.
 # Every check runs even after a miss, so that one run reports them all.
 OWN_CHECKS := check-floorplan four-state scan-shift lane-report clock-tree-report
 SIGNOFF_ARGS ?=
@@ -162,6 +269,7 @@ signoff: final
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/feedback_controller || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) SCAN_ODB=$(RESULTS)/6_final.odb || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
 
 clean:

@@ -3,144 +3,421 @@ Feedback controller: integration notes
 
 The feedback controller (``feedback_controller``) is one flat hard block in
 sky130hd. It takes the four DDR lanes from the channelizer, one per band, and
-drives a 6-bit attenuation per band to the RF gain sequencer. Software reaches
-it through a 32-bit APB3 slave. It runs at 75 MHz at ss, 1.60 V, 100 C, and
-contains about 38,000 cells and seven OpenRAM SRAMs. Ports and registers are
-specified in *Feedback controller: interface*.
+drives a 6-bit attenuation per band to the RF gain sequencer. Software reaches it
+through a 32-bit APB3 slave. The block measures 2,963.78 x 1,852.32 um, holds
+87,421 placed cells and seven OpenRAM SRAMs, and is timed at 75 MHz at ss (1.60 V,
+100 C). Its ports and registers are specified in *Feedback controller:
+interface*.
+
+Every measured figure in this note comes from run release-2 (run record
+*release-2: reworked clock trees, route-stage margins*), which ended in SIGNOFF
+OPEN. The tables of measured figures were printed by ``flow/views/figures.py``
+from the views of that run (``make integration-figures``), and a later run
+refreshes them the same way.
 
 Hand-off views
 --------------
 
-The views are produced by the flow and are not kept in the repository.
-``make views`` writes them to ``build/feedback_controller/views/``.
+``make views`` writes the views from whichever final database is current, and
+``make signoff`` runs it after the final stage. They are build products under
+``build/feedback_controller/views/`` and are not kept in the repository. The
+figures and logs of the view sessions go to ``views_work`` beside them.
 
-=======================  ===================================================
-view                     content
-=======================  ===================================================
-GDS                      final layout
-LEF                      abstract with pins, obstructions and the keep-out
-Liberty                  timing models of the block, one for ``func`` and one
-                         for ``shift``
-netlist                  final netlist, with its SDC for ``func`` and for
-                         ``shift``
-SPEF                     extracted parasitics of the final layout
-lane report              per lane, data spread over the 25 bits and skew of
-                         the capture flops, at ss and ff
-=======================  ===================================================
+===============================================  ==================================================
+file                                             content
+===============================================  ==================================================
+``feedback_controller.gds``                      routed block with the seven SRAM layouts merged in
+``feedback_controller.lef``                      abstract: outline, pins, supply pins on met5,
+                                                 obstructions on li1 to met4 less the keep-out
+``feedback_controller.v``                        final netlist without fill, tap and decap cells
+``feedback_controller.pg.v``                     final netlist of every cell with supply pins, for
+                                                 LVS
+``spef/<corner>.spef``                           parasitics of the routed block at each corner
+``sdc/<mode>_<corner>.sdc``                      constraints of ``func`` and ``shift``, standing
+                                                 alone
+``lib/feedback_controller_<mode>_<corner>.lib``  timing model for each mode and corner
+===============================================  ==================================================
 
-Floorplan and pins
+The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, the
+kit's cell corners. The SRAMs have a typical Liberty only, which stands in at
+every corner.
+
+The GDS contains the SRAM layouts themselves, not references to them. They are
+the kit's cells shape for shape (see the section on checks below).
+
+Placement and pins
 ------------------
 
-The outline is a rectangle of about 1.6:1. The first estimate is 2,760 x
-1,725 um, which will be set again after the first synthesis. A square at the
-south-east corner, a fifth of the block height on a side, is kept free for the
-sampling-clock PLL of the repeater. It contains no cells and no signal routing,
-and no block power below met5. Signals are routed on met1 to met4.
+Outline and keep-out
+~~~~~~~~~~~~~~~~~~~~
 
-======  ===============================================================================
-edge    pins
-======  ===============================================================================
-west    ``clk_core``, ``rst_n``
-south   ``lane_clk``, ``lane_data``, ``lane_frame``, west of the keep-out, lane 0
-        westmost, each lane clock in the middle of its 26 pins
-east    ``gain_atten``, ``gain_strobe``, north of the keep-out
-north   the APB ports (``pclk``, ``presetn``, ``psel`` and the rest), ``scan_en``,
-        ``test_mode``, ``scan_in``, ``scan_out``
-======  ===============================================================================
+The outline is a rectangle of 2,963.78 x 1,852.32 um with its origin at the
+south-west corner. The south-east square of 370.76 um
+(x from 2,593.02 to 2,963.78 um, y from 0 to 370.76 um) is kept free for the
+repeater's sampling-clock PLL. It holds no cell, no signal wire and no block power
+below met5. Only the block's met5 supply straps cross it.
+
+The abstract leaves the keep-out open. Its obstructions on li1, met1, met2, met3
+and met4 are two rectangles each that cover the block less the keep-out, so the
+chip can place the PLL there and route to it on every layer up to met4. Note that
+``write_abstract_lef`` alone would cover the keep-out, because the layout carries
+routing obstructions there on li1 to met4, and it would also obstruct met5 over
+the whole block. We therefore replace its obstructions with these rectangles.
+Over the rest of the block the chip has only met5 between the supply straps.
+
+Pins
+~~~~
+
+Every signal pin is a 0.28 x 2.0 um shape (met2) or a 2.0 x 0.3 um shape (met3)
+at the die edge, on a routing track. The table gives the pins in order, from the
+west on the south and north edges and from the south on the west and east edges,
+with the position of the pin centre along the edge.
+
+=====  =====  =============================================  ========  ========
+side   layer  pins                                           first     last
+=====  =====  =============================================  ========  ========
+west   met3   ``rst_n``                                      982.26    982.26
+west   met3   ``clk_core``                                   989.06    989.06
+south  met2   ``lane_data[0]`` ... ``lane_data[11]``         450.57    480.93
+south  met2   ``lane_clk[0]``                                483.69    483.69
+south  met2   ``lane_data[12]`` ... ``lane_data[23]``        486.45    516.81
+south  met2   ``lane_frame[0]``                              519.57    519.57
+south  met2   ``lane_data[24]`` ... ``lane_data[35]``        1267.07   1297.43
+south  met2   ``lane_clk[1]``                                1300.19   1300.19
+south  met2   ``lane_data[36]`` ... ``lane_data[47]``        1302.95   1333.31
+south  met2   ``lane_frame[1]``                              1336.07   1336.07
+south  met2   ``lane_data[48]`` ... ``lane_data[59]``        2083.57   2113.93
+south  met2   ``lane_clk[2]``                                2116.69   2116.69
+south  met2   ``lane_data[60]`` ... ``lane_data[71]``        2119.45   2149.81
+south  met2   ``lane_frame[2]``                              2152.57   2152.57
+south  met2   ``lane_data[72]`` ... ``lane_data[83]``        2492.05   2522.41
+south  met2   ``lane_clk[3]``                                2525.17   2525.17
+south  met2   ``lane_data[84]`` ... ``lane_data[95]``        2527.93   2558.29
+south  met2   ``lane_frame[3]``                              2561.05   2561.05
+east   met3   ``gain_atten[0]`` ... ``gain_atten[5]``        782.34    806.14
+east   met3   ``gain_strobe[0]``                             810.90    810.90
+east   met3   ``gain_atten[6]`` ... ``gain_atten[11]``       815.66    839.46
+east   met3   ``gain_strobe[1]``                             844.22    844.22
+east   met3   ``gain_atten[12]`` ... ``gain_atten[17]``      848.98    872.78
+east   met3   ``gain_strobe[2]``                             877.54    877.54
+east   met3   ``gain_atten[18]`` ... ``gain_atten[23]``      882.30    906.10
+east   met3   ``gain_strobe[3]``                             910.86    910.86
+north  met2   ``presetn``, ``psel``, ``penable``,            225.63    239.43
+              ``pwrite``
+north  met2   ``paddr[0]`` ... ``paddr[11]``                 244.03    294.63
+north  met2   ``pwdata[0]`` ... ``pwdata[31]``               299.23    441.83
+north  met2   ``pclk``                                       446.43    446.43
+north  met2   ``prdata[0]`` ... ``prdata[31]``               451.03    593.63
+north  met2   ``pready``, ``pslverr``                        598.23    602.83
+north  met2   ``scan_en``, ``test_mode``                     1419.79   1424.39
+north  met2   ``scan_in[0]``, ``scan_out[0]``,               1428.99   1543.99
+              ``scan_in[1]`` ... ``scan_out[12]``
+=====  =====  =============================================  ========  ========
+
+The pitch is 2.76 um in the lane groups, 4.76 um on the east edge and 4.6 um on
+the north edge. In each lane group the 12 Q bits come first, then the clock, the
+12 I bits and the frame bit, so the clock pin is the 13th of 26. The lanes lie
+west of the keep-out and the gain pins north of it.
+
+The lane window holds at the block pins, so the chip must route each lane's 25
+bits and its clock as a matched group from the channelizer.
 
 Power
 -----
 
-The met5 straps of the block are part of the chip's power grid, and the block's
-power pins are on them. The chip connects its grid to these straps. Inside,
-they connect down through met4 straps to the met1 rails of the standard cells
-and to the ``vccd1`` and ``vssd1`` pins of the seven SRAMs, which share the
-block's supply. The budget for static IR drop inside the block, from its met5
-pins, is 3% per rail. The drop in the chip's grid adds to it and must be
-budgeted at the chip level.
+The block has one supply pair, ``VDD`` and ``VSS`` (1.80 V nominal), whose pins
+are its met5 straps. There are 67 straps of each net, 1.60 um wide, running east
+to west across the core (x from 10.12 to 2,953.66 um). ``VSS`` starts at
+y = 23.68 um and ``VDD`` at y = 37.28 um, and the nets alternate every 13.6 um, so
+each net repeats every 27.2 um. Inside the block they connect down through met4
+straps to the met1 rails of the cells and to the ``vccd1`` and ``vssd1`` rings of
+the seven SRAMs, which share the block's supply.
+
+The chip grid must connect to these straps and must not run met5 of its own
+across the block. Its met5 either continues the straps at the same y positions or
+ends at the block edge and joins them there. The PLL in the keep-out lies under
+the straps and must leave met5 to them.
+
+=================================  ==================================================
+figure                             value
+=================================  ==================================================
+static IR drop inside the block    0.06% (1.09 mV on ``VSS``, 0.74 mV on ``VDD``)
+                                   in release-2, against at most 3% per rail, with
+                                   ideal supplies over the 67 pin shapes of each net
+power at tt on the workload        127 mW in release-2 (func, ``tt_025C_1v80``)
+of which in the SRAMs              72 mW, namely 47 mW assumed for the macros when
+                                   active and 25 mW from their typical Liberty
+SRAM power assumed when active     8 mW per 512x32 and 5 mW per 256x32
+=================================  ==================================================
+
+The 3% per rail is the block's share, counted from its met5 pins. The drop in the
+chip's grid up to those pins adds to it and must be budgeted at the chip level.
+The 127 mW uses the activity of the bench's workload run at the functional clock
+rates.
 
 Clocks
 ------
 
-=============  ===========  ============================================================
-port           frequency    source
-=============  ===========  ============================================================
-``clk_core``   75 MHz       chip PLL
-``lane_clk``   30.72 MHz    forwarded with each lane by the channelizer, both edges used
-``pclk``       25 MHz       APB clock of the chip
-=============  ===========  ============================================================
+=============  ===========  ===============================================  =========
+port           frequency    source                                           registers
+=============  ===========  ===============================================  =========
+``clk_core``   75 MHz       chip PLL                                         6,138
+``lane_clk``   30.72 MHz    forwarded with each lane by the channelizer,     468 each
+                            both edges used
+``pclk``       25 MHz       APB clock of the chip                            68
+=============  ===========  ===============================================  =========
 
 The six clocks are asynchronous to each other, so the chip needs no phase
-relation between them. Every crossing is synchronized inside the block. The
-clock tree of ``clk_core`` is built for an insertion delay of at most 3.5 ns from
-its pin.
+relation between them. Every crossing is synchronized inside the block.
 
-Resets
-------
+The insertion delay is the latency from the clock pin to the register clock pins,
+with an ideal edge at the pin and no driver, midway between the early and late
+arrival. The chip balances its own clock trees against the mean. The models carry
+the same latencies as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
+each clock pin.
 
-Both resets are active low, can be asserted asynchronously and in any order,
-and are released synchronously inside the block, so the chip needs no reset
-synchronizer of its own.
+=============  =========  ===================  ===================  ===================
+clock          registers  ss (ns)              tt (ns)              ff (ns)
+=============  =========  ===================  ===================  ===================
+``clk_core``   6,138      2.69 (2.40 to 3.00)  1.52 (1.35 to 1.67)  1.01 (0.91 to 1.11)
+``lane_clk0``  468        1.02 (0.99 to 1.06)  0.59 (0.57 to 0.61)  0.40 (0.39 to 0.42)
+``lane_clk1``  468        1.01 (0.65 to 1.02)  0.58 (0.38 to 0.59)  0.40 (0.26 to 0.40)
+``lane_clk2``  468        1.00 (0.64 to 1.04)  0.57 (0.37 to 0.60)  0.39 (0.26 to 0.41)
+``lane_clk3``  468        1.16 (0.74 to 1.25)  0.67 (0.43 to 0.72)  0.45 (0.30 to 0.49)
+``pclk``       68         0.62 (0.61 to 0.62)  0.36 (0.35 to 0.36)  0.25 (0.24 to 0.25)
+=============  =========  ===================  ===================  ===================
 
-=============  =======  ===================================================
-reset          minimum  clears
-=============  =======  ===================================================
-``rst_n``      160 ns   core, lane domains, attenuation (back to 63)
-``presetn``    160 ns   APB side of the bridge
-=============  =======  ===================================================
+Each entry is the mean over the clock's registers, with the earliest and latest
+register in parentheses, in release-2.
 
-``pclk`` must run while ``rst_n`` is held, because the APB side sees the core
-reset through a synchronizer. The SRAMs keep their contents through a reset.
+The block's own constraints put a ``buf_4`` in front of each clock pin as well
+(see the next section), which adds its own delay to these latencies. It adds most
+on ``lane_clk[3]``, whose pin carries 96 fF.
 
 Port timing
 -----------
 
-The block is constrained with every input driven by
-``sky130_fd_sc_hd__buf_4`` and every output loaded with 20 fF. Budgets count
-from the mean clock arrival at the block's registers, except for the lanes,
-which are timed against their clock pin.
+Budgets
+~~~~~~~
+
+The block is constrained with every input, the clock ports included, driven by
+``sky130_fd_sc_hd__buf_4`` and every output loaded with 20 fF, in both modes. The
+chip must keep to these or time the block again with its own drivers and loads.
+Most inputs load their driver with less than 20 fF. The largest loads in the ss
+model are ``rst_n`` (115 fF), ``lane_clk[3]`` (96 fF) and ``scan_in[10]`` (83 fF).
+Budgets count from the mean clock arrival at the block's registers, except for
+the lanes, which are timed against their clock pin.
 
 ===================================  ===================  ================================================
 ports                                clock                budget at the pin
 ===================================  ===================  ================================================
 ``lane_data``, ``lane_frame``        ``lane_clk[i]``      valid from 2.0 ns before to 2.0 ns after every
-                                                          edge, at ss and ff
+                                                          edge, in both modes
 ``psel``, ``penable``, ``pwrite``,   ``pclk``             input delay 16 ns
 ``paddr``, ``pwdata``
 ``prdata``, ``pready``, ``pslverr``  ``pclk``             output delay 20 ns
 ``gain_atten``, ``gain_strobe``      ``clk_core``         output delay 6.0 ns
-every port in ``shift``              shift clock, 40 ns   input delay 16 ns, output delay 20 ns
+``scan_in``, ``scan_out`` (func)     chain clock          input 40% and output 50% of the period
+every port in ``shift``              chain or own clock   input delay 16 ns, output delay 20 ns of 40 ns
 ===================================  ===================  ================================================
 
-The lane window holds at the block pins, so the routing from the channelizer
-must keep each lane's 25 bits and its clock matched.
+``paddr[1:0]`` and ``pwdata[31:16]`` are not read, so they have no timing.
+``rst_n`` and ``presetn`` are asynchronous in ``func`` (see Resets).
+
+The hand-off SDC carries these budgets as plain delays against the clock. The
+flow's SDC places each budget on the register nearest the mean arrival, and
+OpenSTA takes that register's late arrival for a maximum and its early arrival
+for a minimum. The hand-off SDC adds exactly those arrivals to the budget at each
+corner, so it gives the same port slacks as the block's own sign-off. For example,
+at ss the input budget of ``psel`` (16 ns after the mean ``pclk`` arrival)
+becomes ``set_input_delay 16.7416 -max``.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models time every port against its clock pin, with an ideal clock edge and
+without clock uncertainty. The chip adds the delay of its own clock driver and its
+uncertainty. The worst figures of release-2 are:
+
+=========================================  ============  ============  ============
+figure                                     ss (ns)       tt (ns)       ff (ns)
+=========================================  ============  ============  ============
+lane 0, setup / hold on ``lane_clk[0]``    1.25 / -0.32  0.50 / -0.08  0.27 / -0.05
+lane 1, setup / hold on ``lane_clk[1]``    1.24 / -0.32  0.50 / -0.09  0.27 / -0.05
+lane 2, setup / hold on ``lane_clk[2]``    1.28 / -0.33  0.54 / -0.09  0.33 / -0.06
+lane 3, setup / hold on ``lane_clk[3]``    1.09 / -0.15  0.41 / 0.01   0.21 / 0.02
+APB inputs, setup on ``pclk``              2.20          1.29          0.68
+APB inputs, hold on ``pclk``               -0.04         0.06          0.07
+APB outputs, ``pclk`` to output            1.62 to 1.83  0.87 to 0.97  0.58 to 0.64
+gain port, ``clk_core`` to output          3.87 to 6.23  2.16 to 3.42  1.43 to 2.20
+=========================================  ============  ============  ============
+
+Output delays are taken at the assumed 20 fF. In ``shift`` the scan ports give
+these figures, worst over the chains of each row:
+
+=========  ========================  ========================  ========================
+chains     ss (ns)                   tt (ns)                   ff (ns)
+=========  ========================  ========================  ========================
+0 to 3     1.69 / -0.86 / 3.66       0.87 / -0.44 / 1.90       0.52 / -0.26 / 1.23
+4          0.88 / -0.52 / 2.83       0.43 / -0.24 / 1.43       0.25 / -0.14 / 0.91
+5 to 12    -0.15 / 1.37 / 5.24       -0.12 / 0.84 / 2.77       -0.10 / 0.58 / 1.79
+=========  ========================  ========================  ========================
+
+Each entry is the setup and the hold of ``scan_in`` and the latest ``scan_out``
+after the clock edge. On the core chains ``scan_in`` must therefore be held 1.37 ns
+after the ``clk_core`` edge at the pin at ss, because the core tree is long.
+
+The lane figures give the worst setup and hold over the 25 bits of a lane and both
+clock edges. The window at the pins leaves 2.0 ns on each side, from which the
+chip's clock uncertainty must also be taken (0.652 ns on setup and 0.05 ns on
+hold in the block's own constraints). The block's own STA, with a ``buf_4`` on
+every input and that uncertainty, gave these slacks in release-2:
+
+======  =============  =============  =============
+lane    ss (ns)        tt (ns)        ff (ns)
+======  =============  =============  =============
+lane 0  +0.08 / +2.03  +0.84 / +1.91  +1.07 / +1.91
+lane 1  +0.13 / +1.99  +0.86 / +1.89  +1.09 / +1.90
+lane 2  +0.10 / +1.99  +0.85 / +1.89  +1.06 / +1.90
+lane 3  +0.40 / +1.54  +1.01 / +1.63  +1.18 / +1.75
+======  =============  =============  =============
+
+The setup of lane 0 at ss is the worst slack of the functional mode. The two
+tables differ by the driver on the clock pin, which the models leave to the chip.
+Its delay comes late on the clock side, so without it the setup at the pin is
+higher and the hold lower, by up to 0.14 ns and 0.56 ns on lane 3 at ss.
+
+No arc of the models starts or ends at an SRAM, so none of these figures rests on
+the SRAMs' typical Liberty.
+
+Resets
+------
+
+Both resets are active low, can be asserted asynchronously and in any order, and
+are released synchronously inside the block, so the chip needs no reset
+synchronizer of its own.
+
+=============  =======  ===============================================================
+reset          minimum  what it does alone
+=============  =======  ===============================================================
+``rst_n``      160 ns   clears the core, the register file and the four lane domains,
+                        sets every attenuation to 63 and holds ``gain_strobe`` at 0.
+                        APB transfers complete with ``pslverr`` until the core is out.
+``presetn``    160 ns   clears the APB side of the bridge only. ``pready``, ``pslverr``
+                        and ``prdata`` are 0 while it is low, and the core runs on.
+=============  =======  ===============================================================
+
+``pclk`` must run while ``rst_n`` is held, because the APB side sees the core reset
+through a synchronizer. The 160 ns are four ``pclk`` cycles. The SRAMs keep their
+contents through either reset. In ``func`` the block bounds the assertion path of
+``rst_n`` to 13.333 ns and that of ``presetn`` to 40 ns, far inside the minimum
+length.
 
 Test mode and scan
 ------------------
 
-In functional mode ``scan_en`` and ``test_mode`` are tied to 0. In ``shift``
-both are 1 and every clock port runs at 25 MHz. The block has 13 scan chains,
-and each shifts on the clock of its own domain:
+In functional mode ``scan_en`` and ``test_mode`` must be tied to 0. For scan shift
+both are 1 and every clock port runs at 25 MHz (40 ns). ``test_mode`` bypasses
+the reset synchronizers, so ``rst_n`` and ``presetn`` drive the flops directly and
+must be held high while shifting. It also keeps every SRAM deselected. ``scan_en``
+selects the scan input of every flop and enables both clock gates. The block has
+no memory test.
 
-=========  ==================  ==================================================
-chain      clock               flops
-=========  ==================  ==================================================
-0 to 3     ``lane_clk[i]``     lane i, falling-edge flops first
-4          ``pclk``            APB side of the bridge
-5 to 12    ``clk_core``        core, in chains of equal length
-=========  ==================  ==================================================
+The block has 13 scan chains, each on the clock of its own domain, with no chain
+crossing a clock:
 
-``test_mode`` bypasses the reset synchronizers, so ``rst_n`` and ``presetn``
-drive the flops directly and must be held high while shifting. It also keeps
-every SRAM deselected. The block has no memory test. The chains are stitched
-after placement, so ``scan_out`` is 0 in the RTL and only the final netlist
-carries the chains.
+=========  ==================  =======  =====================================================
+chain      clock               flops    order
+=========  ==================  =======  =====================================================
+0 to 3     ``lane_clk[i]``     468      lane i, its falling-edge capture flops first
+4          ``pclk``            68       APB side of the bridge
+5 to 12    ``clk_core``        767/768  core, split into eight chains of equal length
+=========  ==================  =======  =====================================================
 
-Open points
------------
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. A pattern therefore needs 768
+shift cycles (30.7 us at 25 MHz). Since a lane chain starts with falling-edge
+flops, ``scan_in[0]`` to ``scan_in[3]`` are timed against the falling edge of
+their lane clock. The chains are stitched after placement, so only the final
+netlist carries them, and ``scan_out`` is 0 in the RTL.
 
-The block has not been routed or signed off yet, and no view has been produced.
-Measured figures (area, timing, insertion delays, lane spread and skew, IR drop)
-will be added here with the run that made them. The outline and pin positions
-are first estimates. The SRAMs have only a typical Liberty, derated by 10%, so
-every timing figure through an SRAM will be an estimate.
+How the views are made
+----------------------
+
+Each view comes from the final database, the final GDS or the flow's SDC of each
+mode, so a new final stage makes them again.
+
+* GDS. ``flow/views/gds.py`` copies ``6_final.gds`` in KLayout. The flow's merge
+  reads both SRAM files into one layout, and the ten leaf cells that both contain
+  (bit cells, decoder gates and flops) end up with each shape twice. The copy
+  gives every cell of both SRAMs the shapes of the kit's own file again.
+  The geometry is unchanged by this, and DRC and LVS of release-2 passed on the
+  flow's file.
+* Abstract and netlists. ``flow/views/abstract.tcl`` runs ``write_abstract_lef``
+  in OpenROAD and replaces its obstructions as described above. The same session
+  writes both netlists with ``write_verilog``, the second with
+  ``-include_pwr_gnd``.
+* SPEF. ``flow/views/extract.tcl`` extracts each corner with OpenRCX in a
+  session of its own. The platform's rule file holds a single nominal model, so
+  the corners take the kit's OpenRCX rules (``max`` at ss, ``nom`` at tt and
+  ``min`` at ff). The tech LEF gives no via resistance, so the session sets the
+  kit's nominal values per cut (``mcon`` 9.3, ``via`` 4.5, ``via2`` and ``via3``
+  3.41, ``via4`` 0.38 ohm). These files match the parasitics of the sign-off run
+  of release-2 value for value. Only the escaping of a few hierarchical net names
+  differs.
+* SDC. ``flow/views/constraints.tcl`` reads the database, the corner's SPEF and
+  the flow's SDC in OpenROAD, writes it back with ``write_sdc`` and resolves each
+  budget as described under Budgets. Nothing in it sources another file.
+* Liberty. ``flow/views/model.tcl`` reads the final netlist, the corner's SPEF and
+  the hand-off SDC in OpenSTA and runs ``write_timing_model``. Each mode and
+  corner is written in a session of its own, because with several corners loaded
+  the fast model gets the slow delays and hides hold misses. The session drops
+  the driving cells of the clock ports before it writes the model, since with
+  them the buffer's delay would sit in every arc. The same session measures the
+  insertion delays above.
+
+How the views are checked
+-------------------------
+
+``make views`` ends by reading every view back with the tool that consumes it
+(``flow/views/check_views.py``), and fails if one cannot be read or is wrong:
+
+* The abstract in OpenROAD with the tech LEF. It must be a block of the layout's
+  size, with a pin for every port of the netlist, supply pins on met5 alone, no
+  obstruction in the keep-out, and met1 to met4 covered elsewhere.
+* Each netlist in OpenROAD, linked against the kit's cells and the SRAM abstracts.
+* The GDS in KLayout. It must have one top cell of the block's size, four and three
+  instances of the two SRAMs, and SRAM cells with the kit's shape count and size.
+* Each model in OpenSTA, as the one cell of a stub netlist that connects every
+  port. It must have every port of the netlist, and the arcs named above for every
+  timed port (both edges of each lane clock, the APB ports on ``pclk``, the gain
+  port on ``clk_core``, and in ``shift`` each chain's ``scan_in`` and ``scan_out``
+  on its clock).
+* Each SDC in OpenSTA with the netlist and its corner's SPEF. It must source
+  nothing, and the worst setup and hold slack at every port must be within 1 ps of
+  those under the flow's SDC.
+
+On release-2 all 16 checks pass, and the SDC slacks agree to the last digit
+written. ``make views-fault`` makes a copy of the views with one of the abstract,
+the netlist, the GDS, one model and one SDC cut in half, and fails unless the
+read-back fails on each. On release-2 it failed all five as it should: the LEF in
+OpenROAD's reader (ODB-0292), the netlist at linking (STA-0171), the GDS at the
+end of the file in KLayout, the model with a Liberty syntax error and the SDC with
+an incomplete command. The first version of the GDS check also failed on the
+flow's own ``6_final.gds``, whose shared SRAM cells hold every shape twice, which
+is why the GDS view is written again.
+
+Estimates and open points
+-------------------------
+
+* Every timing figure on a path through an SRAM rests on its typical Liberty,
+  derated by 10% each way, and is an estimate. No port arc of the models passes
+  through an SRAM, but the block's internal paths to and from the SRAMs do.
+* The SRAM power of 72 mW is an estimate. It adds 47 mW assumed for the seven
+  macros when active to the 25 mW that their typical Liberty gives on the
+  workload.
+* The abstract has no antenna figures on its pins, so the chip's antenna check
+  cannot see the gate area that each pin reaches inside the block.
+* release-2 is not signed off. Its open items (antennas on four SRAM inputs, eight
+  pins over the slew limit, four SRAM outputs over their load limit, one clock pin
+  over 150 ps at tt, and a clk_core skew of 0.63 ns against 0.6) are listed in
+  the run record and may change the views of a later run.

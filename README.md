@@ -61,7 +61,9 @@ Liberty, so every figure on a path through them is an estimate.
 | `python3 model/make_cases.py` | regenerates the bench cases under `tests/cases/` from the reference model |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage, into `build/feedback_controller/` |
 | `make cts`, `make route`, `make final` | clock trees, routing, fill and GDS |
-| `make signoff` | every level from a clean checkout to GDS, then the whole `signoff run` and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | every level from a clean checkout to GDS, then the whole `signoff run`, the project's own checks and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
+| `make views` | the hand-off views of the current final database (GDS, abstract, netlists, SPEF, SDC and timing models per mode and corner) under `build/feedback_controller/views/`, each read back with the tool that consumes it |
+| `make views-fault`, `make integration-figures` | the read-back on copies with one view cut in half, which must fail; the figures of the integration notes printed from the views |
 | `make four-state`, `make scan-shift` | the four-state Icarus run and the scan shift simulation |
 | `make lane-report`, `make clock-tree-report` | per-lane data spread, capture-flop skew and insertion at ss and ff, and the clk_core tree over every register and SRAM clock pin |
 | `make check-floorplan-fault`, `make clock-reports-fault` | each own check on a damaged copy, which must fail |
