@@ -265,11 +265,14 @@ integration-figures:
 OWN_CHECKS := check-floorplan four-state scan-shift lane-report clock-tree-report
 SIGNOFF_ARGS ?=
 
+# The views are written while the sign-off run goes on, since neither reads the other.
 signoff: final
 	status=0; \
+	$(MAKE) -j $(VIEW_JOBS) views > $(BUILD_DIR)/views.log 2>&1 & views=$$!; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/feedback_controller || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) SCAN_ODB=$(RESULTS)/6_final.odb || status=1; \
-	$(MAKE) views || status=1; \
+	wait $$views || { echo "views failed"; status=1; }; \
+	tail -n 20 $(BUILD_DIR)/views.log; \
 	exit $$status
 
 clean:
