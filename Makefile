@@ -14,7 +14,8 @@ KIT_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_VIEWS := $(BUILD_DIR)/platform
 SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 
-ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
+# The ORFS steps named on one command line must run in order, also under make -j.
+ORFS := $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(PROJECT_DIR)/flow/config.mk \
 	PROJECT_DIR=$(PROJECT_DIR) BUILD_DIR=$(BUILD_DIR) \
 	WORK_HOME=$(BUILD_DIR) RESULTS_DIR=$(RESULTS) LOG_DIR=$(BUILD_DIR)/logs \
@@ -45,7 +46,7 @@ CTS_DEPENDENCIES := $(call stamp,cts,CLOCK TREE,flow/scripts/cts_pre.tcl flow/sc
 ROUTE_DEPENDENCIES := $(call stamp,route,ROUTING,flow/scripts/route_pre.tcl flow/scripts/route_post.tcl \
 	flow/scripts/padding.tcl)
 
-.PHONY: synth floorplan place cts route final image check-floorplan check-floorplan-fault ci ci-function ci-early four-state scan-shift views views-fault integration-figures signoff clean
+.PHONY: synth floorplan place cts route final image check-floorplan check-floorplan-fault ci ci-layout ci-function ci-early four-state scan-shift views views-fault integration-figures signoff clean
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -54,11 +55,18 @@ cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 
-# CI: the function checks, the flow through global placement, the early sign-off and the floorplan check.
+# CI: the function checks beside the flow through global placement, then the early
+# sign-off and the floorplan check on the placed database. Side by side they take
+# the time of the longer of the two.
 SIGNOFF_CONFIG := signoff/feedback_controller.toml
 SIGNOFF_OUT := $(PROJECT_DIR)/build/signoff
 
-ci: ci-function place ci-early check-floorplan
+ci:
+	$(MAKE) -j 2 ci-function ci-layout
+
+ci-layout: place
+	$(MAKE) ci-early
+	$(MAKE) check-floorplan
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
