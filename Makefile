@@ -44,7 +44,7 @@ CTS_DEPENDENCIES := $(call stamp,cts,CLOCK TREE,flow/scripts/cts_pre.tcl flow/sc
 ROUTE_DEPENDENCIES := $(call stamp,route,ROUTING,flow/scripts/route_pre.tcl flow/scripts/route_post.tcl \
 	flow/scripts/padding.tcl)
 
-.PHONY: synth floorplan place cts route final image check-floorplan check-floorplan-fault ci ci-function ci-early four-state scan-shift signoff clean
+.PHONY: synth floorplan place cts route final image check-floorplan check-floorplan-fault ci ci-function ci-early four-state scan-shift signoff worst-paths clean
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -163,6 +163,15 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/feedback_controller || status=1; \
 	$(MAKE) -k $(OWN_CHECKS) SCAN_ODB=$(RESULTS)/6_final.odb || status=1; \
 	exit $$status
+
+# WORST PATHS
+# The worst setup and hold path of each clock group, read from the timing reports of
+# a sign-off run, into runs/RUN-paths.txt.
+SIGNOFF_RUN ?= $(SIGNOFF_OUT)/feedback_controller
+
+worst-paths:
+	@test -n "$(RUN)" || { echo "name the run: make worst-paths RUN=name [SIGNOFF_RUN=folder]"; exit 1; }
+	$(PYTHON) flow/scripts/worst_paths.py --signoff $(SIGNOFF_RUN) --run $(RUN) --out runs/$(RUN)-paths.txt
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -40,20 +40,23 @@ Lane capture window
 -------------------
 
 Lane data and frame are valid from 2.0 ns before to 2.0 ns after every edge
-of the forwarded clock at the block pins. They are timed against the clock pin
-itself, on both edges, with ``-max 14.276`` (half period 16.276 less 2.0) and
-``-min 2.0``. Setup is then checked from one edge to the opposite one, and hold
-on the same edge.
+of the forwarded clock at the block pins, and the window is the same in both
+modes. The pins are timed against the clock pin itself, on both edges, with
+``-min 2.0`` and the half period less 2.0 as the maximum: ``-max 14.276`` in
+``func`` (half period 16.276 ns) and ``-max 18.0`` in ``shift``, where the
+tester drives the lane clocks at 40 ns. Setup is then checked from one edge to
+the opposite one, and hold on the same edge.
 
 With L_clk the insertion delay from the clock pin to a capture flop and L_data
 the delay from a data pin to its capture flop, the slacks at the capture flop
 are:
 
-* setup: 2.0 + L_clk - L_data - t_setup - 0.652 - OCV
+* setup: 2.0 + L_clk - L_data - t_setup - U - OCV
 * hold: 2.0 + L_data - L_clk - t_hold - 0.05 - OCV
 
-so the difference D = L_data - L_clk must lie inside a window set by the
-capture flop. OCV is 5% of L_clk + L_data. We take L_clk at its limit of
+with U the setup uncertainty of the lane clocks (0.652 ns in ``func`` and
+0.80 ns in ``shift``), so the difference D = L_data - L_clk must lie inside a
+window set by the capture flop. OCV is 5% of L_clk + L_data. We take L_clk at its limit of
 3.0 ns at ss and D = -0.7 ns, which gives 0.27 ns of OCV at ss. At ff the
 delays are about 0.45 times those at ss, which gives 0.12 ns.
 
@@ -74,7 +77,7 @@ sdfxtp_1      0.461 ns         -0.176 ns       0.157 ns         -0.050 ns
 
 The setup of ``sdfrtn_1`` moves from 0.70 to 0.76 ns at ss as both slews go
 from 0.05 to 0.3 ns, and its hold at ff from 0.02 to 0.07 ns. The window for D
-at each flop is:
+at each flop in ``func`` is:
 
 ============  =====================  =====================
 flop          ss                     ff
@@ -84,16 +87,36 @@ sdfrtp_1      -1.90 to +0.41 ns      -1.90 to +1.01 ns
 sdfxtp_1      -1.86 to +0.62 ns      -1.88 to +1.07 ns
 ============  =====================  =====================
 
-A lane holds ``sdfrtn_1`` and ``sdfxtp_1`` flops, so its window is -1.71 to
-+0.36 ns at ss and -1.79 to +1.05 ns at ff. Every limit comes from
-``sdfrtn_1``, the setup at the upper end and the hold at the lower end.
+In ``shift`` the larger uncertainty lowers every upper limit by 0.148 ns and
+leaves the lower limits alone. A lane holds ``sdfrtn_1`` and ``sdfxtp_1``
+flops, and every limit of its window comes from ``sdfrtn_1``, the setup at the
+upper end and the hold at the lower end:
+
+======  =====================  =====================
+mode    ss                     ff
+======  =====================  =====================
+func    -1.71 to +0.36 ns      -1.79 to +1.05 ns
+shift   -1.71 to +0.21 ns      -1.79 to +0.90 ns
+======  =====================  =====================
 
 We aim D at -0.7 ns at ss, near the middle of that window. The data spread of
 1.0 ns over the 25 bits and the skew of 0.5 ns among the capture flops move D
 by up to 0.75 ns either way, to between -1.45 and +0.05 ns. That leaves
-0.31 ns on the setup side and 0.26 ns on the hold side at ss. At ff the aimed
-D shrinks to about -0.3 ns while spread and skew keep their limits, so the
-margins there are larger (0.62 and 0.73 ns).
+0.26 ns on the hold side at ss, and on the setup side 0.31 ns in ``func`` and
+0.16 ns in ``shift``, so ``shift`` now sets the setup margin of the lanes. At ff
+the aimed D shrinks to about -0.3 ns while spread and skew keep their limits,
+so the margins there are larger (0.73 ns for hold, 0.62 ns for setup in
+``func`` and 0.47 ns in ``shift``).
+
+Since the minimum of 2.0 ns against the pin holds in both modes, the hold
+repair that the clock tree stage makes under the ``func`` SDC covers the lane
+pins in ``shift`` as well, and they get no hold repair of their own. The
+release-2 layout was built with the earlier shift budget (a minimum of 0 from
+the mean clock arrival) and that repair, which left a ``dlygate4sd3_1`` of
+about 1.27 ns at ss on each of the 100 lane pins. Timed with these constraints,
+it misses setup in ``shift`` at ss on 7 falling-edge capture flops of lanes 0
+to 2, by up to 0.065 ns, in the narrowed-exceptions run. A layout built
+without that repair has to show the window in both modes.
 
 SRAM read path
 --------------
@@ -163,10 +186,19 @@ Crossings
 
 Every crossing goes through a two-flop synchronizer, a Gray-pointer FIFO or
 a payload that is held while a synchronized level qualifies it. Each pair of
-clocks that has crossings gets a ``set_max_delay -ignore_clock_latency`` on
-all its paths, with ``set_false_path -hold`` on the same paths. We use no
+clocks that has crossings gets a ``set_max_delay -ignore_clock_latency`` on the
+paths from the launching domain's registers (``all_registers -clock``) to the
+capturing clock, with ``set_false_path -hold`` on the same paths. We use no
 clock groups and no full false paths, since they would leave these paths
 unbounded.
+
+A bound named by the launching clock alone would also take in every input
+port with a delay on that clock. Up to release-2 the bounds were written so,
+and in ``shift``, where ``rst_n`` has an input delay on each lane clock, each
+lane bound also covered the paths from ``rst_n`` to 807 reset pins of the core,
+and the core bound to each lane 18 reset pins of that lane. None of these is
+a crossing, and the ``rst_n`` copies now have a bound of their own (section
+Resets).
 
 =================  =================  ===============================  ==========  ==========
 from               to                 what crosses                     ``func``    ``shift``
@@ -213,11 +245,168 @@ resets are then timed like every other input, 16 ns against each clock whose
 flops they clear (``clk_core`` and the four lane clocks for ``rst_n``,
 ``pclk`` for ``presetn``), with recovery and removal checked at every flop.
 
+Each of the five input delays of ``rst_n`` also reaches the flops of the other
+four domains, and counts there from a mean clock arrival that those flops do
+not share. For each of the five clocks, a bound of 40 ns (the shift period)
+with its hold cut, as on a crossing, covers the paths from that clock to the
+asynchronous pins of the other domains, and every flop keeps its recovery and
+removal checks against its own clock. Release-2 timed the copies between two lanes (18 reset pins for each
+pair) as ordinary paths, and its worst removal in ``shift``, 0.649 ns at ss
+from ``rst_n`` on ``lane_clk0`` to a reset synchronizer flop of lane 1, was one
+of them.
+
+Exceptions
+----------
+
+Two kinds of constraint change the checks: case analysis on ``scan_en`` and
+``test_mode``, and bounds (``set_max_delay -ignore_clock_latency`` with
+``set_false_path -hold`` on the same paths) on the crossings and the resets.
+Neither mode has a multicycle path, a clock group, a full false path, a
+``set_min_delay``, a disabled arc or a clock sense.
+
+Path exceptions
+~~~~~~~~~~~~~~~
+
+The sign-off timing session counts, at the slow corner of each mode, the
+endpoints that each path exception matches before it is applied (the
+``covers`` records of its audit). The counts below are those of release-2 and
+of the narrowed-exceptions run, which timed the release-2 layout with the
+present SDC. Each count holds for the bound and again for its hold cut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - exception
+     - ``func``, release-2 / narrowed
+     - ``shift``, release-2 / narrowed
+     - reason
+   * - ``lane_clk<i>`` to ``clk_core``, one core period (13.333 ns, 40 ns in
+       ``shift``), each lane
+     - 119 / 119
+     - 926 / 119
+     - Crossings
+   * - ``clk_core`` to ``lane_clk<i>``, one core period, each lane
+     - 4 / 4
+     - 22 / 4
+     - Crossings
+   * - ``pclk`` to ``clk_core``, one core period
+     - 160 / 160
+     - 157 / 157
+     - Crossings
+   * - ``clk_core`` to ``pclk``, one ``pclk`` period (40 ns)
+     - 35 / 35
+     - 35 / 35
+     - Crossings
+   * - ``rst_n`` from the port, 13.333 ns
+     - 17 / 17
+     - none
+     - Resets
+   * - ``presetn`` from the port, 40 ns
+     - 3 / 3
+     - none
+     - Resets
+   * - ``rst_n`` on ``clk_core`` to the reset pins of the lanes, 40 ns
+     - none
+     - none / 72
+     - Resets
+   * - ``rst_n`` on ``lane_clk<i>`` to the reset pins of the other domains,
+       40 ns, each lane
+     - none
+     - none / 861
+     - Resets
+
+A crossing bound covers the synchronizer inputs and the pins that take the
+FIFO words, the APB payload and the response, among them the port-1 address
+and select pins of three SRAMs. The ``rst_n`` bound of ``func`` covers the 10
+flops of its five reset synchronizers, the test bypass input of each
+synchronizer, which ``test_mode`` leaves with no path onward, and two antenna
+diodes on the pin's net. That of ``presetn`` covers the two flops of its
+synchronizer and its bypass input. In ``shift`` the 861 pins of each lane are
+807 reset pins of the core and 18 of each other lane, and the 72 are 18 of
+each lane.
+
+The sign-off counts an endpoint once for each exception that reaches it, so
+the 9,382 excepted endpoints of release-2 (1,414 in ``func`` and 7,968 in
+``shift``) are a sum over 44 exception commands, not a share of its 46,054
+timed endpoints (23,038 in ``func`` and 23,016 in ``shift``). With the
+narrowed crossings and the separate reset bounds the sum is 9,814. It grows by
+432 because the 216 reset pins that the ``rst_n`` copies between two lanes
+reach were timed as ordinary paths in release-2, and are bounded now.
+
+Case analysis
+~~~~~~~~~~~~~
+
+The sign-off reports give no count for case analysis, so these come from an
+OpenSTA session, ``flow/scripts/case_analysis.tcl``. It takes the libraries,
+database, SPEF, SDC and settings from the script of a sign-off timing session
+(``STA_SCRIPT``), and stops unless every check then has the worst slack that
+this session wrote. For the slow corner of the narrowed-exceptions run (the
+release-2 layout) all 45,988 checks of ``func`` and 45,964 of ``shift`` agree.
+The session then lifts each ``set_case_analysis`` in turn and compares:
+
+::
+
+    STA_SCRIPT=FOLDER/timing/func/ss_100C_1v60/sta.tcl OUT=func.tsv \
+        openroad -no_splash -threads 1 -exit flow/scripts/case_analysis.tcl
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - case analysis
+     - endpoints held constant
+     - other checks that it changes
+   * - ``scan_en`` 0 (``func``)
+     - 8,078 ``SCE`` pins
+     - none
+   * - ``test_mode`` 0 (``func``)
+     - none
+     - 908 reset pins (854 ``RESET_B``, 54 ``SET_B``) lose the path from the
+       reset ports through the bypass, 6 bypass inputs end it, and 4 antenna
+       diode checks are cut
+   * - ``scan_en`` 1 (``shift``)
+     - 8,078 ``SCE`` pins
+     - none
+   * - ``test_mode`` 1 (``shift``)
+     - 14 SRAM selects (``csb0`` and ``csb1`` of the 7 macros), whose 28
+       checks are cut
+     - the same 908 reset pins lose the path from the synchronizer flops
+
+The reasons are those of section Clocks and modes. Note that ``scan_en`` at 0
+removes no data check. The kit's scan flops check ``SCD`` whatever ``SCE``
+holds, so the paths from ``Q`` to ``SCD`` are timed in ``func`` too (the worst
+lane hold path of release-2 in ``func``, ``data_rise[4]`` to ``data_rise[5]``
+of lane 0, ends at an ``SCD`` pin).
+
+Proofs and assertions
+~~~~~~~~~~~~~~~~~~~~~
+
+No multicycle path and no false path lies inside one clock. Every
+``set_false_path`` is a hold cut beside a bound, either between two clocks or
+from a reset port, so none needs a proof or an assertion of its own. The
+bounds rest on these:
+
+* The sign-off crossings check of release-2 finds every crossing of ``func``
+  under a listed scheme: synchronizers for the FIFO pointers (32 crossings)
+  and for the APB request, acknowledge and core state (3), qualified payloads
+  for the FIFO words (3,712), the APB request payload (1,447) and the response
+  (33), and the reset scheme for the two reset ports (12). It judges structure
+  only.
+* The bench runs ``lanes``, ``lane_faults``, ``apb``, ``apb_reset`` and
+  ``resets`` (*Feedback controller: verification*) check the function through
+  these crossings, at RTL and without delays.
+
+No assertion checks the Gray coding of the pointers, that a FIFO word is read
+two core cycles or more after its pointer is first sampled, or that the APB
+payload stays unchanged from the request to the acknowledge. These three
+reasons rest on the RTL alone.
+
 Shift mode
 ----------
 
-Every port is timed with 16 ns on input and 20 ns on output of the 40 ns
-clock, from the mean clock arrival.
+Every port except the lane pins is timed with 16 ns on input and 20 ns on
+output of the 40 ns clock, from the mean clock arrival.
 
 * Each chain's ``scan_in`` and ``scan_out`` are timed against the clock of
   its chain. A lane chain starts with falling-edge flops, and its head flop is
@@ -226,11 +415,9 @@ clock, from the mean clock arrival.
   is the scan-input setup of ``sdfrtn_1`` at ss). Against the rising edge only
   2.3 ns would remain.
 * Lane data and frame still reach the D pins of the capture flops, although
-  nothing is captured while shifting. They are timed against the falling edge
-  of their lane clock. The rising-edge capture flops then get half a cycle,
-  20 - 16 - 0.80 = 3.2 ns less 0.46 to 0.67 ns of setup, and the falling-edge
-  flops, which need 0.72 ns, get a whole cycle. Hold on these paths is the
-  pin-to-flop delay itself, since both sides count from the mean arrival.
+  nothing is captured while shifting. They keep the lane window against the
+  clock pin on both edges, with ``-max 18.0`` and ``-min 2.0`` (section Lane
+  capture window), since the window is not tied to a mode.
 * The gain port and the APB ports keep their own clocks.
 
 Derates and design rules
@@ -264,4 +451,9 @@ arbitrary there):
 
 Slack, clock latencies, the reference pins of ``at_mean_arrival``, the place of
 the port registers and the slew at the SRAM pins are judged only by a whole
-run on the routed block, and have not been run yet.
+run on the routed block. Release-2 was such a run, with the crossing bounds
+named by their clocks and the earlier shift budget of the lane pins. The
+present SDC has been timed only on the release-2 layout, in the
+narrowed-exceptions run (sign-off timing alone): sdc, constrained and
+exceptions pass in both modes, and ``shift`` misses setup on the lane pins as
+section Lane capture window describes.

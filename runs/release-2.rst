@@ -78,7 +78,8 @@ clocks                    clock-pin slew at tt 182 ps on 1 of 8,078 pins (a
                           lane 3 FIFO flop); port skew 0.42 ns passes
 ========================  =======================================================
 
-Worst paths per mode, corner and check: runs/release-2-paths.txt.
+The worst setup and hold path of each clock group, per mode and corner, is in
+runs/release-2-paths.txt.
 
 Own checks
 ----------
