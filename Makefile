@@ -46,7 +46,7 @@ CTS_DEPENDENCIES := $(call stamp,cts,CLOCK TREE,flow/scripts/cts_pre.tcl flow/sc
 ROUTE_DEPENDENCIES := $(call stamp,route,ROUTING,flow/scripts/route_pre.tcl flow/scripts/route_post.tcl \
 	flow/scripts/padding.tcl)
 
-.PHONY: synth floorplan place cts route final image check-floorplan check-floorplan-fault ci ci-layout ci-function ci-early four-state scan-shift views views-fault integration-figures signoff clean
+.PHONY: synth floorplan place cts route final image check-floorplan check-floorplan-fault ci ci-layout ci-function ci-early four-state scan-shift views views-fault integration-figures signoff worst-paths clean
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -282,6 +282,15 @@ signoff: final
 	wait $$views || { echo "views failed"; status=1; }; \
 	tail -n 20 $(BUILD_DIR)/views.log; \
 	exit $$status
+
+# WORST PATHS
+# The worst setup and hold path of each clock group, read from the timing reports of
+# a sign-off run, into runs/RUN-paths.txt.
+SIGNOFF_RUN ?= $(SIGNOFF_OUT)/feedback_controller
+
+worst-paths:
+	@test -n "$(RUN)" || { echo "name the run: make worst-paths RUN=name [SIGNOFF_RUN=folder]"; exit 1; }
+	$(PYTHON) flow/scripts/worst_paths.py --signoff $(SIGNOFF_RUN) --run $(RUN) --out runs/$(RUN)-paths.txt
 
 clean:
 	rm -rf $(BUILD_DIR)
