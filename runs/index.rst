@@ -14,6 +14,7 @@ route-trunk            sign-off    +0.09      0           +0.093    0         0 
 release-1              sign-off    +0.09      0           +0.094    0         0        87,019      :doc:`release-1`
 release-2              sign-off    +0.08      0           +0.086    0         0        87,421      :doc:`release-2`
 narrowed-exceptions    timing      -0.06      -0.18       +0.086    -         -        87,421      :doc:`narrowed-exceptions`
+clock-skew             global rt.  -          -           -         0         -        -           :doc:`clock-skew`
 =====================  ==========  =========  ==========  ========  ========  =======  ==========  =============================
 
 The RTL is frozen at commit e2a06bf (:doc:`rtl-freeze`). ``runs/signoff.csv`` is generated: ``make signoff SIGNOFF_ARGS=--record`` wrote it in release-2 and renews it.
@@ -30,6 +31,7 @@ The RTL is frozen at commit e2a06bf (:doc:`rtl-freeze`). ``runs/signoff.csv`` is
    release-1
    release-2
    narrowed-exceptions
+   clock-skew
 
 The test command (``.ci/run``, which runs ``make ci``) passed on a clean clone
 of commit 2938cd6 with an empty HOME in 26.6 minutes: design, bench, coverage
