@@ -286,17 +286,27 @@ The tree step repairs no timing itself (``SKIP_CTS_REPAIR_TIMING = 1``).
 again, so that the port budgets count from the clock arrival at the registers,
 and repairs setup and then hold at both corners with margins of 0.05 ns and
 0.10 ns. ``flow/scripts/shift_hold.tcl`` then repairs hold under the shift SDC in
-a session of its own (a port delay taken at the mean clock arrival cannot be
-replaced once read), which covers the paths from ``Q`` to ``SCD`` that the
-functional SDC hides. The lane pin nets are kept out of that repair: the shift SDC
-gives them a minimum input delay of 0 from the mean clock arrival, as the
-specification's shift budgets require, and the delay cells that a 0.10 ns margin
-takes (1.4 ns at ss) broke the functional window's setup by 0.2 ns at ss. A second
-repair then takes the lane pins alone with a margin of 0.03 ns. Their misses were
-tens of picoseconds at ff, but the repair put a hold buffer before every
-falling-edge capture flop, and the functional setup of the lane window fell from
-+1.23 ns to +0.09 ns at ss (runs/route-trunk.rst). This repair still needs a bound
-from the functional window.
+a session of its own, since a port delay taken at the mean clock arrival cannot be
+replaced once read. It covers the paths that only test mode opens, such as the
+reset pins that ``test_mode`` passes straight to the flops, and the scan paths
+under shift's own budgets. The lane pins have the functional window in both modes
+(2.0 ns either side of each edge at the pins), so the repair of the functional SDC
+already covers them. Up to release-2 the shift SDC gave them a minimum input delay
+of 0 from the mean clock arrival, and a separate lane repair put a hold buffer
+before every capture flop, which cut the functional lane setup from +1.23 ns to
++0.08 ns at ss (design review finding 11).
+
+Lane window centring
+~~~~~~~~~~~~~~~~~~~~
+
+After the repair, ``flow/scripts/lane_centre.tcl`` compares, for each lane and
+edge, the worst setup slack at ss with the worst hold slack at ff on the capture
+flops. Where the two differ by more than 0.3 ns, a delay cell goes before the D
+pin of each capture flop of that lane and edge, of the type (``buf_1``,
+``dlymetal6s2s_1`` or ``dlygate4sd1_1`` to ``dlygate4sd3_1``) that brings the two
+slacks closest. Lane 3, whose tree also reaches its FIFO flops in the south strip,
+is clocked about 0.5 ns later than the other lanes, so it has the most setup
+slack and gets the longest cells.
 
 The tree step also renames the lane tree buffers and nets, which the tree builder
 names after the port (``clknet_leaf_0_lane_clk[0]``). Such a name reads as a bus

@@ -1,8 +1,8 @@
 # SHIFT HOLD
-# The functional SDC holds scan_en and test_mode at 0, which hides the shift paths
-# (Q to SCD, and the reset pins that test_mode passes straight to the flops). Their
-# hold is repaired here under the shift SDC in a session of its own, since a port
-# delay taken at the mean clock arrival cannot be replaced once read.
+# The functional SDC holds test_mode at 0, which hides the reset pins that test_mode
+# passes straight to the flops, and times the scan paths under the functional
+# budgets. Hold is repaired here under the shift SDC in a session of its own, since
+# a port delay taken at the mean clock arrival cannot be replaced once read.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_cts.odb
