@@ -15,6 +15,12 @@ proc tree_root {net roots} {
   return [$net getName]
 }
 
+# The lane trees hang on their port nets.
+set tree_roots $::core_trunk_nets
+foreach lane {0 1 2 3} {
+  lappend tree_roots "lane_clk\[$lane\]"
+}
+
 set leaves [dict create]
 set strays {}
 foreach inst [[ord::get_db_block] getInsts] {
@@ -32,7 +38,7 @@ foreach inst [[ord::get_db_block] getInsts] {
       continue
     }
     set output [[$iterm getInst] findITerm X]
-    if {[[$iterm getMTerm] getName] eq "CLK"} {
+    if {[[$iterm getMTerm] getName] in {CLK CLK_N}} {
       lappend flops $iterm
     } elseif {$output ne "NULL" && [$output getNet] ne "NULL"} {
       incr buffers
@@ -41,7 +47,7 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[llength $flops] == 0} {
     continue
   }
-  set root [tree_root $net $::core_trunk_nets]
+  set root [tree_root $net $tree_roots]
   if {$root eq ""} {
     continue
   }
@@ -143,6 +149,102 @@ foreach entry $crowded {
   incr split
 }
 
+# CROWDED LANE BRANCHES
+# A branch of a lane tree can carry a far group: in release-2 one lane 3 branch
+# buffer drove four leaves 450 um south of it and three 200 um north (0.28 pF at
+# ss on the placement estimate), and a flop below it saw 182 ps of clock slew at
+# tt. Every branch net of the lane trees that carries more than 0.15 pF, or more
+# than eight buffers, is split in two. The loads are halved along the longer side
+# of their spread, or cut where the two halves come out shortest if that halves
+# their length again, which parts a far group from the rest. A split loads the net
+# above, so the check runs again, up to three passes. The core trees keep the
+# split above: the same rule on them made the halves uneven, and their skew at
+# global route rose from 0.54 to 0.63 ns.
+set scene [sta::cmd_scene]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -placement
+  set crowded {}
+  foreach inst [$block getInsts] {
+    if {![is_buffer_master [[$inst getMaster] getName]] || [$inst findITerm X] eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    # A second buffer on a net that a clock gate or a port drives would slow the weak driver.
+    set feed [driver_of [[$inst findITerm A] getNet]]
+    if {$feed eq "" || ![is_buffer_master [[[$feed getInst] getMaster] getName]]} {
+      continue
+    }
+    set loads {}
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set output [[$iterm getInst] findITerm X]
+      if {[is_buffer_master [[[$iterm getInst] getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend loads $iterm
+      } elseif {![regexp {__(clk)?(buf|inv)_} [[[$iterm getInst] getMaster] getName]]} {
+        incr registers
+      }
+    }
+    set root [tree_root $net $tree_roots]
+    if {$registers > 0 || [llength $loads] < 2 || ![string match lane_clk* $root]} {
+      continue
+    }
+    set load [expr {1e12 * [[get_nets [$net getName]] capacitance $scene max]}]
+    if {$load > 0.15 || [llength $loads] > 8} {
+      lappend crowded [list $inst $loads $load]
+    }
+  }
+  if {[llength $crowded] == 0} {
+    break
+  }
+  foreach entry $crowded {
+    lassign $entry inst loads load
+    set xs [lmap pin $loads {lindex [[$pin getInst] getLocation] 0}]
+    set ys [lmap pin $loads {lindex [[$pin getInst] getLocation] 1}]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+    set sorted [lsort -integer -index 1 [lmap pin $loads {list $pin [lindex [[$pin getInst] getLocation] $axis]}]]
+    set positions [lmap item $sorted {lindex $item 1}]
+    set half [expr {[llength $sorted] / 2}]
+    set cut $half
+    set best 1e18
+    for {set i 1} {$i < [llength $sorted]} {incr i} {
+      set longer [expr {max([lindex $positions [expr {$i - 1}]] - [lindex $positions 0],
+        [lindex $positions end] - [lindex $positions $i])}]
+      if {$longer < $best} {
+        set best $longer
+        set shortest $i
+      }
+    }
+    set halved [expr {max([lindex $positions [expr {$half - 1}]] - [lindex $positions 0],
+      [lindex $positions end] - [lindex $positions $half])}]
+    if {$best < 0.5 * $halved} {
+      set cut $shortest
+    }
+    set first [lmap item [lrange $sorted 0 [expr {$cut - 1}]] {lindex $item 0}]
+    set second [lmap item [lrange $sorted $cut end] {lindex $item 0}]
+    set buffer [odb::dbInst_create $block [$inst getMaster] clkbuf_branch_split_$split]
+    set net [odb::dbNet_create $block clknet_branch_split_$split]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+    [$buffer findITerm X] connect $net
+    foreach pin $second {
+      $pin disconnect
+      $pin connect $net
+    }
+    $buffer setLocation {*}[centre_of_pins $second]
+    $buffer setPlacementStatus PLACED
+    $inst setLocation {*}[centre_of_pins $first]
+    utl::info FLW 968 "lane tree, pass $pass, [$inst getName]: [llength $loads] buffers, [format %.3f $load] pF, split [llength $first] and [llength $second]"
+    incr split
+  }
+}
+
 source [file join [file dirname [info script]] sram_clocks.tcl]
 global_connect
 
@@ -204,6 +306,7 @@ read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 repair_timing_helper -setup
 repair_timing_helper -hold
+source [file join [file dirname [info script]] lane_centre.tcl]
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

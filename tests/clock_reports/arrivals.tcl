@@ -72,6 +72,12 @@ if {$::env(CLOCK_REPORT_WHAT) eq "lanes"} {
           set stages [expr {max($stages, $cells eq "" ? 0 : $cells)}]
         }
         lappend fields $stages
+
+        # Worst setup and hold slack at the data pin against the lane window.
+        foreach side {max min} {
+          set slack [get_property $pin slack_$side]
+          lappend fields [expr {$slack eq "" || abs($slack) > 1e20 ? "none" : $slack}]
+        }
         puts $out [join $fields \t]
         incr lines
       }

@@ -2,7 +2,7 @@
 import sys
 from collections import defaultdict
 
-from sessions import CannotRun, die_if_no_tree, figure, measure, print_table, run
+from sessions import ROOT, CannotRun, die_if_no_tree, figure, measure, print_table, run
 
 SPREAD_LIMIT = 1.0
 SKEW_LIMIT = 0.5
@@ -10,6 +10,7 @@ INSERTION_LIMIT = 3.0
 LANES = 4
 BITS = 25
 FAULTS = ["late-capture"]
+SHIFT_SDC = ROOT / "flow/constraints/shift.sdc"
 
 
 def lane_ports(lane):
@@ -48,8 +49,30 @@ def lane_figures(lane, corner, flops):
     }
 
 
+def window_rows(lane, mode, results):
+    rows = []
+    misses = []
+    for corner, found in results.items():
+        flops = [flop for flop in found["flop"] if int(flop["lane"]) == lane]
+        for edge in ("rise", "fall"):
+            on_edge = [flop for flop in flops if flop["edge"] == edge]
+            if not on_edge:
+                raise CannotRun(f"lane {lane} in {mode} at {corner}: no capture flop on the {edge} edge")
+            setup = min(on_edge, key=lambda flop: flop["setup_slack"])
+            hold = min(on_edge, key=lambda flop: flop["hold_slack"])
+            missed = [name for name, flop in (("setup", setup), ("hold", hold)) if flop[f"{name}_slack"] < 0]
+            for name, flop in (("setup", setup), ("hold", hold)):
+                if flop[f"{name}_slack"] < 0:
+                    misses.append(f"lane {lane} {edge} edge {name} slack {figure(flop[name + '_slack'])} ns in {mode} "
+                                  f"at {corner}, at {flop['pin']}")
+            rows.append([lane, mode, corner, edge, figure(setup["setup_slack"]), figure(hold["hold_slack"]),
+                         "FAIL " + ", ".join(missed) if missed else "PASS"])
+    return rows, misses
+
+
 def report(args):
-    results = measure(args, "lanes")
+    window = {"func": measure(args, "lanes"), "shift": measure(args, "lanes", SHIFT_SDC, "_shift")}
+    results = window["func"]
     print(f"Lane capture report on {args.odb}")
     for corner, found in results.items():
         print(f"parasitics at {corner}: {found['parasitics']}")
@@ -90,6 +113,26 @@ def report(args):
 
     print_table(["lane", "corner", "bits", "flops", "data delay (ns)", "spread", "clock arrival (ns)", "skew",
                  "insertion", "result"], rows)
+    print()
+
+    slack_rows = []
+    centre_rows = []
+    for lane in range(LANES):
+        for mode, found in window.items():
+            found_rows, found_misses = window_rows(lane, mode, found)
+            slack_rows += found_rows
+            misses += found_misses
+            for edge in ("rise", "fall"):
+                setup = [row[4] for row in found_rows if row[2] == "ss" and row[3] == edge]
+                hold = [row[5] for row in found_rows if row[2] == "ff" and row[3] == edge]
+                if setup and hold:
+                    centre_rows.append([lane, mode, edge, setup[0], hold[0],
+                                        figure(float(setup[0]) - float(hold[0]))])
+    print("Lane window: worst setup and hold slack of the capture flops on each edge (target: at least 0 ns)")
+    print_table(["lane", "mode", "corner", "edge", "setup slack", "hold slack", "result"], slack_rows)
+    print()
+    print("Centring: setup slack at ss against hold slack at ff")
+    print_table(["lane", "mode", "edge", "setup at ss", "hold at ff", "difference"], centre_rows)
     print()
     print(f"Targets at ss and ff: data spread at most {SPREAD_LIMIT} ns, capture-flop skew at most {SKEW_LIMIT} ns, "
           f"insertion at most {INSERTION_LIMIT} ns.")

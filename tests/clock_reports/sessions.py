@@ -18,11 +18,12 @@ RECORDS = {
     "parasitics": ["text"],
     "other": ["lane", "port", "pin"],
     "flop": ["lane", "port", "pin", "clock_pin", "edge", "late_rise", "late_fall", "early_rise", "early_fall",
-             "clock_late", "clock_early", "stages"],
+             "clock_late", "clock_early", "stages", "setup_slack", "hold_slack"],
     "sink": ["clock", "kind", "pin", "edge", "late", "early", "stages"],
     "end": ["count"],
 }
-TIMES = {"late_rise", "late_fall", "early_rise", "early_fall", "clock_late", "clock_early", "late", "early"}
+TIMES = {"late_rise", "late_fall", "early_rise", "early_fall", "clock_late", "clock_early", "late", "early",
+         "setup_slack", "hold_slack"}
 
 
 class CannotRun(Exception):
@@ -96,14 +97,17 @@ def check_inputs(args):
 # SESSIONS
 # One openroad session for each corner, so that only one corner's Liberty is
 # loaded at a time; both corners run side by side.
-def measure(args, what):
+def measure(args, what, sdc=None, tag=""):
     check_inputs(args)
+    sdc = sdc or args.sdc
+    if not sdc.is_file():
+        raise CannotRun(f"no SDC file {sdc}")
     running = {}
     for corner in CORNERS:
-        table = args.work / f"{what}_{corner}.tsv"
+        table = args.work / f"{what}{tag}_{corner}.tsv"
         table.unlink(missing_ok=True)
-        log_path = args.work / f"{what}_{corner}.log"
-        settings = {"what": what, "sdc": args.sdc.resolve(), "spef": spef_file(args, corner),
+        log_path = args.work / f"{what}{tag}_{corner}.log"
+        settings = {"what": what, "sdc": sdc.resolve(), "spef": spef_file(args, corner),
                     "rc": RC_SETTINGS, "out": table}
         log = open(log_path, "w")
         running[corner] = (start(args, "arrivals.tcl", corner, log, settings), log, log_path, table)
