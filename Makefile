@@ -42,7 +42,7 @@ CTS_DEPENDENCIES := $(call stamp,cts,CLOCK TREE,flow/scripts/cts_pre.tcl flow/sc
 	flow/scripts/cts_post.tcl flow/scripts/netlist.tcl flow/scripts/sram_clocks.tcl flow/scripts/shift_hold.tcl \
 	flow/constraints/shift.sdc)
 ROUTE_DEPENDENCIES := $(call stamp,route,ROUTING,flow/scripts/route_pre.tcl flow/scripts/route_post.tcl \
-	flow/scripts/padding.tcl)
+	flow/scripts/padding.tcl flow/scripts/eco_extract.tcl flow/scripts/eco.tcl)
 
 .PHONY: synth floorplan place cts route final image check-floorplan check-floorplan-fault ci ci-function ci-early four-state scan-shift signoff clean
 
@@ -104,8 +104,21 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_DEPENDENCIES)
 	cp $(RESULTS)/4_2_shift_hold.odb $(RESULTS)/4_cts.odb
 
 # ROUTING
+# The routed ECO runs between detailed routing and fill. Extraction has sessions of its
+# own, before and after the repair, since it rewrites the wires of the database that it
+# reads. Each step keeps its database, and fill reads the ECO's only if it was written.
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(ROUTE_DEPENDENCIES)
-	$(ORFS) do-route
+	rm -f $(RESULTS)/5_2_drt.odb $(RESULTS)/5_2_drt_*.spef $(RESULTS)/5_2_eco.odb $(RESULTS)/5_2_eco_*.spef
+	$(ORFS) do-5_1_grt do-5_2_route
+	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_drt.odb
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_1_eco_extract ECO_STAGE=5_2_drt
+	test -s $(RESULTS)/5_2_drt_slow.spef -a -s $(RESULTS)/5_2_drt_fast.spef
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_2_eco
+	test -s $(RESULTS)/5_2_eco.odb
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_3_eco_check ECO_STAGE=5_2_eco
+	test -s $(RESULTS)/5_2_eco_slow.spef -a -s $(RESULTS)/5_2_eco_fast.spef
+	cp $(RESULTS)/5_2_eco.odb $(RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # ORFS's own target for the GDS follows dates back to synthesis, and on a reused
 # build folder it started the whole flow again, so the merge runs as do-gds.

@@ -16,7 +16,7 @@ command                result
 ``make place``         global placement, lane fences, scan stitch, placement checks
 ``make check-floorplan``  the floorplan and scan check on the placed database (CI)
 ``make cts``           clock trees and timing repair at both corners
-``make route``         global and detailed routing on met1 to met4
+``make route``         global and detailed routing on met1 to met4, routed ECO
 ``make final``         fill, final reports, ``6_final.odb`` and ``6_final.gds``
 =====================  =============================================================
 
@@ -338,14 +338,56 @@ incremental reroute, crashed the global route step (signal 11), so it is not in
 the flow. Instead ``flow/scripts/route_pre.tcl`` gives the stage's own repair,
 which runs before the antenna repair, margins of 20% on slew and load. With them,
 release-2 had 8 pins over the slew limit and 4 SRAM outputs over their 27.56 fF
-(246 and 9 in release-1, without them; the clock trees changed too); both stay
-listed misses. A design-rule repair on
-the routed database was tried and is not in the flow: OpenRCX extraction in the
-same session left wires that the detailed router then refused (runs/release-2.rst).
+(246 and 9 in release-1, without them; the clock trees changed too). The routed
+ECO below repairs what is left on the extracted parasitics.
 
 Detailed routing converged from 49,954 violations after the first iteration to
 none after nine, in 45 minutes on eight threads (runs/route-stock.rst). Most of
 the early violations are met1 shorts, since met1 carries 41% of the wire.
+
+Routed ECO
+~~~~~~~~~~
+
+The route rule runs an ECO between detailed routing and fill. It keeps the router's
+database as ``5_2_drt.odb``, writes its own as ``5_2_eco.odb``, and only then copies
+that to ``5_2_route.odb``, which the filler step reads. It takes three OpenROAD
+sessions:
+
+* ``flow/scripts/eco_extract.tcl`` extracts ``5_2_drt.odb`` with OpenRCX, using the
+  kit's max deck for the slow corner and its min deck for the fast one
+  (``5_2_drt_slow.spef``, ``5_2_drt_fast.spef``), and reports slew, load, setup,
+  hold and antennas on them. Sign-off extracts ss with the max deck too. The
+  platform's single deck read ``scan_out[5]`` at 0.62 ns where sign-off read 0.82 ns.
+* ``flow/scripts/eco.tcl`` reads both SPEF files and repairs, with the route
+  stage's layer settings and padding. SRAM inputs that break an antenna rule
+  get a ``buf_4`` beside the pin. ``repair_design`` runs with 10% margins on slew
+  and load. Because it decides on its own wire estimate, a driver that is still over
+  a limit on the extracted parasitics gets a ``buf_8`` beside it, and loads that still
+  see too much slew get one halfway from their driver. Setup and hold are repaired
+  at both corners with the flow's margins (0.05 and 0.10 ns).
+* ``eco_extract.tcl`` extracts the result in the same way (``5_2_eco_slow.spef``,
+  ``5_2_eco_fast.spef``) and reports the same figures.
+
+Only new and resized cells (and tie cells) are legalized. The others are locked
+around ``detailed_placement``. Every net whose pins changed or moved loses its
+wires, incremental global routing routes it, and ``detailed_route`` runs with the
+arguments of the flow's detailed routing, followed by up to two antenna rounds.
+
+Extraction runs in sessions of its own because it rewrites every wire of the
+database in memory, and a detailed router started afterwards in the same session
+stopped with DRT-1010 (non-orthogonal wires) on nets that the ECO had not touched.
+The 57 clock nets with non-default rules drop their rules while the ECO routes and
+get them back before the database is written. A new router session finds spacing
+markers on their wires that are not in the database (474 on release-2, nearly one
+at every jog of the double-width trunk), and it rerouted the trunk to clear them.
+A pin that the router finds no access point for (DRT-1231) costs its net the wire,
+and the router runs once more.
+
+The ECO fails make when a session stops, a SPEF is missing, or routing violations
+or unrouted nets are left. If nothing needs repair, it says so in its log and passes
+``5_2_drt.odb`` on unchanged, without rerouting. Slew, load and antenna figures that
+are left are reported and judged by sign-off. The record of the first run and of the
+router stops is the run record "routed-eco", section "Cause and fix".
 
 Scan
 ----

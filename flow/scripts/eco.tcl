@@ -1,0 +1,331 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_2_drt.odb 5_1_grt.sdc
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] route_pre.tcl]
+source [file join [file dirname [info script]] netlist.tcl]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# PARASITICS
+# Every net keeps its extracted parasitics until the repair changes it. A changed net is
+# then estimated from placement, which is why the estimate comes first.
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  set spef $::env(RESULTS_DIR)/5_2_drt_$corner.spef
+  if {![file exists $spef]} {
+    utl::error FLW 975 "$spef is missing, so the routed database was not extracted"
+  }
+  read_spef -corner $corner $spef
+}
+
+# STATE BEFORE
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]
+  return [lsort [concat $pins [lmap bterm [$net getBTerms] {$bterm getName}]]]
+}
+proc cell_state {inst} {
+  return [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+}
+set pins_before [dict create]
+foreach net [$block getNets] {
+  dict set pins_before [$net getName] [net_pins $net]
+}
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [cell_state $inst]
+}
+
+global_route -start_incremental
+
+# BUFFER PLACES
+# A buffer that would land on a macro goes 3 um outside the macro edge nearest to it.
+set macros [lmap inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set inst
+}]
+proc free_place {x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set step [expr {3 * $dbu}]
+  foreach macro $::macros {
+    set box [$macro getBBox]
+    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
+      continue
+    }
+    set distances [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+      [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+    switch [lsearch $distances [tcl::mathfunc::min {*}$distances]] {
+      0 { set x [expr {[$box xMin] - $step}] }
+      1 { set x [expr {[$box xMax] + $step}] }
+      2 { set y [expr {[$box yMin] - $step}] }
+      3 { set y [expr {[$box yMax] + $step}] }
+    }
+  }
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+proc pin_place {pin} {
+  if {[string match *dbBTerm* $pin]} {
+    return [lrange [$pin getFirstPinLocation] 1 2]
+  }
+  return [lrange [$pin getAvgXY] 1 2]
+}
+
+# SRAM INPUT ANTENNAS
+# One diode is all that an SRAM input takes, and on a long wire that is not enough.
+# Such a pin gets a buf_4 beside it, so that the long wire ends on the buffer's input,
+# which has four times the gate area of the SRAM pin.
+set report $::env(REPORTS_DIR)/5_2_eco_antennas_before.log
+check_antennas -report_file $report
+set stream [open $report]
+set sram_pins {}
+while {[gets $stream line] >= 0} {
+  if {[regexp {^\s*Pin:\s+(\S+)\s+\(sky130_sram_\S+\)} $line -> pin]} {
+    lappend sram_pins $pin
+  }
+}
+close $stream
+set buffer_count 0
+foreach pin [lsort -unique $sram_pins] {
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins $pin] \
+    -location [free_place {*}[pin_place [$block findITerm $pin]]] \
+    -buffer_name eco_antenna_buffer_$buffer_count -net_name eco_antenna_net_$buffer_count
+  utl::info FLW 976 "$pin: buffer beside the pin for its antenna ratio"
+  incr buffer_count
+}
+
+# DESIGN RULES
+# A margin of 10% leaves room for the rerouted nets and the diodes of the antenna rounds.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+
+# The repair sizes and buffers on its own estimate of the wire, and on release-2 it left
+# the last 1.8 mm to scan_out[6] and the SRAM outputs over their limits. A net with a
+# pin still within the same 10% of a limit on the extracted parasitics gets a buf_8 that
+# drives all its loads, beside the driver if the driver is that close, else halfway
+# from the driver to the centre of the loads. The list of pins must reach below the
+# margin, or some would be missed.
+set pin_count 2000
+sta::redirect_string_begin
+report_check_types -max_slew -max_capacitance -max_count $pin_count -digits 5 -no_line_splits
+set checks [sta::redirect_string_end]
+set close_pins {}
+set close_count [dict create]
+foreach line [split $checks "\n"] {
+  if {[regexp {^max (slew|capacitance)} $line -> check]} {
+    dict set close_count $check 0
+  } elseif {[regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+[-\d.]+\s+\((VIOLATED|MET)\)} $line -> name limit value] &&
+            $value > 0.9 * $limit} {
+    lappend close_pins $name
+    dict incr close_count $check
+  }
+}
+if {[dict size $close_count] != 2} {
+  utl::error FLW 985 "the slew and load report of the repair could not be read"
+}
+dict for {check count} $close_count {
+  if {$count >= $pin_count} {
+    utl::error FLW 984 "the $pin_count pins listed for max $check are all within 10% of the limit"
+  }
+}
+set drivers [dict create]
+set loads [dict create]
+foreach name [lsort -unique $close_pins] {
+  set pin [get_pins -quiet $name]
+  if {[llength $pin]} {
+    set pin [sta::sta_to_db_pin $pin]
+    set is_driver [$pin isOutputSignal]
+  } else {
+    set pin [sta::sta_to_db_port [get_ports $name]]
+    set is_driver [expr {[$pin getIoType] eq "INPUT"}]
+  }
+  set net [$pin getNet]
+  if {[$net getSigType] eq "CLOCK"} {
+    utl::warn FLW 981 "$name is on the clock net [$net getName], which the ECO leaves to the clock tree stage"
+  } elseif {$is_driver} {
+    dict set drivers [$net getName] $pin
+  } else {
+    dict lappend loads [$net getName] $name
+  }
+}
+set buffer_count 0
+dict for {net_name pin} $drivers {
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets $net_name] -location [free_place {*}[pin_place $pin]] \
+    -buffer_name eco_drive_buffer_$buffer_count -net_name eco_drive_net_$buffer_count
+  utl::info FLW 982 "$net_name: buffer beside its driver"
+  incr buffer_count
+}
+dict for {net_name names} $loads {
+  if {[dict exists $drivers $net_name]} {
+    continue
+  }
+  set net [$block findNet $net_name]
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    set driver [lindex [$net getBTerms] 0]
+  }
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend sinks $bterm
+    }
+  }
+  set x 0
+  set y 0
+  foreach sink $sinks {
+    lassign [pin_place $sink] sink_x sink_y
+    set x [expr {$x + $sink_x / double([llength $sinks])}]
+    set y [expr {$y + $sink_y / double([llength $sinks])}]
+  }
+  lassign [pin_place $driver] driver_x driver_y
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets $net_name] \
+    -location [free_place [expr {round(($x + $driver_x) / 2)}] [expr {round(($y + $driver_y) / 2)}]] \
+    -buffer_name eco_drive_buffer_$buffer_count -net_name eco_drive_net_$buffer_count
+  utl::info FLW 982 "$net_name: buffer halfway to its loads, for [join [lrange $names 0 2] {, }]"
+  incr buffer_count
+}
+
+# TIMING
+repair_timing_helper -setup
+repair_timing_helper -hold
+
+# PLACEMENT
+# Only new and resized cells are legalized. Tie cells may move as well, because a
+# locked tie cell cannot keep its padding from a new neighbour.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
+      [lindex [dict get $cells_before $name] 3] eq [[$inst getMaster] getName] &&
+      [[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# CHANGED CELLS AND NETS
+set changed_cells [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne [cell_state $inst]} {
+    dict set changed_cells $name 1
+  }
+}
+set changed_nets [dict create]
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  set changed [expr {![dict exists $pins_before $name] || [dict get $pins_before $name] ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {$changed} {
+      break
+    }
+    set changed [dict exists $changed_cells [[$iterm getInst] getName]]
+  }
+  if {$changed} {
+    dict set changed_nets $name 1
+  }
+}
+set removed_cells [llength [lmap name [dict keys $cells_before] {
+  if {[$block findInst $name] ne "NULL"} continue
+  set name
+}]]
+utl::info FLW 977 "[dict size $changed_cells] cells new, resized or moved, $removed_cells removed,\
+  [dict size $changed_nets] nets changed"
+
+# UNCHANGED DATABASE
+if {[dict size $changed_cells] == 0 && $removed_cells == 0 && [dict size $changed_nets] == 0} {
+  utl::info FLW 978 "The ECO changed nothing, so 5_2_drt.odb passes unchanged and no net is rerouted."
+  file copy -force $::env(RESULTS_DIR)/5_2_drt.odb $::env(RESULTS_DIR)/5_2_eco.odb
+  exit
+}
+
+# GLOBAL ROUTING
+foreach name [dict keys $changed_nets] {
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# NON-DEFAULT RULES
+# A new router session finds spacing markers on the wires of the clock nets with
+# non-default rules, one at nearly every jog of the double-width trunk, which neither
+# check_drc nor sign-off DRC finds. It then rerouted those nets over several iterations,
+# which slowed the trunk. The unchanged nets drop their rules while the ECO routes, and
+# get them back before the database is written.
+set rules [dict create]
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL" && ![dict exists $changed_nets [$net getName]]} {
+    dict set rules [$net getName] $rule
+    $net setNonDefaultRule NULL
+  }
+}
+
+# DETAILED ROUTING
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt -output_maze $::env(RESULTS_DIR)/maze_eco.log]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+lappend route_args -verbose 1
+
+# A pin that the router finds no access point for stops it (DRT-1231), though the net
+# is routed. Such a net loses its wire and the router runs once more.
+proc route_clean {arguments} {
+  set block [ord::get_db_block]
+  utl::teeStringBegin
+  set failed [catch {log_cmd detailed_route {*}$arguments} message]
+  set output [utl::teeStringEnd]
+  if {$failed} {
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    if {[llength $pins] == 0} {
+      error $message
+    }
+    foreach {line pin} $pins {
+      set net [[$block findITerm $pin] getNet]
+      odb::dbWire_destroy [$net getWire]
+      utl::warn FLW 983 "$pin has no access point, so [$net getName] is routed again from scratch"
+    }
+    log_cmd detailed_route {*}$arguments
+  }
+  set violations [drt::detailed_route_num_drvs]
+  if {$violations > 0} {
+    utl::error FLW 979 "$violations routing violations are left after the ECO's detailed routing"
+  }
+}
+route_clean $route_args
+
+# ANTENNAS
+# Each round reroutes only the nets that got diodes, two rounds at most.
+set round 0
+while {[check_antennas] && $round < 2} {
+  repair_antennas
+  route_clean $route_args
+  incr round
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
+if {![design_is_routed]} {
+  utl::error FLW 980 "unrouted nets are left after the ECO"
+}
+
+dict for {name rule} $rules {
+  [$block findNet $name] setNonDefaultRule $rule
+}
+# The Makefile takes this database as the routed one only if it was written.
+write_db $::env(RESULTS_DIR)/5_2_eco.odb
