@@ -2,7 +2,8 @@ DESIGN := feedback_controller
 PROJECT_DIR := $(CURDIR)
 BUILD_DIR := $(PROJECT_DIR)/build/$(DESIGN)
 RESULTS := $(BUILD_DIR)/results
-NUM_CORES := 8
+# Every run uses the same thread count, so that its results repeat.
+NUM_CORES := 12
 PYTHON ?= python3
 OPENROAD ?= openroad
 STA ?= sta
