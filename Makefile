@@ -189,7 +189,6 @@ SRAM_KIT := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_COUNTS := sky130_sram_2kbyte_1rw1r_32x512_8=4 sky130_sram_1kbyte_1rw1r_32x256_8=3
 PLATFORM_LEF := $(FLOW_HOME)/platforms/sky130hd/lef
 ARRIVAL_TCL := /opt/signoff/sdc.tcl
-RUN ?= release-2
 
 # The platform's OpenRCX rules hold a single nominal model, so each corner takes
 # the kit's rules for that corner.
@@ -277,6 +276,7 @@ views-fault: $(VIEW_FILES)
 
 # The tables of the integration notes, printed from the views of run $(RUN).
 integration-figures:
+	@test -n "$(RUN)" || { echo "name the run: make integration-figures RUN=name"; exit 1; }
 	$(PYTHON) flow/views/figures.py --views $(VIEWS) --work $(VIEW_WORK) --design $(DESIGN) --run $(RUN) \
 		> $(VIEW_WORK)/integration_figures.rst
 	cat $(VIEW_WORK)/integration_figures.rst
