@@ -20,36 +20,30 @@ foreach macro {sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256
 }
 
 # CROSSINGS
-# Every bound starts at the registers of its launch domain. A bare launch clock
-# would also take in each port that has an input delay on that clock, such as
-# rst_n in shift, which is no crossing.
 set core_period [get_property [get_clocks clk_core] period]
 set apb_period [get_property [get_clocks pclk] period]
-set core_registers [all_registers -clock [get_clocks clk_core]]
-set apb_registers [all_registers -clock [get_clocks pclk]]
 
 foreach lane {0 1 2 3} {
   set lane_clock [get_clocks lane_clk$lane]
   set lane_period [get_property $lane_clock period]
-  set lane_registers [all_registers -clock $lane_clock]
 
   # The Gray write pointer and the FIFO words enter the core. A word is read two
   # core cycles after its pointer is first sampled, so one core period bounds both.
-  set_max_delay -ignore_clock_latency $core_period -from $lane_registers -to [get_clocks clk_core]
-  set_false_path -hold -from $lane_registers -to [get_clocks clk_core]
+  set_max_delay -ignore_clock_latency $core_period -from $lane_clock -to [get_clocks clk_core]
+  set_false_path -hold -from $lane_clock -to [get_clocks clk_core]
 
   # The Gray read pointer returns to the lane. Its bits must land within one core
   # period of each other, the shortest time between two pointer steps.
-  set_max_delay -ignore_clock_latency [expr {min($core_period, $lane_period)}] -from $core_registers -to $lane_clock
-  set_false_path -hold -from $core_registers -to $lane_clock
+  set_max_delay -ignore_clock_latency [expr {min($core_period, $lane_period)}] -from [get_clocks clk_core] -to $lane_clock
+  set_false_path -hold -from [get_clocks clk_core] -to $lane_clock
 }
 
 # The APB request level is synchronized into the core, and its payload is held
 # from before the request rises until the acknowledge returns.
-set_max_delay -ignore_clock_latency $core_period -from $apb_registers -to [get_clocks clk_core]
-set_false_path -hold -from $apb_registers -to [get_clocks clk_core]
+set_max_delay -ignore_clock_latency $core_period -from [get_clocks pclk] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
 
 # Acknowledge and core state return to pclk through synchronizers, and the
 # response registers are held until the request falls. The pclk period bounds them.
-set_max_delay -ignore_clock_latency $apb_period -from $core_registers -to [get_clocks pclk]
-set_false_path -hold -from $core_registers -to [get_clocks pclk]
+set_max_delay -ignore_clock_latency $apb_period -from [get_clocks clk_core] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
