@@ -115,8 +115,8 @@ release-2 layout was built with the earlier shift budget (a minimum of 0 from
 the mean clock arrival) and that repair, which left a ``dlygate4sd3_1`` of
 about 1.27 ns at ss on each of the 100 lane pins. Timed with these constraints,
 it misses setup in ``shift`` at ss on 7 falling-edge capture flops of lanes 0
-to 2, by up to 0.065 ns, in the narrowed-exceptions run. A layout built
-without that repair has to show the window in both modes.
+to 2, by up to 0.065 ns, in the narrowed-exceptions run. The closing run is
+built without that repair (see the run records).
 
 SRAM read path
 --------------
@@ -186,19 +186,21 @@ Crossings
 
 Every crossing goes through a two-flop synchronizer, a Gray-pointer FIFO or
 a payload that is held while a synchronized level qualifies it. Each pair of
-clocks that has crossings gets a ``set_max_delay -ignore_clock_latency`` on the
-paths from the launching domain's registers (``all_registers -clock``) to the
-capturing clock, with ``set_false_path -hold`` on the same paths. We use no
+clocks that has crossings gets a ``set_max_delay -ignore_clock_latency`` on
+all its paths, with ``set_false_path -hold`` on the same paths. We use no
 clock groups and no full false paths, since they would leave these paths
 unbounded.
 
-A bound named by the launching clock alone would also take in every input
-port with a delay on that clock. Up to release-2 the bounds were written so,
-and in ``shift``, where ``rst_n`` has an input delay on each lane clock, each
-lane bound also covered the paths from ``rst_n`` to 807 reset pins of the core,
-and the core bound to each lane 18 reset pins of that lane. None of these is
-a crossing, and the ``rst_n`` copies now have a bound of their own (section
-Resets).
+A bound named by the launching clock also takes in every input port with a
+delay on that clock. In ``shift``, where ``rst_n`` has an input delay on each
+lane clock, each lane bound also covers the paths from ``rst_n`` to 807 reset
+pins of the core, and the core bound to each lane 18 reset pins of that lane.
+None of these is a crossing, so these bounds reach further than their reason.
+Naming the launching registers instead (``all_registers -clock``) was tried
+in the narrowed-exceptions run and taken back: the flow writes the SDC out
+after synthesis with those registers as a list of cells, the scan swap at
+floorplan replaces the cells, and the floorplan's SDC then carried empty
+``-from`` lists, which stopped the flow (STA-0562). The reach stays open.
 
 =================  =================  ===============================  ==========  ==========
 from               to                 what crosses                     ``func``    ``shift``
@@ -247,13 +249,11 @@ flops they clear (``clk_core`` and the four lane clocks for ``rst_n``,
 
 Each of the five input delays of ``rst_n`` also reaches the flops of the other
 four domains, and counts there from a mean clock arrival that those flops do
-not share. For each of the five clocks, a bound of 40 ns (the shift period)
-with its hold cut, as on a crossing, covers the paths from that clock to the
-asynchronous pins of the other domains, and every flop keeps its recovery and
-removal checks against its own clock. Release-2 timed the copies between two lanes (18 reset pins for each
-pair) as ordinary paths, and its worst removal in ``shift``, 0.649 ns at ss
-from ``rst_n`` on ``lane_clk0`` to a reset synchronizer flop of lane 1, was one
-of them.
+not share. Between the core and a lane these copies fall under the crossing
+bounds (section Crossings), and between two lanes they are timed as ordinary
+paths (18 reset pins for each pair). The worst removal of release-2 in
+``shift``, 0.649 ns at ss from ``rst_n`` on ``lane_clk0`` to a reset
+synchronizer flop of lane 1, was one of them.
 
 Exceptions
 ----------
@@ -269,17 +269,19 @@ Path exceptions
 
 The sign-off timing session counts, at the slow corner of each mode, the
 endpoints that each path exception matches before it is applied (the
-``covers`` records of its audit). The counts below are those of release-2 and
-of the narrowed-exceptions run, which timed the release-2 layout with the
-present SDC. Each count holds for the bound and again for its hold cut.
+``covers`` records of its audit). The counts below are those of release-2,
+whose SDC had the present exceptions, and of the narrowed-exceptions run, which
+timed the release-2 layout with the crossing bounds named by their launching
+registers (taken back, section Crossings). Each count holds for the bound and
+again for its hold cut.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
    * - exception
-     - ``func``, release-2 / narrowed
-     - ``shift``, release-2 / narrowed
+     - ``func``, release-2 / narrowed-exceptions
+     - ``shift``, release-2 / narrowed-exceptions
      - reason
    * - ``lane_clk<i>`` to ``clk_core``, one core period (13.333 ns, 40 ns in
        ``shift``), each lane
@@ -306,12 +308,13 @@ present SDC. Each count holds for the bound and again for its hold cut.
      - 3 / 3
      - none
      - Resets
-   * - ``rst_n`` on ``clk_core`` to the reset pins of the lanes, 40 ns
+   * - ``rst_n`` on ``clk_core`` to the reset pins of the lanes, 40 ns (tried
+       only in narrowed-exceptions)
      - none
      - none / 72
      - Resets
    * - ``rst_n`` on ``lane_clk<i>`` to the reset pins of the other domains,
-       40 ns, each lane
+       40 ns, each lane (tried only in narrowed-exceptions)
      - none
      - none / 861
      - Resets
@@ -322,17 +325,18 @@ and select pins of three SRAMs. The ``rst_n`` bound of ``func`` covers the 10
 flops of its five reset synchronizers, the test bypass input of each
 synchronizer, which ``test_mode`` leaves with no path onward, and two antenna
 diodes on the pin's net. That of ``presetn`` covers the two flops of its
-synchronizer and its bypass input. In ``shift`` the 861 pins of each lane are
-807 reset pins of the core and 18 of each other lane, and the 72 are 18 of
-each lane.
+synchronizer and its bypass input. In ``shift`` the 926 endpoints of each
+lane bound are its 119 crossing endpoints and 807 reset pins of the core, and
+the 22 of each core bound are 4 crossing endpoints and 18 reset pins of that
+lane.
 
 The sign-off counts an endpoint once for each exception that reaches it, so
 the 9,382 excepted endpoints of release-2 (1,414 in ``func`` and 7,968 in
 ``shift``) are a sum over 44 exception commands, not a share of its 46,054
 timed endpoints (23,038 in ``func`` and 23,016 in ``shift``). With the
-narrowed crossings and the separate reset bounds the sum is 9,814. It grows by
-432 because the 216 reset pins that the ``rst_n`` copies between two lanes
-reach were timed as ordinary paths in release-2, and are bounded now.
+crossing bounds named by their registers and the separate reset bounds the sum
+was 9,814, since the 216 reset pins that the ``rst_n`` copies between two lanes
+reach were bounded there too.
 
 Case analysis
 ~~~~~~~~~~~~~
@@ -453,7 +457,4 @@ Slack, clock latencies, the reference pins of ``at_mean_arrival``, the place of
 the port registers and the slew at the SRAM pins are judged only by a whole
 run on the routed block. Release-2 was such a run, with the crossing bounds
 named by their clocks and the earlier shift budget of the lane pins. The
-present SDC has been timed only on the release-2 layout, in the
-narrowed-exceptions run (sign-off timing alone): sdc, constrained and
-exceptions pass in both modes, and ``shift`` misses setup on the lane pins as
-section Lane capture window describes.
+closing run times the present SDC on its own layout (see the run records).

@@ -98,3 +98,22 @@ holds (*Feedback controller: constraints*, section Exceptions).
 Not checked here: every group outside timing, and the worst-path excerpts of
 this run, which are not kept (``make worst-paths`` can write them from the
 run's folder).
+
+Outcome
+-------
+
+The narrowed bounds were taken back before the closing run. The flow writes
+the SDC out after synthesis, where ``all_registers -clock`` becomes a list of
+cells, and the scan swap at floorplan replaces those cells. The floorplan's SDC
+then carried ``set_max_delay -from`` with an empty list, and the macro
+placement step stopped on reading it:
+
+::
+
+    [ERROR STA-0562] get_clocks -to is not a known keyword or flag.
+    Error: 2_1_floorplan.sdc, 698 STA-0562
+
+The bounds are named by their clocks again, so in ``shift`` they still reach the
+``rst_n`` paths to the reset pins of the other domains. A form that survives the
+flow's SDC round trip (for example, bounds named by clock with the ``rst_n``
+paths given their own, tighter exception) is not tried yet.
