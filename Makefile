@@ -37,14 +37,15 @@ FLOORPLAN_DEPENDENCIES := $(call stamp,floorplan,FLOORPLAN,flow/scripts/floorpla
 	flow/scripts/scan_swap.tcl flow/scripts/pins.tcl flow/scripts/macro_place.tcl flow/scripts/blockages.tcl \
 	flow/scripts/tapcell.tcl flow/scripts/pdn.tcl)
 PLACE_DEPENDENCIES := $(call stamp,place,PLACEMENT,flow/scripts/netlist.tcl flow/scripts/lane_fences.tcl \
-	flow/scripts/scan_stitch.tcl flow/scripts/place_hook.tcl flow/scripts/padding.tcl flow/scripts/resize_pre.tcl)
+	flow/scripts/scan_stitch.tcl flow/scripts/place_hook.tcl flow/scripts/padding.tcl flow/scripts/resize_pre.tcl \
+	flow/scripts/sram_edge.tcl)
 CTS_DEPENDENCIES := $(call stamp,cts,CLOCK TREE,flow/scripts/cts_pre.tcl flow/scripts/core_trunk.tcl \
 	flow/scripts/cts_post.tcl flow/scripts/netlist.tcl flow/scripts/sram_clocks.tcl flow/scripts/shift_hold.tcl \
 	flow/constraints/shift.sdc)
 ROUTE_DEPENDENCIES := $(call stamp,route,ROUTING,flow/scripts/route_pre.tcl flow/scripts/route_post.tcl \
 	flow/scripts/padding.tcl)
 
-.PHONY: synth floorplan place cts route final image check-floorplan check-floorplan-fault ci ci-function ci-early four-state scan-shift signoff clean
+.PHONY: synth floorplan place cts route final image check-floorplan check-floorplan-fault edge-report ci ci-function ci-early four-state scan-shift signoff clean
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -137,6 +138,13 @@ check-floorplan-fault:
 		fi; \
 		grep FAIL $(BUILD_DIR)/fault-$$fault.log; \
 	done
+
+# The edge cells of the SRAM pins and output ports on a placed or later database,
+# which must have its SDC beside it. It fails on release-2's placed database.
+EDGE_ODB ?= $(RESULTS)/3_place.odb
+
+edge-report:
+	EDGE_ODB=$(EDGE_ODB) $(OPENROAD) -exit -no_splash tests/sram_edge/edge_report.tcl
 
 # OWN CHECKS
 # The four-state run on the RTL and on the synthesized netlist, and the scan shift through every chain.

@@ -184,6 +184,79 @@ the fifth row and falling-edge flops in the tenth. The detailed placer legalizes
 them inside the region. The port buffers move over their pins, just above the
 region.
 
+SRAM edge cells and port buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every SRAM signal pin and every output port has a cell of its own beside it, so
+that the long nets of the block end on standard cell pins, which the repair of
+each stage can buffer and the antenna repair can protect with diodes. In
+release-2 they ended on the macros: long met3 runs on the 0.06 um2 address gates
+of snapshot 3 broke the antenna rule, address inputs saw up to 0.93 ns of slew at
+ss, and SRAM outputs drove wires of up to 56 fF against their 27.56 fF. The scan
+outputs were worse. The chains are stitched after the port buffering, so each
+``scan_out`` pin hung on its last flop's ``Q`` net, and ``repair_design`` ended
+that net on a ``buf_16`` 1.8 mm from the pin (``scan_out[6]``, 0.98 ns).
+
+``flow/scripts/sram_edge.tcl`` adds the cells from ``flow/scripts/resize_pre.tcl``,
+after global placement and the scan stitch and before ``repair_design``, which
+then buffers the nets that lead to them and away from them. It finds the macros
+by query and takes each pin's centre from the master's pin shapes through the
+instance's transform.
+
+=====================================  ==============================  =====
+pins                                   cell                            count
+=====================================  ==============================  =====
+SRAM inputs (``addr``, ``din``,        ``buf_2`` driving the pin       329
+``wmask``, ``csb``, ``web``)           (``sram_edge_in_*``)
+SRAM inputs tied to a constant         a ``conb_1`` of their own       64
+                                       (``sram_edge_tie_*``)
+SRAM outputs with loads                ``buf_4`` as the only load      352
+                                       (``sram_edge_out_*``)
+output ports                           ``buf_4`` driving the port      75
+=====================================  ==============================  =====
+
+The clock pins keep the clock buffers of the tree stage, and the 96 SRAM outputs
+without loads get no cell. Of the port buffers, 62 are the port buffers of global
+placement, moved to their pins and set to ``buf_4`` (19 of them were ``buf_12``
+after the placer's timing repair, with up to 1.8 mm of wire to their pins); the
+13 scan outputs get new ones (``scan_out_<n>_port_buffer``). A ``buf_2`` drives
+about 10 um of wire and the 6.89 fF of an SRAM input, and a ``buf_4`` loads an
+SRAM output with at most 6 fF at placement and 14 fF at global route (run
+sram-edge).
+
+Each cell goes on the free row sites nearest its pin, with one free site left on
+either side for the padding of a tie cell and for antenna diodes. Since the rows
+end 6.9 um short of every macro, the nearest sites lie 7.4 to 9.9 um from an SRAM
+pin, and 9.1 to 9.9 um from a port inside the core margin. The cells land 8 to
+19 um from their pins. Along the densest edge (port 0 data, a pin every 3.8 um)
+they fill the first two or three rows below the macro.
+
+The cells are fixed (``FIRM``), so the legalizers and ``repair_timing`` leave
+them in place. None is ``dont_touch``: ``repair_design`` stops with RSZ-3006 when
+it has to buffer a net with a ``dont_touch`` load. In one trial run the global
+route stage had to, because the router had taken the 10 um net of an SRAM output
+on a detour worth 85 fF. ``repair_design`` can still resize a fixed cell, and a
+larger cell that overlaps another fixed cell fails the next placement check. Each
+SRAM output buffer, whose net is long, therefore gets room to grow to a ``buf_8``
+before the next fixed cell; the other cells drive short nets. The antenna repair at global route sets every
+cell whose net gets a diode back to ``PLACED``, so ``flow/scripts/route_post.tcl``
+fixes again the cells that were fixed before it.
+
+With the edge cells, long nets end on standard cell gates, and the SRAM outputs no
+longer reach their load limit, which had made ``repair_design`` split many of
+their nets. The antenna repair at global route then needed 5,298 diodes, up to 40
+on one 700 um net to a read register, against 3,414 in release-2.
+``flow/scripts/resize_pre.tcl`` therefore runs ``repair_design -max_wire_length
+500`` before the stage's own repair. It puts repeaters on 379 long nets, and the
+count fell to 3,026. The tool warns that any bound below 3,160 um adds wire delay,
+but at global route the clk_core setup slack at ss was 0.72 ns with the bound and
+0.70 ns without it. The figures are those of run sram-edge.
+
+``make edge-report`` reads a placed or later database (``EDGE_ODB``, with its SDC
+beside it) and fails unless every SRAM signal pin and output port has its buffer
+or tie cell within 20 um. It prints the distances, the nearest rows and the nets'
+length, slew and load at ss with placement parasitics.
+
 Power grid
 ----------
 
@@ -339,8 +412,9 @@ the flow. Instead ``flow/scripts/route_pre.tcl`` gives the stage's own repair,
 which runs before the antenna repair, margins of 20% on slew and load. With them,
 release-2 had 8 pins over the slew limit and 4 SRAM outputs over their 27.56 fF
 (246 and 9 in release-1, without them; the clock trees changed too); both stay
-listed misses. A design-rule repair on
-the routed database was tried and is not in the flow: OpenRCX extraction in the
+listed misses. With the SRAM edge cells no SRAM pin or output port is over either
+limit at global route (run sram-edge), but no routed run has judged them yet. A
+design-rule repair on the routed database was tried and is not in the flow: OpenRCX extraction in the
 same session left wires that the detailed router then refused (runs/release-2.rst).
 
 Detailed routing converged from 49,954 violations after the first iteration to

@@ -13,6 +13,7 @@ route-stock            sign-off    +0.95      0           -0.040    0         0 
 route-trunk            sign-off    +0.09      0           +0.093    0         0        87,019      :doc:`route-trunk`
 release-1              sign-off    +0.09      0           +0.094    0         0        87,019      :doc:`release-1`
 release-2              sign-off    +0.08      0           +0.086    0         0        87,421      :doc:`release-2`
+sram-edge              global rt.  +0.72      0           -         0         -        86,963      :doc:`sram-edge`
 =====================  ==========  =========  ==========  ========  ========  =======  ==========  =============================
 
 The RTL is frozen at commit e2a06bf (:doc:`rtl-freeze`). ``runs/signoff.csv`` is generated: ``make signoff SIGNOFF_ARGS=--record`` wrote it in release-2 and renews it.
@@ -28,6 +29,7 @@ The RTL is frozen at commit e2a06bf (:doc:`rtl-freeze`). ``runs/signoff.csv`` is
    route-trunk
    release-1
    release-2
+   sram-edge
 
 The test command (``.ci/run``, which runs ``make ci``) passed on a clean clone
 of commit 2938cd6 with an empty HOME in 26.6 minutes: design, bench, coverage
