@@ -15,6 +15,7 @@ release-1              sign-off    +0.09      0           +0.094    0         0 
 release-2              sign-off    +0.08      0           +0.086    0         0        87,421      :doc:`release-2`
 narrowed-exceptions    timing      -0.06      -0.18       +0.086    -         -        87,421      :doc:`narrowed-exceptions`
 clock-skew             global rt.  -          -           -         0         -        -           :doc:`clock-skew`
+sram-edge              global rt.  +0.72      0           -         0         -        86,963      :doc:`sram-edge`
 =====================  ==========  =========  ==========  ========  ========  =======  ==========  =============================
 
 The RTL is frozen at commit e2a06bf (:doc:`rtl-freeze`). ``runs/signoff.csv`` is generated: ``make signoff SIGNOFF_ARGS=--record`` wrote it in release-2 and renews it.
@@ -32,6 +33,7 @@ The RTL is frozen at commit e2a06bf (:doc:`rtl-freeze`). ``runs/signoff.csv`` is
    release-2
    narrowed-exceptions
    clock-skew
+   sram-edge
 
 The test command (``.ci/run``, which runs ``make ci``) passed on a clean clone
 of commit 2938cd6 with an empty HOME in 26.6 minutes: design, bench, coverage
