@@ -361,10 +361,11 @@ sessions:
 * ``flow/scripts/eco.tcl`` reads both SPEF files and repairs, with the route
   stage's layer settings and padding. SRAM inputs that break an antenna rule
   get a ``buf_4`` beside the pin. ``repair_design`` runs with 10% margins on slew
-  and load. Because it decides on its own wire estimate, a driver that is still over
-  a limit on the extracted parasitics gets a ``buf_8`` beside it, and loads that still
-  see too much slew get one halfway from their driver. Setup and hold are repaired
-  at both corners with the flow's margins (0.05 and 0.10 ns).
+  and load. It decides on its own wire estimate, so every net with a pin that is
+  still within 10% of a limit on the extracted parasitics then gets a ``buf_8`` for
+  all its loads, beside the driver if the driver is that close, else halfway from the
+  driver to the centre of the loads. Setup and hold are repaired at both corners with
+  the flow's margins (0.05 and 0.10 ns).
 * ``eco_extract.tcl`` extracts the result in the same way (``5_2_eco_slow.spef``,
   ``5_2_eco_fast.spef``) and reports the same figures.
 
@@ -376,18 +377,21 @@ arguments of the flow's detailed routing, followed by up to two antenna rounds.
 Extraction runs in sessions of its own because it rewrites every wire of the
 database in memory, and a detailed router started afterwards in the same session
 stopped with DRT-1010 (non-orthogonal wires) on nets that the ECO had not touched.
-The 57 clock nets with non-default rules drop their rules while the ECO routes and
-get them back before the database is written. A new router session finds spacing
-markers on their wires that are not in the database (474 on release-2, nearly one
-at every jog of the double-width trunk), and it rerouted the trunk to clear them.
-A pin that the router finds no access point for (DRT-1231) costs its net the wire,
-and the router runs once more.
+The clock nets with non-default rules (57 on release-2) drop their rules while the
+ECO routes and get them back before the database is written. A new router session
+finds spacing markers on their wires that are not in the database (474 on
+release-2, nearly one at every jog of the double-width trunk), and it rerouted the
+trunk to clear them. A pin that the router finds no access point for (DRT-1231)
+costs its net the wire, and the router runs once more.
 
 The ECO fails make when a session stops, a SPEF is missing, or routing violations
-or unrouted nets are left. If nothing needs repair, it says so in its log and passes
-``5_2_drt.odb`` on unchanged, without rerouting. Slew, load and antenna figures that
-are left are reported and judged by sign-off. The record of the first run and of the
-router stops is the run record "routed-eco", section "Cause and fix".
+or unrouted nets are left. If nothing needs repair within these margins, it says so
+in its log and passes ``5_2_drt.odb`` on unchanged, without rerouting. Run again on
+its own result it is not idle, since a new buffer can leave a pin just inside a
+margin. Slew, load and antenna figures that are left are reported and judged by
+sign-off. The ECO times the functional SDC only. The router stops and the trials on
+release-2 are in the run record "routed-eco", sections "Cause and fix" and "Trials on
+release-2".
 
 Scan
 ----

@@ -13,9 +13,10 @@ route-stock            sign-off    +0.95      0           -0.040    0         0 
 route-trunk            sign-off    +0.09      0           +0.093    0         0        87,019      :doc:`route-trunk`
 release-1              sign-off    +0.09      0           +0.094    0         0        87,019      :doc:`release-1`
 release-2              sign-off    +0.08      0           +0.086    0         0        87,421      :doc:`release-2`
+routed-eco             sign-off    -0.06      -0.17       +0.101    -         -        87,455      :doc:`routed-eco`
 =====================  ==========  =========  ==========  ========  ========  =======  ==========  =============================
 
-The RTL is frozen at commit e2a06bf (:doc:`rtl-freeze`). ``runs/signoff.csv`` is generated: ``make signoff SIGNOFF_ARGS=--record`` wrote it in release-2 and renews it.
+The routed-eco row is sign-off's timing group on release-2's routed database after the routed ECO, with the SDC of a later commit, whose shift lane window gives the negative slack (release-2's own database gives -0.065 ns under it). Its antenna and electrical groups passed, and DRC was not run. The RTL is frozen at commit e2a06bf (:doc:`rtl-freeze`). ``runs/signoff.csv`` is generated: ``make signoff SIGNOFF_ARGS=--record`` wrote it in release-2 and renews it.
 
 .. toctree::
    :hidden:
@@ -28,6 +29,7 @@ The RTL is frozen at commit e2a06bf (:doc:`rtl-freeze`). ``runs/signoff.csv`` is
    route-trunk
    release-1
    release-2
+   routed-eco
 
 The test command (``.ci/run``, which runs ``make ci``) passed on a clean clone
 of commit 2938cd6 with an empty HOME in 26.6 minutes: design, bench, coverage

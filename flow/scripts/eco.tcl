@@ -4,7 +4,6 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] route_pre.tcl]
 source [file join [file dirname [info script]] netlist.tcl]
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # PARASITICS
 # Every net keeps its extracted parasitics until the repair changes it. A changed net is
@@ -293,13 +292,17 @@ proc route_clean {arguments} {
   set failed [catch {log_cmd detailed_route {*}$arguments} message]
   set output [utl::teeStringEnd]
   if {$failed} {
-    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+    set pins [lmap {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+      set pin
+    }]
     if {[llength $pins] == 0} {
       error $message
     }
-    foreach {line pin} $pins {
+    foreach pin [lsort -unique $pins] {
       set net [[$block findITerm $pin] getNet]
-      odb::dbWire_destroy [$net getWire]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
       utl::warn FLW 983 "$pin has no access point, so [$net getName] is routed again from scratch"
     }
     log_cmd detailed_route {*}$arguments
