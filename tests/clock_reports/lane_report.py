@@ -111,8 +111,9 @@ def report(args):
                 notes.append(f"lane {lane}: {len(others)} other loads behind the lane pins' buffers, "
                              f"e.g. {others[0]['pin']} on {others[0]['port']}")
 
-    print_table(["lane", "corner", "bits", "flops", "data delay (ns)", "spread", "clock arrival (ns)", "skew",
-                 "insertion", "result"], rows)
+    print_table(["lane", "corner", "bits", "flops", "data delay (ns)", f"spread (max {SPREAD_LIMIT})",
+                 "clock arrival (ns)", f"skew (max {SKEW_LIMIT})", f"insertion (max {INSERTION_LIMIT})", "result"],
+                rows)
     print()
 
     slack_rows = []
@@ -129,7 +130,8 @@ def report(args):
                     centre_rows.append([lane, mode, edge, setup[0], hold[0],
                                         figure(float(setup[0]) - float(hold[0]))])
     print("Lane window: worst setup and hold slack of the capture flops on each edge (target: at least 0 ns)")
-    print_table(["lane", "mode", "corner", "edge", "setup slack", "hold slack", "result"], slack_rows)
+    print_table(["lane", "mode", "corner", "edge", "setup slack (min 0)", "hold slack (min 0)", "result"],
+                slack_rows)
     print()
     print("Centring: setup slack at ss against hold slack at ff")
     print_table(["lane", "mode", "edge", "setup at ss", "hold at ff", "difference"], centre_rows)
