@@ -5,15 +5,17 @@ The feedback controller (``feedback_controller``) is one flat hard block in
 sky130hd. It takes the four DDR lanes from the channelizer, one per band, and
 drives a 6-bit attenuation per band to the RF gain sequencer. Software reaches it
 through a 32-bit APB3 slave. The block measures 2,963.78 x 1,852.32 um, holds
-87,421 placed cells and seven OpenRAM SRAMs, and is timed at 75 MHz at ss (1.60 V,
+87,581 placed cells and seven OpenRAM SRAMs, and is timed at 75 MHz at ss (1.60 V,
 100 C). Its ports and registers are specified in *Feedback controller:
 interface*.
 
-Every measured figure in this note comes from run release-2 (run record
-*release-2: reworked clock trees, route-stage margins*), which ended in SIGNOFF
-OPEN. The tables of measured figures were printed by ``flow/views/figures.py``
-from the views of that run (``make integration-figures``), and a later run
-refreshes them the same way.
+Release 1.0 of the block is run release-3, one ``make signoff
+SIGNOFF_ARGS=--record`` from a clean clone of commit 9a823f6 into an empty build
+folder. Every measured figure in this note comes from that run. The tables were
+printed by ``flow/views/figures.py`` from its views (``make integration-figures
+RUN=release-3``), and the other figures come from its sign-off report and log.
+Its verdict and open items are given at the end of this note. Changes to the
+flow after commit 9a823f6 are not in these views.
 
 Hand-off views
 --------------
@@ -142,9 +144,9 @@ the straps and must leave met5 to them.
 figure                             value
 =================================  ==================================================
 static IR drop inside the block    0.06% (1.09 mV on ``VSS``, 0.74 mV on ``VDD``)
-                                   in release-2, against at most 3% per rail, with
+                                   in release-3, against at most 3% per rail, with
                                    ideal supplies over the 67 pin shapes of each net
-power at tt on the workload        127 mW in release-2 (func, ``tt_025C_1v80``)
+power at tt on the workload        127.5 mW in release-3 (func, ``tt_025C_1v80``)
 of which in the SRAMs              72 mW, namely 47 mW assumed for the macros when
                                    active and 25 mW from their typical Liberty
 SRAM power assumed when active     8 mW per 512x32 and 5 mW per 256x32
@@ -152,7 +154,7 @@ SRAM power assumed when active     8 mW per 512x32 and 5 mW per 256x32
 
 The 3% per rail is the block's share, counted from its met5 pins. The drop in the
 chip's grid up to those pins adds to it and must be budgeted at the chip level.
-The 127 mW uses the activity of the bench's workload run at the functional clock
+The power uses the activity of the bench's workload run at the functional clock
 rates.
 
 Clocks
@@ -179,20 +181,20 @@ each clock pin.
 =============  =========  ===================  ===================  ===================
 clock          registers  ss (ns)              tt (ns)              ff (ns)
 =============  =========  ===================  ===================  ===================
-``clk_core``   6,138      2.69 (2.40 to 3.00)  1.52 (1.35 to 1.67)  1.01 (0.91 to 1.11)
-``lane_clk0``  468        1.02 (0.99 to 1.06)  0.59 (0.57 to 0.61)  0.40 (0.39 to 0.42)
-``lane_clk1``  468        1.01 (0.65 to 1.02)  0.58 (0.38 to 0.59)  0.40 (0.26 to 0.40)
-``lane_clk2``  468        1.00 (0.64 to 1.04)  0.57 (0.37 to 0.60)  0.39 (0.26 to 0.41)
-``lane_clk3``  468        1.16 (0.74 to 1.25)  0.67 (0.43 to 0.72)  0.45 (0.30 to 0.49)
+``clk_core``   6,138      2.70 (2.40 to 2.99)  1.52 (1.36 to 1.67)  1.01 (0.90 to 1.11)
+``lane_clk0``  468        1.02 (0.95 to 1.09)  0.58 (0.54 to 0.63)  0.40 (0.37 to 0.43)
+``lane_clk1``  468        1.03 (1.00 to 1.15)  0.59 (0.57 to 0.66)  0.41 (0.39 to 0.45)
+``lane_clk2``  468        1.00 (0.92 to 1.08)  0.58 (0.53 to 0.62)  0.39 (0.36 to 0.43)
+``lane_clk3``  468        1.33 (1.14 to 1.39)  0.76 (0.65 to 0.79)  0.51 (0.44 to 0.53)
 ``pclk``       68         0.62 (0.61 to 0.62)  0.36 (0.35 to 0.36)  0.25 (0.24 to 0.25)
 =============  =========  ===================  ===================  ===================
 
 Each entry is the mean over the clock's registers, with the earliest and latest
-register in parentheses, in release-2.
+register in parentheses, in release-3.
 
 The block's own constraints put a ``buf_4`` in front of each clock pin as well
 (see the next section), which adds its own delay to these latencies. It adds most
-on ``lane_clk[3]``, whose pin carries 96 fF.
+on ``lane_clk[3]``, whose pin carries 99 fF.
 
 Port timing
 -----------
@@ -204,7 +206,7 @@ The block is constrained with every input, the clock ports included, driven by
 ``sky130_fd_sc_hd__buf_4`` and every output loaded with 20 fF, in both modes. The
 chip must keep to these or time the block again with its own drivers and loads.
 Most inputs load their driver with less than 20 fF. The largest loads in the ss
-model are ``rst_n`` (115 fF), ``lane_clk[3]`` (96 fF) and ``scan_in[10]`` (83 fF).
+model are ``rst_n`` (115 fF), ``lane_clk[3]`` (99 fF) and ``scan_in[10]`` (84 fF).
 Budgets count from the mean clock arrival at the block's registers, except for
 the lanes, which are timed against their clock pin.
 
@@ -230,26 +232,26 @@ OpenSTA takes that register's late arrival for a maximum and its early arrival
 for a minimum. The hand-off SDC adds exactly those arrivals to the budget at each
 corner, so it gives the same port slacks as the block's own sign-off. For example,
 at ss the input budget of ``psel`` (16 ns after the mean ``pclk`` arrival)
-becomes ``set_input_delay 16.7416 -max``.
+becomes ``set_input_delay 16.7399 -max`` in release-3.
 
 Timing models
 ~~~~~~~~~~~~~
 
 The models time every port against its clock pin, with an ideal clock edge and
 without clock uncertainty. The chip adds the delay of its own clock driver and its
-uncertainty. The worst figures of release-2 are:
+uncertainty. The worst figures of release-3 are:
 
 =========================================  ============  ============  ============
 figure                                     ss (ns)       tt (ns)       ff (ns)
 =========================================  ============  ============  ============
-lane 0, setup / hold on ``lane_clk[0]``    1.25 / -0.32  0.50 / -0.08  0.27 / -0.05
-lane 1, setup / hold on ``lane_clk[1]``    1.24 / -0.32  0.50 / -0.09  0.27 / -0.05
-lane 2, setup / hold on ``lane_clk[2]``    1.28 / -0.33  0.54 / -0.09  0.33 / -0.06
-lane 3, setup / hold on ``lane_clk[3]``    1.09 / -0.15  0.41 / 0.01   0.21 / 0.02
-APB inputs, setup on ``pclk``              2.20          1.29          0.68
-APB inputs, hold on ``pclk``               -0.04         0.06          0.07
-APB outputs, ``pclk`` to output            1.62 to 1.83  0.87 to 0.97  0.58 to 0.64
-gain port, ``clk_core`` to output          3.87 to 6.23  2.16 to 3.42  1.43 to 2.20
+lane 0, setup / hold on ``lane_clk[0]``    0.02 / 0.78   -0.08 / 0.48  -0.11 / 0.34
+lane 1, setup / hold on ``lane_clk[1]``    0.06 / 0.77   -0.07 / 0.47  -0.08 / 0.33
+lane 2, setup / hold on ``lane_clk[2]``    0.05 / 0.71   -0.06 / 0.44  -0.10 / 0.31
+lane 3, setup / hold on ``lane_clk[3]``    0.24 / 0.79   0.01 / 0.47   -0.05 / 0.34
+APB inputs, setup on ``pclk``              2.24          1.30          0.68
+APB inputs, hold on ``pclk``               -0.05         0.05          0.06
+APB outputs, ``pclk`` to output            1.61 to 1.83  0.87 to 0.97  0.58 to 0.64
+gain port, ``clk_core`` to output          3.88 to 5.97  2.17 to 3.29  1.44 to 2.13
 =========================================  ============  ============  ============
 
 Output delays are taken at the assumed 20 fF. In ``shift`` the scan ports give
@@ -258,34 +260,35 @@ these figures, worst over the chains of each row:
 =========  ========================  ========================  ========================
 chains     ss (ns)                   tt (ns)                   ff (ns)
 =========  ========================  ========================  ========================
-0 to 3     1.69 / -0.86 / 3.66       0.87 / -0.44 / 1.90       0.52 / -0.26 / 1.23
-4          0.88 / -0.52 / 2.83       0.43 / -0.24 / 1.43       0.25 / -0.14 / 0.91
-5 to 12    -0.15 / 1.37 / 5.24       -0.12 / 0.84 / 2.77       -0.10 / 0.58 / 1.79
+0 to 3     1.57 / -0.92 / 3.78       0.80 / -0.47 / 1.96       0.47 / -0.27 / 1.26
+4          0.88 / -0.52 / 2.80       0.43 / -0.24 / 1.41       0.24 / -0.14 / 0.90
+5 to 12    -0.14 / 1.38 / 5.39       -0.13 / 0.85 / 2.84       -0.11 / 0.59 / 1.82
 =========  ========================  ========================  ========================
 
 Each entry is the setup and the hold of ``scan_in`` and the latest ``scan_out``
-after the clock edge. On the core chains ``scan_in`` must therefore be held 1.37 ns
+after the clock edge. On the core chains ``scan_in`` must therefore be held 1.38 ns
 after the ``clk_core`` edge at the pin at ss, because the core tree is long.
 
 The lane figures give the worst setup and hold over the 25 bits of a lane and both
 clock edges. The window at the pins leaves 2.0 ns on each side, from which the
 chip's clock uncertainty must also be taken (0.652 ns on setup and 0.05 ns on
 hold in the block's own constraints). The block's own STA, with a ``buf_4`` on
-every input and that uncertainty, gave these slacks in release-2:
+every input and that uncertainty, gave these slacks in release-3:
 
 ======  =============  =============  =============
 lane    ss (ns)        tt (ns)        ff (ns)
 ======  =============  =============  =============
-lane 0  +0.08 / +2.03  +0.84 / +1.91  +1.07 / +1.91
-lane 1  +0.13 / +1.99  +0.86 / +1.89  +1.09 / +1.90
-lane 2  +0.10 / +1.99  +0.85 / +1.89  +1.06 / +1.90
-lane 3  +0.40 / +1.54  +1.01 / +1.63  +1.18 / +1.75
+lane 0  +1.37 / +0.98  +1.45 / +1.37  +1.48 / +1.54
+lane 1  +1.44 / +0.94  +1.49 / +1.35  +1.48 / +1.53
+lane 2  +1.39 / +1.01  +1.46 / +1.38  +1.48 / +1.55
+lane 3  +1.30 / +0.76  +1.44 / +1.26  +1.47 / +1.47
 ======  =============  =============  =============
 
-The setup of lane 0 at ss is the worst slack of the functional mode. The two
-tables differ by the driver on the clock pin, which the models leave to the chip.
-Its delay comes late on the clock side, so without it the setup at the pin is
-higher and the hold lower, by up to 0.14 ns and 0.56 ns on lane 3 at ss.
+The lanes are not the worst paths of the functional mode. Its worst setup slack
+at ss is 0.52 ns, inside the FFT of the ringing detector. The two tables differ by
+the driver on the clock pin, which the models leave to the chip. Its delay comes
+late on the clock side, so without it the setup at the pin is higher and the hold
+lower, by up to 0.19 ns and 0.40 ns on lane 3 at ss.
 
 No arc of the models starts or ends at an SRAM, so none of these figures rests on
 the SRAMs' typical Liberty.
@@ -350,7 +353,7 @@ mode, so a new final stage makes them again.
   reads both SRAM files into one layout, and the ten leaf cells that both contain
   (bit cells, decoder gates and flops) end up with each shape twice. The copy
   gives every cell of both SRAMs the shapes of the kit's own file again.
-  The geometry is unchanged by this, and DRC and LVS of release-2 passed on the
+  The geometry is unchanged by this, and DRC and LVS of release-3 passed on the
   flow's file.
 * Abstract and netlists. ``flow/views/abstract.tcl`` runs ``write_abstract_lef``
   in OpenROAD and replaces its obstructions as described above. The same session
@@ -362,8 +365,8 @@ mode, so a new final stage makes them again.
   ``min`` at ff). The tech LEF gives no via resistance, so the session sets the
   kit's nominal values per cut (``mcon`` 9.3, ``via`` 4.5, ``via2`` and ``via3``
   3.41, ``via4`` 0.38 ohm). These files match the parasitics of the sign-off run
-  of release-2 value for value. Only the escaping of a few hierarchical net names
-  differs.
+  of release-3 value for value at every corner. Only the escaping of a few
+  hierarchical net names differs.
 * SDC. ``flow/views/constraints.tcl`` reads the database, the corner's SPEF and
   the flow's SDC in OpenROAD, writes it back with ``write_sdc`` and resolves each
   budget as described under Budgets. Nothing in it sources another file.
@@ -396,13 +399,14 @@ How the views are checked
   nothing, and the worst setup and hold slack at every port must be within 1 ps of
   those under the flow's SDC.
 
-On release-2 all 16 checks pass, and the SDC slacks agree to the last digit
-written. ``make views-fault`` makes a copy of the views with one of the abstract,
-the netlist, the GDS, one model and one SDC cut in half, and fails unless the
-read-back fails on each. On release-2 it failed all five as it should: the LEF in
-OpenROAD's reader (ODB-0292), the netlist at linking (STA-0171), the GDS at the
-end of the file in KLayout, the model with a Liberty syntax error and the SDC with
-an incomplete command. The first version of the GDS check also failed on the
+On release-3 all 16 checks pass (``16 passed, 0 failed``), and every SDC gives
+the port slacks of the flow's SDC within 0.1 ps at ss and 0.0 ps at tt and ff. ``make views-fault`` makes a copy
+of the views with one of the abstract, the netlist, the GDS, one model and one SDC
+cut in half, and fails unless the read-back fails on each. It was not run on
+release-3. On release-2 it failed all five as it should: the LEF in OpenROAD's
+reader (ODB-0292), the netlist at linking (STA-0171), the GDS at the end of the
+file in KLayout, the model with a Liberty syntax error and the SDC with an
+incomplete command. The first version of the GDS check also failed on the
 flow's own ``6_final.gds``, whose shared SRAM cells hold every shape twice, which
 is why the GDS view is written again.
 
@@ -417,7 +421,60 @@ Estimates and open points
   workload.
 * The abstract has no antenna figures on its pins, so the chip's antenna check
   cannot see the gate area that each pin reaches inside the block.
-* release-2 is not signed off. Its open items (antennas on four SRAM inputs, eight
-  pins over the slew limit, four SRAM outputs over their load limit, one clock pin
-  over 150 ps at tt, and a clk_core skew of 0.63 ns against 0.6) are listed in
-  the run record and may change the views of a later run.
+
+Sign-off of release 1.0
+-----------------------
+
+Release-3 is not signed off. The run log ends the sign-off with this verdict:
+
+::
+
+   SIGNOFF FAIL feedback_controller (not signed off): 24 passed; failed: routing,
+   antenna, clocks, electrical; not applicable: lock, frozen, rebuilt, levels,
+   faults, record
+
+==============  ======  ==========================================================
+group           result  item that did not pass
+==============  ======  ==========================================================
+``routing``     ERROR   ``rules``: openroad exited with -9 in tile 37, so the
+                        routing rules were not judged
+``antenna``     FAIL    ``pending/*``: nothing fails under the pending row
+``clocks``      FAIL    ``pending/*``: nothing fails under the pending row
+``electrical``  FAIL    ``pending/*``: nothing fails under the pending row
+==============  ======  ==========================================================
+
+The antenna, clocks and electrical groups fail on their pending rows alone. Every
+other item in them passes, so the antenna, slew, load and clock-pin misses of
+release-2 are gone:
+
+* no net breaks an antenna rule
+* no pin is over the slew, capacitance or fanout limit in either mode at any
+  corner (worst slew 0.67 ns against 0.75 ns at ss on an SRAM address input,
+  worst SRAM output load 23.16 fF against 27.56 fF)
+* no clock pin is over 150 ps at tt (worst 122.47 ps)
+
+The routing group has no result for its rule check in this run, because its
+process was killed for lack of memory, taken by a second sign-off run started
+beside it. That run (``signoff run --release`` on the same layout, record
+release-1.0) passed all six routing items. The other five items pass here too (no open, no short, nothing
+above met4). DRC and LVS passed, with the SRAMs as black boxes and without the
+density check.
+
+The project's own checks ran after the sign-off. The floorplan check, the four-state test (on the RTL and on the synthesized netlist),
+the scan shift test (all 13 chains of the final database) and the lane capture
+report passed. The clock tree report failed:
+
+::
+
+   missed: clk_core skew 0.618 ns at ss (at most 0.6), from
+   g_lane[1].u_lane_receiver/u_pair_fifo/g_sync[3].u_write_gray_sync/q$_DFF_PN0_/CLK
+   2.645 ns to u_ringing_detector/u_fft32/store_imag[28][10]$_DFFE_PP_/CLK 3.263 ns
+
+The insertion of 3.263 ns meets its target of 3.5 ns. Because of this report and
+the sign-off verdict, ``make signoff`` ended in error. Release 1.0 therefore has
+these open items:
+
+* a ``signoff run`` that passes as a whole: the routing rule check passed only
+  in the ``--release`` run, and the stale pending rows of the antenna, clocks and
+  electrical groups are now removed
+* the ``clk_core`` skew of 0.618 ns at ss against 0.6 ns

@@ -17,9 +17,10 @@ narrowed-exceptions    timing      -0.06      -0.18       +0.086    -         - 
 clock-skew             global rt.  -          -           -         0         -        -           :doc:`clock-skew`
 sram-edge              global rt.  +0.72      0           -         0         -        86,963      :doc:`sram-edge`
 routed-eco             sign-off    -0.06      -0.17       +0.101    -         -        87,455      :doc:`routed-eco`
+release-3              sign-off    +0.52      0           +0.101    0         0        87,581      :doc:`release-3`
 =====================  ==========  =========  ==========  ========  ========  =======  ==========  =============================
 
-The routed-eco row is sign-off's timing group on release-2's routed database after the routed ECO, with the SDC of a later commit, whose shift lane window gives the negative slack (release-2's own database gives -0.065 ns under it). Its antenna and electrical groups passed, and DRC was not run. The RTL is frozen at commit e2a06bf (:doc:`rtl-freeze`). ``runs/signoff.csv`` is generated: ``make signoff SIGNOFF_ARGS=--record`` wrote it in release-2 and renews it.
+The routed-eco row is sign-off's timing group on release-2's routed database after the routed ECO, with the SDC of a later commit, whose shift lane window gives the negative slack (release-2's own database gives -0.065 ns under it). Its antenna and electrical groups passed, and DRC was not run. The RTL is frozen at commit e2a06bf (:doc:`rtl-freeze`). ``runs/signoff.csv`` is generated: ``make signoff SIGNOFF_ARGS=--record`` wrote it in release-3 and renews it.
 
 .. toctree::
    :hidden:
@@ -36,6 +37,8 @@ The routed-eco row is sign-off's timing group on release-2's routed database aft
    clock-skew
    sram-edge
    routed-eco
+   release-3
+   release-1.0
 
 The test command (``.ci/run``, which runs ``make ci``) passed on a clean clone
 of commit 2938cd6 with an empty HOME in 26.6 minutes: design, bench, coverage

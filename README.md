@@ -12,38 +12,42 @@ OpenRAM SRAMs.
 
 ![Routed layout](runs/layout.png)
 
-**The block is not signed off.** One `make signoff` has run to its verdict from
-an empty build folder (release-1, runs/release-1.rst) and one from a clean
-checkout of the current flow (release-2, runs/release-2.rst), whose stages make
-found current in a reused build folder (its record says how they were built).
-Release-1 ended in SIGNOFF FAIL, on stale pending rows among others, and release-2
-in SIGNOFF OPEN: every item that fails is on the pending list. In release-2 setup and hold pass in both modes at every corner, DRC and LVS
-pass, and gate-level simulation, equivalence, crossings, power and IR drop pass on
-the routed netlist. The misses are listed in `signoff/pending`: antennas on four
-SRAM inputs, 8 pins over the slew limit and 4 SRAM outputs over their load limit,
-one clock pin over 150 ps at tt, and the clk_core skew of the own clock tree
-report (0.63 ns against 0.6). The RTL is frozen (runs/rtl-freeze.rst). The table
-gives each figure with the run that made it, and the picture shows the cells of
-release-2.
+**Release 1.0 is not signed off.** It is the closing run release-3
+(runs/release-3.rst, runs/release-1.0.rst): one `make signoff` from a clean clone
+of commit 9a823f6 with an empty build folder, every stage built by that make. Its
+verdict is SIGNOFF FAIL, but no check found a fault in the layout: antenna, clocks
+and electrical failed only on pending rows that the commit still carried from
+release-2 (every item under them passed; the rows are now removed), and one
+routing-rule item ended in ERROR when the kernel killed its process for memory,
+taken by a second sign-off run started beside it. A `signoff run --release` on
+the same layout passed every check, routing included, and failed only on the
+record file, which still held release-2's figures and now holds release-3's. Setup and hold pass in both modes at every corner
+(setup +0.52 ns at ss, hold +0.10 ns), and DRC, LVS, gate-level simulation,
+equivalence, crossings, power and IR drop pass. One own target is missed and
+stays in `signoff/pending`: the clk_core skew of the own clock tree report,
+0.618 ns against 0.6 at ss, after three attempts (runs/clock-skew.rst). Since
+release-3, main adds the SRAM edge cells (runs/sram-edge.rst), judged to global
+route only. The RTL is frozen (runs/rtl-freeze.rst). The picture shows the cells of
+release-3.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 75 MHz (13.333 ns) at ss, 1.60 V, 100 C | func setup +0.08 ns at ss (lane 0), +0.84 ns at tt, +1.06 ns at ff | release-2 |
-| hold, 5% OCV | no violation in any mode and corner | func +0.30 / +0.14 / +0.09 ns and shift +0.49 / +0.19 / +0.09 ns at ss / tt / ff | release-2 |
-| lane inputs | data valid 2.0 ns around each edge | setup +0.08 ns at ss on lane 0, after the shift hold buffers (route-stock had +1.23 ns); hold met | release-2 |
-| clk_core insertion, skew | at most 3.5 ns, 0.6 ns at ss over every register and SRAM clock pin | 3.27 ns and 0.63 ns routed (skew missed; 0.52 ns at placement); release-1 3.29 and 0.69 ns; stock tree 4.97 and 1.17 ns at placement | release-2, own clock tree report |
-| lane clock insertion, skew, data spread | at most 3.0, 0.5 and 1.0 ns at ss and ff | at most 1.82, 0.37 and 0.16 ns at ss (lane 3 insertion, lane 2 skew), routed, sign-off parasitics | release-2, own lane report |
-| port skew at port registers | signoff's limits | passes (route-stock: clk_core 0.60 ns against 0.5) | release-2 |
-| clock-pin slew at tt | at most 150 ps | 182 ps on 1 of 8,078 pins, a lane 3 flop (missed); release-1 175 ps on 614 pins | release-2 |
-| global route | no overflow | 0 overflow, 20.8% of the resources | release-2 |
-| DRC, LVS | clean | 0 DRC violations (SRAMs as black boxes, density not checked); LVS matches | release-1, release-2 |
-| antennas | none | 4 nets over the rule, on inputs of one SRAM (missed) | release-2 |
-| slew, load | 0.75 ns at ss; Liberty loads | 8 pins over 0.75 ns (0.98 ns worst), 4 SRAM outputs over 27.56 fF (missed); release-1 246 and 9 | release-2 |
-| static IR drop | at most 3% per rail | 0.06% (1.09 mV), ideal supplies over the met5 pins; power 127 mW at tt on the workload | release-2 |
-| utilization | 46% at start | 45.86% without the keep-out at placement; 703,116 um2 of cells after routing | release-2 |
-| keep-out, pin sides, macro orientation, scan chains | requirements' floorplan | floorplan check passes: 13 chains, keep-out empty | release-2, CI run of 3756898 |
+| clock | 75 MHz (13.333 ns) at ss, 1.60 V, 100 C | func setup +0.522 ns at ss (clk_core, inside the FFT); release-2 +0.08 ns on lane 0 | release-3 |
+| hold, 5% OCV | no violation in any mode and corner | worst +0.101 ns at ff (pclk), both modes | release-3 |
+| lane inputs | data valid 2.0 ns around each edge, in both modes | setup at ss 1.15 to 1.73 ns, hold at ff 1.47 to 1.63 ns on every lane and edge; worst slack +0.76 ns (hold at ss, lane 3) | release-3, runs/release-3-lanes.txt |
+| clk_core insertion, skew | at most 3.5 ns, 0.6 ns at ss over every register and SRAM clock pin | 3.26 ns and 0.618 ns routed (skew missed); release-2 3.27 and 0.63 ns | release-3, own clock tree report |
+| lane clock insertion, skew, data spread | at most 3.0, 0.5 and 1.0 ns at ss and ff | at most 1.81, 0.30 and 0.39 ns (lane 3 at ss), routed, sign-off parasitics | release-3, own lane report |
+| port skew at port registers | signoff's limits | passes (clocks check) | release-3 |
+| clock-pin slew at tt | at most 150 ps | 122 ps worst; release-2 had 182 ps on one lane 3 pin | release-3 |
+| global route | no overflow | 0 overflow, 20.81% of the resources | release-3 |
+| DRC, LVS | clean | 0 DRC violations (SRAMs as black boxes, density not checked); LVS matches | release-3 |
+| antennas | none | 0 nets after the routed ECO (3 before it) | release-3 |
+| slew, load | 0.75 ns at ss; Liberty loads | none over after the routed ECO (31 slew and 1 load before it); release-2 8 and 4 | release-3 |
+| static IR drop | at most 3% per rail | 0.06% (1.09 mV), ideal supplies over the met5 pins; power 127.5 mW at tt on the workload | release-3 |
+| utilization | 46% at start; die at most 5,500,000 um2 | 45.86% without the keep-out at placement; die 5,489,870 um2; 704,128 um2 of cells after routing | release-3 |
+| keep-out, pin sides, macro orientation, scan chains | requirements' floorplan | floorplan check passes: 13 chains, keep-out empty | release-3, CI run of 2d7f501 |
 | update interval | at most 28,800/MAC_COUNT + 3,200 | 17,600 core cycles at MAC_COUNT 2 (235 us) | bench, workload run |
 | alarm to gain port | at most 6 core cycles | 5 cycles by construction, checked by assertions | bench |
 | size | about 38,000 cells in the requirements; the plan's corrected 77,000 (limits: 76,000, bound 1.5 times) | 76,954 cells with the SRAMs at MAC_COUNT 2; the ringing detector's working store, bin sums and squarers take about 40,000 | release-2 |
@@ -60,10 +64,11 @@ Liberty, so every figure on a path through them is an estimate.
 | `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `python3 model/make_cases.py` | regenerates the bench cases under `tests/cases/` from the reference model |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage, into `build/feedback_controller/` |
-| `make cts`, `make route`, `make final` | clock trees, routing, fill and GDS |
+| `make cts`, `make route`, `make final` | clock trees, routing and the routed ECO, fill and GDS |
 | `make signoff` | every level from a clean checkout to GDS, then the whole `signoff run`, the project's own checks and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 | `make views` | the hand-off views of the current final database (GDS, abstract, netlists, SPEF, SDC and timing models per mode and corner) under `build/feedback_controller/views/`, each read back with the tool that consumes it |
 | `make views-fault`, `make integration-figures` | the read-back on copies with one view cut in half, which must fail; the figures of the integration notes printed from the views |
+| `make edge-report`, `make worst-paths RUN=name` | SRAM edge cells within 20 um of their pins; the worst paths of each clock group from a sign-off run |
 | `make four-state`, `make scan-shift` | the four-state Icarus run and the scan shift simulation |
 | `make lane-report`, `make clock-tree-report` | per-lane data spread, capture-flop skew and insertion at ss and ff, and the clk_core tree over every register and SRAM clock pin |
 | `make check-floorplan-fault`, `make clock-reports-fault` | each own check on a damaged copy, which must fail |
