@@ -192,7 +192,9 @@ Findings
      - Signoff setup and hold on ``lane_data`` and ``lane_frame`` in both
        modes at ss and ff, and the per-lane report with setup and hold slack
        per lane and edge.
-     - See the closing run in *Feedback controller: runs*.
+     - In release-3 the lane setup slack is 1.15 to 1.73 ns at ss and the hold
+       slack 1.47 to 1.63 ns at ff on every lane and edge in both modes, from
+       the per-lane report on the routed database.
 
 Lesser concerns
 ---------------
