@@ -400,11 +400,33 @@ bounds rest on these:
 * The bench runs ``lanes``, ``lane_faults``, ``apb``, ``apb_reset`` and
   ``resets`` (*Feedback controller: verification*) check the function through
   these crossings, at RTL and without delays.
+* Six assertions in the RTL (*Feedback controller: verification*, section
+  Assertions) check the three reasons of section Crossings in every bench run.
+  Each samples only the clock of the registers that it watches.
 
-No assertion checks the Gray coding of the pointers, that a FIFO word is read
-two core cycles or more after its pointer is first sampled, or that the APB
-payload stays unchanged from the request to the acknowledge. These three
-reasons rest on the RTL alone.
+  - In ``async_fifo``, each pointer changes by at most one bit per edge of its
+    own clock, and its decoded value by 0 or 1.
+  - A FIFO word is read only once its write pointer is on the second
+    synchronizer flops, which is two core cycles or more after the first flop
+    took it.
+  - A push never lands on an entry that the reader has not taken, counted by
+    the read pointer as the lane last synchronized it. The storage is written
+    only on a push, so a word stays unchanged from its write until its read.
+  - In ``apb_bridge``, the payload is unchanged on every ``pclk`` edge while
+    the request is raised.
+  - The response registers are unchanged on every core edge while the
+    acknowledge is raised.
+
+The assertions check the order of events in zero-delay RTL simulation, on the
+bench's traffic. Whether each path settles within its bound is left to timing.
+The two APB windows cover the reads of the other domain because the request
+falls only on the returned acknowledge, a refusal or ``presetn``, and the
+acknowledge rises on the edge that writes the response and falls only after
+the core has seen the request fall. No assertion checks this handshake.
+No bench run fills a lane FIFO (at most 3 of 8 words in flight in the
+crossing-assertions run), so the push check has been met only far from full.
+Each assertion is off while the reset of its own domain is asserted, so a
+request that ``presetn`` cuts while the core still works on it is not covered.
 
 Shift mode
 ----------

@@ -7,7 +7,7 @@ computes every figure that software or the gain port can see after an update.
 A generator turns it into eleven committed cases, and one top-level testbench
 plays each case on the four lanes, then checks the registers, the windows and
 the gain port against it. Assertions in the RTL watch the internal pipeline
-rules that the ports can't show. The sign-off tool runs the testbench, measures
+rules and the clock-domain crossings, which the ports can't show. The sign-off tool runs the testbench, measures
 its coverage and draws mutants against it. Our own checks add a four-state run,
 a scan shift simulation and the floorplan check.
 
@@ -366,8 +366,10 @@ the start, against the reset period of 17,600.
 Assertions
 ----------
 
-The RTL holds nine concurrent assertions, disabled during ``rst_n``. Every
-bench run passes with them enabled.
+The RTL holds fifteen concurrent assertions. Each is disabled while the reset
+of its own clock domain is asserted, which is ``rst_n`` through its synchronizer
+for the core and the lanes and ``presetn`` for the ``pclk`` side of the APB
+bridge. Every bench run passes with them enabled (crossing-assertions run).
 
 ======================  ===============================================================
 module                  rule
@@ -387,11 +389,30 @@ module                  rule
 ``correlator``          a pass ends only after the write-back of the previous pass
 ``correlator``          a correlation starts only while the correlator is idle
 ``energy_accumulator``  no square is loaded while the accumulator is busy
+``async_fifo``          the write pointer changes by at most one bit per lane edge, and
+                        its decoded value by 0 or 1
+``async_fifo``          the read pointer changes by at most one bit per core edge, and
+                        its decoded value by 0 or 1
+``async_fifo``          a push writes only an entry that the reader has taken, by the
+                        read pointer on the lane's second synchronizer flops
+``async_fifo``          a pop reads only an entry whose write pointer is already on the
+                        core's second synchronizer flops, with at most 8 words in flight
+``apb_bridge``          the request payload is unchanged across every ``pclk`` edge while
+                        the request is raised
+``apb_bridge``          the response registers are unchanged across every core edge
+                        while the acknowledge is raised
 ======================  ===============================================================
 
 The five-cycle path from a bin to ``gain_atten`` is covered by the
 ``power_spectrum`` and ``gain_controller`` assertions together. There is no
 assertion in ``feedback_controller`` itself.
+
+The six on the crossings back the bounds of *Feedback controller: constraints*
+(section Crossings). Each was seen to fail on a faulty scratch copy of the RTL.
+Two of those faults, a FIFO word read one core cycle early and a response
+written a core cycle after the acknowledge, pass every data check of the bench,
+so only the assertions catch them. No run brings a lane FIFO near full, so the
+push check has been met only far from full.
 
 Sign-off checks of the function
 -------------------------------
@@ -501,8 +522,9 @@ Not checked at all:
   the collision cycle.
 * Threshold writes during an update, ``UPDATE_COUNT`` wrap and
   ``UPDATE_INTERVAL`` saturation.
-* A full lane FIFO, lane clocks off their nominal frequency, jitter and data
-  skew at the pins. The lane window is a timing check.
+* A full lane FIFO (at most 3 of 8 words in flight in the crossing-assertions
+  run), lane clocks off their nominal frequency, jitter and data skew at the
+  pins. The lane window is a timing check.
 * Test mode beyond shifting: no capture cycle, and neither the reset bypass
   nor the deselected memories are checked in ``test_mode``.
 * Every timing item (lane window, ``scan_in`` in ``shift``, SRAM paths).
@@ -553,7 +575,7 @@ Where the specification left freedom, the bench takes these readings:
 Runs behind the figures
 -----------------------
 
-All on 2026-12-24.
+All on 2026-12-24, except the crossing-assertions run on 2026-12-25.
 
 =========================  ==================================================================================
 run                        command and source
@@ -568,4 +590,7 @@ four-state, netlist        the same with ``--netlist`` on the synthesized netlis
 scan shift                 ``python3 tests/scan_shift/run_scan_shift.py --odb`` on the placed, stitched
                            database of the build area, scripts of commit 213597b
 mutants and coverage       ``signoff run --only mutants,coverage`` after commit bbc365e
+crossing-assertions        ``signoff run --only lock,design,bench,coverage,mutants -j 2``, ``make synth``
+                           and single bench tests on faulty scratch copies, on commit 23a5182 with the
+                           crossing assertions added (run record crossing-assertions)
 =========================  ==================================================================================

@@ -153,4 +153,17 @@ module apb_bridge (
     end
   end
 
+  // ASSERTIONS
+  // Each check samples only the clock of its own registers, so that coinciding
+  // pclk and clk_core edges can't race it.
+  // verilator lint_off SYNCASYNCNET
+  assert property (@(posedge pclk) disable iff (!apb_rst_n)
+    $past(request) |-> $stable({req_write, req_addr, req_wdata}))
+    else $error("request payload changed while the request was raised (address %h)", req_addr);
+
+  assert property (@(posedge clk_core) disable iff (!core_rst_n)
+    $past(acknowledge) |-> $stable({response_data, response_error}))
+    else $error("response changed while the acknowledge was raised");
+  // verilator lint_on SYNCASYNCNET
+
 endmodule

@@ -88,4 +88,38 @@ module async_fifo #(
     );
   end
 
+  // ASSERTIONS
+  function automatic logic [ADDR_W:0] gray_to_binary(input logic [ADDR_W:0] gray);
+    for (int i = ADDR_W - 1; i >= 0; i--)
+      gray[i] ^= gray[i + 1];
+    return gray;
+  endfunction
+
+  function automatic logic gray_step(input logic [ADDR_W:0] previous, input logic [ADDR_W:0] current);
+    logic [ADDR_W:0] step;
+    step = gray_to_binary(current) - gray_to_binary(previous);
+    return $onehot0(previous ^ current) && step <= 1;
+  endfunction
+
+  // Each check samples only its own clock, so that coinciding edges can't race it.
+  // The other side's pointer is taken from the second synchronizer flops, which
+  // hold what the first flop took one cycle earlier.
+  // verilator lint_off SYNCASYNCNET
+  assert property (@(posedge write_clk) disable iff (!write_rst_n)
+    gray_step($past(write_gray), write_gray))
+    else $error("write pointer went from %h to %h, not one Gray step", $past(write_gray), write_gray);
+
+  assert property (@(posedge read_clk) disable iff (!read_rst_n)
+    gray_step($past(read_gray), read_gray))
+    else $error("read pointer went from %h to %h, not one Gray step", $past(read_gray), read_gray);
+
+  assert property (@(posedge write_clk) disable iff (!write_rst_n)
+    push |-> (ADDR_W+1)'(write_binary - gray_to_binary(read_gray_sync)) < DEPTH)
+    else $error("write into entry %0d, which the reader has not taken", write_binary[ADDR_W-1:0]);
+
+  assert property (@(posedge read_clk) disable iff (!read_rst_n)
+    pop |-> (ADDR_W+1)'(gray_to_binary(write_gray_sync) - read_binary) inside {[1:DEPTH]})
+    else $error("entry %0d read before its write pointer passed both synchronizer flops", read_binary[ADDR_W-1:0]);
+  // verilator lint_on SYNCASYNCNET
+
 endmodule

@@ -18,9 +18,10 @@ clock-skew             global rt.  -          -           -         0         - 
 sram-edge              global rt.  +0.72      0           -         0         -        86,963      :doc:`sram-edge`
 routed-eco             sign-off    -0.06      -0.17       +0.101    -         -        87,455      :doc:`routed-eco`
 release-3              sign-off    +0.52      0           +0.101    0         0        87,581      :doc:`release-3`
+crossing-assertions    synthesis   -          -           -         -         -        76,961      :doc:`crossing-assertions`
 =====================  ==========  =========  ==========  ========  ========  =======  ==========  =============================
 
-The routed-eco row is sign-off's timing group on release-2's routed database after the routed ECO, with the SDC of a later commit, whose shift lane window gives the negative slack (release-2's own database gives -0.065 ns under it). Its antenna and electrical groups passed, and DRC was not run. The RTL is frozen at commit e2a06bf (:doc:`rtl-freeze`). ``runs/signoff.csv`` is generated: ``make signoff SIGNOFF_ARGS=--record`` wrote it in release-3 and renews it.
+The routed-eco row is sign-off's timing group on release-2's routed database after the routed ECO, with the SDC of a later commit, whose shift lane window gives the negative slack (release-2's own database gives -0.065 ns under it). Its antenna and electrical groups passed, and DRC was not run. The RTL is frozen at commit e2a06bf (:doc:`rtl-freeze`), apart from six assertions on the clock-domain crossings, which leave the synthesized netlist unchanged (:doc:`crossing-assertions`). ``runs/signoff.csv`` is generated: ``make signoff SIGNOFF_ARGS=--record`` wrote it in release-3 and renews it.
 
 .. toctree::
    :hidden:
@@ -39,6 +40,7 @@ The routed-eco row is sign-off's timing group on release-2's routed database aft
    routed-eco
    release-3
    release-1.0
+   crossing-assertions
 
 The test command (``.ci/run``, which runs ``make ci``) passed on a clean clone
 of commit 2938cd6 with an empty HOME in 26.6 minutes: design, bench, coverage
