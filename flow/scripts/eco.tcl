@@ -36,6 +36,51 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# CORE CLOCK SKEW
+# The core tree comes out of routing with its registers spread over 0.62 ns at ss,
+# against 0.6 ns, and the earliest ones sit under whole leaves. Every leaf that drives
+# a register earlier than the aim below the latest gets a clkbuf_16 before it. It has
+# the input load of the leaf's own clkbuf_16, so the branch above and the leaves beside
+# keep their delay, and it adds about 0.2 ns, which still lands far under the latest.
+set skew_aim 0.50
+proc core_arrivals {} {
+  set arrivals [dict create]
+  foreach pin [all_registers -clock clk_core -clock_pins] {
+    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+proc arrival_range {arrivals} {
+  set values [dict values $arrivals]
+  return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
+set arrivals [core_arrivals]
+lassign [arrival_range $arrivals] earliest latest
+utl::info FLW 995 [format "clk_core before the ECO: registers from %.3f to %.3f ns, skew %.3f ns" \
+  $earliest $latest [expr {$latest - $earliest}]]
+set early_leaves [dict create]
+dict for {name arrival} $arrivals {
+  if {$arrival >= $latest - $skew_aim} {
+    continue
+  }
+  set leaf [[driver_of [[sta::sta_to_db_pin [get_pins $name]] getNet]] getInst]
+  if {![string match sky130_fd_sc_hd__clkbuf_* [[$leaf getMaster] getName]]} {
+    utl::error FLW 996 "$name is driven by [$leaf getName], a [[$leaf getMaster] getName], not a clock buffer"
+  }
+  dict set early_leaves [$leaf getName] 1
+}
+set skew_count 0
+foreach name [lsort [dict keys $early_leaves]] {
+  lassign [[[$block findInst $name] findITerm A] getAvgXY] found x y
+  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins $name/A] \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name eco_skew_buffer_$skew_count -net_name eco_skew_net_$skew_count
+  incr skew_count
+}
+lassign [arrival_range [core_arrivals]] earliest latest
+utl::info FLW 997 [format "clk_core after %d buffers before early leaves: registers from %.3f to %.3f ns,\
+  skew %.3f ns on estimated new wires" $skew_count $earliest $latest [expr {$latest - $earliest}]]
+
 # BUFFER PLACES
 # A buffer that would land on a macro goes 3 um outside the macro edge nearest to it.
 set macros [lmap inst [$block getInsts] {

@@ -36,3 +36,10 @@ utl::info FLW 973 "$stage: [sta::endpoint_violation_count max] setup and\
 # ANTENNAS
 utl::info FLW 974 "$stage: [check_antennas -report_file $::env(REPORTS_DIR)/${stage}_antennas.log]\
   nets over an antenna rule"
+
+# CORE CLOCK SKEW
+set arrivals [lmap pin [all_registers -clock clk_core -clock_pins] {get_property $pin arrival_max_rise}]
+set earliest [tcl::mathfunc::min {*}$arrivals]
+set latest [tcl::mathfunc::max {*}$arrivals]
+utl::info FLW 998 [format "%s: clk_core registers from %.3f to %.3f ns, skew %.3f ns" $stage \
+  $earliest $latest [expr {$latest - $earliest}]]
