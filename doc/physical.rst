@@ -443,7 +443,8 @@ sessions:
   hold and antennas on them. Sign-off extracts ss with the max deck too. The
   platform's single deck read ``scan_out[5]`` at 0.62 ns where sign-off read 0.82 ns.
 * ``flow/scripts/eco.tcl`` reads both SPEF files and repairs, with the route
-  stage's layer settings and padding. SRAM inputs that break an antenna rule
+  stage's layer settings and padding. It first evens out the core tree (below).
+  SRAM inputs that break an antenna rule
   get a ``buf_4`` beside the pin. ``repair_design`` runs with 10% margins on slew
   and load. It decides on its own wire estimate, so every net with a pin that is
   still within 10% of a limit on the extracted parasitics then gets a ``buf_8`` for
@@ -452,6 +453,17 @@ sessions:
   the flow's margins (0.05 and 0.10 ns).
 * ``eco_extract.tcl`` extracts the result in the same way (``5_2_eco_slow.spef``,
   ``5_2_eco_fast.spef``) and reports the same figures.
+
+The core tree leaves routing with its sinks spread by about 0.62 ns at ss, against
+0.6 ns, and the spread inside each leaf is small (record clock-skew). The ECO takes
+the late arrival of every register and SRAM clock pin of ``clk_core`` at the slow
+corner, and each leaf buffer that drives a pin more than 0.50 ns under the latest
+gets a ``clkbuf_16`` before its input. The new buffer has the input load of the
+leaf's own ``clkbuf_16``, so the branch above keeps its delay, and it delays the leaf
+by about 0.2 ns, which leaves those registers well under the latest. On release-3's
+routed database this took 91 buffers and brought the skew from 0.617 to 0.500 ns
+(``eco_extract.tcl`` reports it before and after). The hold repair then covers the
+paths into the delayed registers.
 
 Only new and resized cells (and tie cells) are legalized. The others are locked
 around ``detailed_placement``. Every net whose pins changed or moved loses its

@@ -57,12 +57,67 @@ as much as by the heavy ones, and splitting only moves load from one to the
 other. Both attempts were dropped for the core trees. The lane trees keep the
 split (see the closing run), which parts the far group of lane 3.
 
+On the routed database
+----------------------
+
+The fourth attempt leaves the tree builder alone and evens out the routed tree in
+the routed ECO (``flow/scripts/eco.tcl``). On release-3's extracted parasitics the
+core registers spread from 2.630 to 3.247 ns at ss, and the 546 leaf buffers of
+``clk_core`` each drive registers within a few picoseconds of each other. The
+earliest leaves are those of the south strip (lane FIFO synchronizers and capture
+writers under taps 15 and 16), the MAC gate's tree and two SRAM clock buffers.
+
+Each leaf with a register more than 0.50 ns under the latest gets a clock buffer
+before its input. A trial on release-3's ``5_2_eco.odb`` in a session of its own
+chose the cell:
+
+=====================  ==============================  ===============
+buffer before leaf     earliest and latest (ns at ss)  skew (ns)
+=====================  ==============================  ===============
+none                   2.643, 3.262                    0.619
+``clkbuf_1``           2.683, 3.262                    0.579
+``clkbuf_2``           2.685, 3.262                    0.577
+``clkbuf_8``           2.709, 3.262                    0.554
+``clkbuf_16``          2.739, 3.262                    0.523
+=====================  ==============================  ===============
+
+The trial used an aim of 0.53 ns and 69 leaves, with the changed nets on placement
+estimates. The smaller buffers have a third of a ``clkbuf_16``'s input load, so
+the branch nets above the buffered leaves got lighter and their other leaves came
+earlier (the MAC gate's leaf 21 from 2.74 to 2.68 ns). A ``clkbuf_16`` keeps the
+branch load unchanged.
+
+The ECO stage then ran with an aim of 0.50 ns on release-3's ``5_2_drt.odb`` and
+its SPEF files, at three threads, with the full ECO (design rules, antennas, setup
+and hold, incremental routing), and its result was extracted again:
+
+==================================  ==========  ===============  ===============
+release-3 routed database, ss       router      release-3 ECO    ECO with skew
+==================================  ==========  ===============  ===============
+buffers before early leaves         0           0                91
+earliest register (ns)              2.630       2.643            2.762
+latest register (ns)                3.247       3.262            3.262
+skew (ns)                           0.617       0.619            0.500
+setup ss / ff (ns)                  +0.527 /    +0.521 /         +0.521 /
+                                    +1.471      +1.473           +1.473
+hold ss / ff (ns)                   +0.299 /    +0.473 /         +0.473 /
+                                    +0.086      +0.102           +0.102
+pins over slew / load limit         31 / 1      0 / 0            0 / 0
+nets over an antenna rule           3           0                0
+==================================  ==========  ===============  ===============
+
+The hold repair found 21 endpoints under its margin after the change and inserted
+5 hold buffers. No pin was left over a slew or load limit and no net over an
+antenna rule. These figures use the ECO's own extraction (kit's max deck), which
+read 2.643 to 3.262 ns on release-3's final database where sign-off's SPEF read
+2.645 to 3.263 ns. The closing run is judged with sign-off's SPEF by the clock
+tree report.
+
 What is left
 ------------
 
-- Balance the taps against each other on the routed figures: the trunk was
-  placed by geometry, not by delay, and its slew makes each tap's arrival
-  sensitive to its net's load.
-- Raise the earliest sinks instead of lowering the latest: on the routed
-  database, with extracted parasitics, a leaf buffer whose sinks all arrive early
-  can take a smaller clock buffer. This needs only those nets rerouted.
+- The skew step was judged on release-3's database with the ECO's own extraction.
+  Its first judgement with sign-off's SPEF and the clock tree report is the
+  closing run that follows it (runs table).
+- The trunk itself is unchanged: it was placed by geometry, not by delay, and its
+  slew makes each tap's arrival sensitive to its net's load.

@@ -14,14 +14,14 @@ route-trunk            sign-off    +0.09      0           +0.093    0         0 
 release-1              sign-off    +0.09      0           +0.094    0         0        87,019      :doc:`release-1`
 release-2              sign-off    +0.08      0           +0.086    0         0        87,421      :doc:`release-2`
 narrowed-exceptions    timing      -0.06      -0.18       +0.086    -         -        87,421      :doc:`narrowed-exceptions`
-clock-skew             global rt.  -          -           -         0         -        -           :doc:`clock-skew`
+clock-skew             routed ECO  +0.52      0           +0.102    -         -        -           :doc:`clock-skew`
 sram-edge              global rt.  +0.72      0           -         0         -        86,963      :doc:`sram-edge`
 routed-eco             sign-off    -0.06      -0.17       +0.101    -         -        87,455      :doc:`routed-eco`
 release-3              sign-off    +0.52      0           +0.101    0         0        87,581      :doc:`release-3`
 crossing-assertions    synthesis   -          -           -         -         -        76,961      :doc:`crossing-assertions`
 =====================  ==========  =========  ==========  ========  ========  =======  ==========  =============================
 
-The routed-eco row is sign-off's timing group on release-2's routed database after the routed ECO, with the SDC of a later commit, whose shift lane window gives the negative slack (release-2's own database gives -0.065 ns under it). Its antenna and electrical groups passed, and DRC was not run. The RTL is frozen at commit e2a06bf (:doc:`rtl-freeze`), apart from six assertions on the clock-domain crossings, which leave the synthesized netlist unchanged (:doc:`crossing-assertions`). ``runs/signoff.csv`` is generated: ``make signoff SIGNOFF_ARGS=--record`` wrote it in release-3 and renews it.
+The routed-eco row is sign-off's timing group on release-2's routed database after the routed ECO, with the SDC of a later commit, whose shift lane window gives the negative slack (release-2's own database gives -0.065 ns under it). Its antenna and electrical groups passed, and DRC was not run. The clock-skew row is the ECO's own extraction of release-3's routed database after the core skew step (its attempts at the clock tree stage were judged at global route and dropped). The RTL is frozen at commit e2a06bf (:doc:`rtl-freeze`), apart from six assertions on the clock-domain crossings, which leave the synthesized netlist unchanged (:doc:`crossing-assertions`). ``runs/signoff.csv`` is generated: ``make signoff SIGNOFF_ARGS=--record`` wrote it in release-3 and renews it.
 
 .. toctree::
    :hidden:
