@@ -59,9 +59,9 @@ Synthesis
 ``make synth NUM_CORES=2`` took 1 min 08 s in Yosys, which does not use the
 thread count. We compared its results with those of release-3:
 
-* ``1_2_yosys.v`` is identical once the source path in its ``src`` attributes is
-  removed (``work/wt-assert/rtl`` against ``var/cache/fc-rel3/repo/rtl``). The
-  line numbers match, since the assertions follow the last statement.
+* ``1_2_yosys.v`` is identical once the checkout's path in its ``src`` attributes
+  is removed. The line numbers match, since the assertions follow the last
+  statement.
 * ``synth_stat.txt`` and ``synth_check.txt`` are identical byte for byte, and
   the Yosys log has the same 8 warnings (blackboxed SRAMs and clock gates).
 
