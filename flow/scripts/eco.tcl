@@ -1,7 +1,8 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_drt.odb 5_1_grt.sdc
 set_propagated_clock [all_clocks]
-source [file join [file dirname [info script]] route_pre.tcl]
+set script_dir [file dirname [info script]]
+source [file join $script_dir route_pre.tcl]
 source [file join [file dirname [info script]] netlist.tcl]
 set block [ord::get_db_block]
 
@@ -33,6 +34,9 @@ set cells_before [dict create]
 foreach inst [$block getInsts] {
   dict set cells_before [$inst getName] [cell_state $inst]
 }
+
+# The wires before the ECO, against which its routing is checked.
+write_def $::env(RESULTS_DIR)/5_2_drt.def
 
 global_route -start_incremental
 
@@ -144,8 +148,10 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 # the last 1.8 mm to scan_out[6] and the SRAM outputs over their limits. A net with a
 # pin still within the same 10% of a limit on the extracted parasitics gets a buf_8 that
 # drives all its loads, beside the driver if the driver is that close, else halfway
-# from the driver to the centre of the loads. The list of pins must reach below the
-# margin, or some would be missed.
+# from the driver to the centre of the loads, but never more than 200 um from the
+# driver. On release-4 a buffer halfway along 880 um from an SRAM output's buf_6 left
+# that buf_6 with 440 um of wire and its new buffer's input at 0.78 ns of slew. The
+# list of pins must reach below the margin, or some would be missed.
 set pin_count 2000
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -max_count $pin_count -digits 5 -no_line_splits
@@ -224,10 +230,15 @@ dict for {net_name names} $loads {
     set y [expr {$y + $sink_y / double([llength $sinks])}]
   }
   lassign [pin_place $driver] driver_x driver_y
+  set dbu [$block getDbUnitsPerMicron]
+  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+  set share [expr {$distance > 0 ? min(0.5, 200.0 * $dbu / $distance) : 0.5}]
   insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets $net_name] \
-    -location [free_place [expr {round(($x + $driver_x) / 2)}] [expr {round(($y + $driver_y) / 2)}]] \
+    -location [free_place [expr {round($driver_x + $share * ($x - $driver_x))}] \
+      [expr {round($driver_y + $share * ($y - $driver_y))}]] \
     -buffer_name eco_drive_buffer_$buffer_count -net_name eco_drive_net_$buffer_count
-  utl::info FLW 982 "$net_name: buffer halfway to its loads, for [join [lrange $names 0 2] {, }]"
+  utl::info FLW 982 [format "%s: buffer %.0f um towards its loads, %.0f um away, for %s" $net_name \
+    [expr {$share * $distance / $dbu}] [expr {$distance / $dbu}] [join [lrange $names 0 2] {, }]]
   incr buffer_count
 }
 
@@ -359,13 +370,47 @@ proc route_clean {arguments} {
 }
 route_clean $route_args
 
-# ANTENNAS
-# Each round reroutes only the nets that got diodes, two rounds at most.
+# ANTENNAS AND WIRES IN PIECES
+# On release-4 the ECO's router left three trunk nets that the ECO had not changed
+# in two or three pieces, with no violation reported (an open from the west end
+# of clk_core_root at 849 um to a load pin at 903 um). Every net that the ECO did
+# not change is compared with its wire before the ECO, and a net that came out in
+# more pieces loses its wire and is routed again. Each round also reroutes the
+# nets that got diodes, five rounds at most. A round can break another unchanged
+# net, as it broke clk_core_spine_west in the second round on release-4.
+set changed_file $::env(RESULTS_DIR)/5_2_eco_changed_nets.txt
+set stream [open $changed_file w]
+puts $stream [join [dict keys $changed_nets] \n]
+close $stream
+proc broken_nets {} {
+  write_def $::env(RESULTS_DIR)/5_2_eco_routed.def
+  set names [exec python3 [file join $::script_dir wire_pieces.py] \
+    --before $::env(RESULTS_DIR)/5_2_drt.def --after $::env(RESULTS_DIR)/5_2_eco_routed.def \
+    --skip $::changed_file 2>@ stderr]
+  return [lmap line [split $names \n] {lindex [split $line " "] 0}]
+}
 set round 0
-while {[check_antennas] && $round < 2} {
-  repair_antennas
+while {$round < 5} {
+  set broken [broken_nets]
+  set antennas [check_antennas]
+  if {$antennas == 0 && [llength $broken] == 0} {
+    break
+  }
+  if {$antennas} {
+    repair_antennas
+  }
+  foreach name $broken {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    utl::warn FLW 999 "$name came out of the ECO's routing in more pieces than before, so it is routed again"
+  }
   route_clean $route_args
   incr round
+}
+if {[llength [broken_nets]]} {
+  utl::warn FLW 1000 "nets are still in more pieces than before the ECO, which sign-off's LVS will judge"
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_2_eco_antennas.log
 if {![design_is_routed]} {
