@@ -40,17 +40,60 @@ write_def $::env(RESULTS_DIR)/5_2_drt.def
 
 global_route -start_incremental
 
-# CORE CLOCK SKEW
+# CLOCK SKEW
 # The core tree comes out of routing with its registers spread over 0.62 ns at ss,
-# against 0.6 ns, and the earliest ones sit under whole leaves. Every leaf that drives
-# a register earlier than the aim below the latest gets a clkbuf_16 before it. It has
-# the input load of the leaf's own clkbuf_16, so the branch above and the leaves beside
-# keep their delay, and it adds about 0.2 ns, which still lands far under the latest.
-set skew_aim 0.50
-proc core_arrivals {} {
+# against 0.6 ns, and the earliest ones sit under whole leaves. On release-4 the
+# capture flops of lane 3 spread over 0.53 ns against 0.5 ns, two of them on one
+# leaf 0.2 ns after the rest. Every leaf that drives a sink earlier than the aim
+# below the latest gets a clkbuf_16 before it. It has the input load of the leaf's own
+# clkbuf_16, so the branch above and the leaves beside keep their delay, and it adds
+# about 0.2 ns, which still lands under the latest. The core counts every register
+# and SRAM clock pin, a lane only the flops that capture its pins, on their active
+# edge.
+proc capture_clock_pins {lane} {
+  set block [ord::get_db_block]
+  set names [list "lane_frame\[$lane\]"]
+  for {set bit [expr {24 * $lane}]} {$bit < 24 * $lane + 24} {incr bit} {
+    lappend names "lane_data\[$bit\]"
+  }
+  set pending [lmap name $names {[$block findBTerm $name] getNet}]
+  set pins {}
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^sky130_fd_sc_hd__(buf|clkbuf|dlygate|dlymetal)} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst findITerm X] getNet]
+      } elseif {[[$iterm getMTerm] getName] eq "D"} {
+        foreach clock {CLK CLK_N} {
+          if {[$inst findITerm $clock] ne "NULL"} {
+            lappend pins [get_pins [[$inst findITerm $clock] getName]]
+          }
+        }
+      }
+    }
+  }
+  if {[llength $pins] == 0} {
+    utl::error FLW 1001 "no capture flop found behind the pins of lane $lane"
+  }
+  return [lsort -unique $pins]
+}
+# The SDC's clocks have the default waveform, so a falling edge leaves the pin at
+# half the period.
+proc sink_arrivals {clock pins} {
+  set half_period [expr {[get_property [get_clocks $clock] period] / 2}]
   set arrivals [dict create]
-  foreach pin [all_registers -clock clk_core -clock_pins] {
-    dict set arrivals [get_full_name $pin] [get_property $pin arrival_max_rise]
+  foreach pin $pins {
+    if {[get_property $pin lib_pin_name] eq "CLK_N"} {
+      set arrival [expr {[get_property $pin arrival_max_fall] - $half_period}]
+    } else {
+      set arrival [get_property $pin arrival_max_rise]
+    }
+    dict set arrivals [get_full_name $pin] $arrival
   }
   return $arrivals
 }
@@ -58,32 +101,40 @@ proc arrival_range {arrivals} {
   set values [dict values $arrivals]
   return [list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
-set arrivals [core_arrivals]
-lassign [arrival_range $arrivals] earliest latest
-utl::info FLW 995 [format "clk_core before the ECO: registers from %.3f to %.3f ns, skew %.3f ns" \
-  $earliest $latest [expr {$latest - $earliest}]]
-set early_leaves [dict create]
-dict for {name arrival} $arrivals {
-  if {$arrival >= $latest - $skew_aim} {
-    continue
-  }
-  set leaf [[driver_of [[sta::sta_to_db_pin [get_pins $name]] getNet]] getInst]
-  if {![string match sky130_fd_sc_hd__clkbuf_* [[$leaf getMaster] getName]]} {
-    utl::error FLW 996 "$name is driven by [$leaf getName], a [[$leaf getMaster] getName], not a clock buffer"
-  }
-  dict set early_leaves [$leaf getName] 1
+set skew_trees [dict create clk_core [list [all_registers -clock clk_core -clock_pins] 0.50]]
+for {set lane 0} {$lane < 4} {incr lane} {
+  dict set skew_trees lane_clk$lane [list [capture_clock_pins $lane] 0.40]
 }
 set skew_count 0
-foreach name [lsort [dict keys $early_leaves]] {
-  lassign [[[$block findInst $name] findITerm A] getAvgXY] found x y
-  insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins $name/A] \
-    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-    -buffer_name eco_skew_buffer_$skew_count -net_name eco_skew_net_$skew_count
-  incr skew_count
+dict for {clock tree} $skew_trees {
+  lassign $tree pins aim
+  set arrivals [sink_arrivals $clock $pins]
+  lassign [arrival_range $arrivals] earliest latest
+  utl::info FLW 995 [format "%s before the ECO: %d sinks from %.3f to %.3f ns, skew %.3f ns" \
+    $clock [dict size $arrivals] $earliest $latest [expr {$latest - $earliest}]]
+  set early_leaves [dict create]
+  dict for {name arrival} $arrivals {
+    if {$arrival >= $latest - $aim} {
+      continue
+    }
+    set leaf [[driver_of [[sta::sta_to_db_pin [get_pins $name]] getNet]] getInst]
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[$leaf getMaster] getName]]} {
+      utl::error FLW 996 "$name is driven by [$leaf getName], a [[$leaf getMaster] getName], not a clock buffer"
+    }
+    dict set early_leaves [$leaf getName] 1
+  }
+  foreach name [lsort [dict keys $early_leaves]] {
+    lassign [[[$block findInst $name] findITerm A] getAvgXY] found x y
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_16 -load_pins [get_pins $name/A] \
+      -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_skew_buffer_$skew_count -net_name eco_skew_net_$skew_count
+    incr skew_count
+  }
+  lassign [arrival_range [sink_arrivals $clock $pins]] earliest latest
+  utl::info FLW 997 [format "%s after %d buffers before early leaves: from %.3f to %.3f ns,\
+    skew %.3f ns on estimated new wires" $clock [dict size $early_leaves] $earliest $latest \
+    [expr {$latest - $earliest}]]
 }
-lassign [arrival_range [core_arrivals]] earliest latest
-utl::info FLW 997 [format "clk_core after %d buffers before early leaves: registers from %.3f to %.3f ns,\
-  skew %.3f ns on estimated new wires" $skew_count $earliest $latest [expr {$latest - $earliest}]]
 
 # BUFFER PLACES
 # A buffer that would land on a macro goes 3 um outside the macro edge nearest to it.
