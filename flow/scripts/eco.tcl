@@ -426,7 +426,9 @@ route_clean $route_args
 # in two or three pieces, with no violation reported (an open from the west end
 # of clk_core_root at 849 um to a load pin at 903 um). Every net that the ECO did
 # not change is compared with its wire before the ECO, and a net that came out in
-# more pieces loses its wire and is routed again. Each round also reroutes the
+# more pieces loses its wire and is routed again, with its non-default rule back:
+# on release-4, the trunk nets routed again at default width made the store gate's
+# clock pin 0.82 ns of slew and the core tree 0.16 ns later. Each round also reroutes the
 # nets that got diodes, five rounds at most. A round can break another unchanged
 # net, as it broke clk_core_spine_west in the second round on release-4.
 set changed_file $::env(RESULTS_DIR)/5_2_eco_changed_nets.txt
@@ -452,6 +454,10 @@ while {$round < 5} {
   }
   foreach name $broken {
     set net [$block findNet $name]
+    if {[dict exists $rules $name]} {
+      $net setNonDefaultRule [dict get $rules $name]
+      dict unset rules $name
+    }
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
