@@ -443,14 +443,14 @@ sessions:
   hold and antennas on them. Sign-off extracts ss with the max deck too. The
   platform's single deck read ``scan_out[5]`` at 0.62 ns where sign-off read 0.82 ns.
 * ``flow/scripts/eco.tcl`` reads both SPEF files and repairs, with the route
-  stage's layer settings and padding. It first evens out the core tree (below).
-  SRAM inputs that break an antenna rule
-  get a ``buf_4`` beside the pin. ``repair_design`` runs with 10% margins on slew
-  and load. It decides on its own wire estimate, so every net with a pin that is
-  still within 10% of a limit on the extracted parasitics then gets a ``buf_8`` for
-  all its loads, beside the driver if the driver is that close, else halfway from the
-  driver to the centre of the loads. Setup and hold are repaired at both corners with
-  the flow's margins (0.05 and 0.10 ns).
+  stage's layer settings and padding. It first evens out the clock trees (below).
+  SRAM inputs that break an antenna rule get a ``buf_4`` beside the pin.
+  ``repair_design`` runs with 10% margins on slew and load. It decides on its own
+  wire estimate, so every net with a pin that is still within 10% of a limit on the
+  extracted parasitics then gets a ``buf_8`` for all its loads, beside the driver if
+  the driver is that close, else halfway from the driver to the centre of the
+  loads, but at most 200 um from the driver. Setup and hold are repaired at both
+  corners with the flow's margins (0.05 and 0.10 ns).
 * ``eco_extract.tcl`` extracts the result in the same way (``5_2_eco_slow.spef``,
   ``5_2_eco_fast.spef``) and reports the same figures.
 
@@ -462,13 +462,21 @@ gets a ``clkbuf_16`` before its input. The new buffer has the input load of the
 leaf's own ``clkbuf_16``, so the branch above keeps its delay, and it delays the leaf
 by about 0.2 ns, which leaves those registers well under the latest. On release-3's
 routed database this took 91 buffers and brought the skew from 0.617 to 0.500 ns
-(``eco_extract.tcl`` reports it before and after). The hold repair then covers the
-paths into the delayed registers.
+(``eco_extract.tcl`` reports it before and after). Each lane clock gets the same
+treatment over the flops that capture its pins, with an aim of 0.40 ns against the
+lane target of 0.5 ns, a falling-edge flop counted from the falling edge. The hold
+repair then covers the paths into the delayed registers.
 
 Only new and resized cells (and tie cells) are legalized. The others are locked
 around ``detailed_placement``. Every net whose pins changed or moved loses its
 wires, incremental global routing routes it, and ``detailed_route`` runs with the
-arguments of the flow's detailed routing, followed by up to two antenna rounds.
+arguments of the flow's detailed routing. The router can leave a net that the ECO
+did not change in pieces without reporting it (release-4, three trunk nets open).
+The ECO therefore writes DEF before it changes anything and after each routing
+round, ``flow/scripts/wire_pieces.py`` counts the pieces of every net's wire in
+both, and an unchanged net in more pieces than before loses its wire and is routed
+again with its non-default rule. Each round also repairs antennas, five rounds at
+most.
 
 Extraction runs in sessions of its own because it rewrites every wire of the
 database in memory, and a detailed router started afterwards in the same session

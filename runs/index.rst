@@ -18,6 +18,7 @@ clock-skew             routed ECO  +0.52      0           +0.102    -         - 
 sram-edge              global rt.  +0.72      0           -         0         -        86,963      :doc:`sram-edge`
 routed-eco             sign-off    -0.06      -0.17       +0.101    -         -        87,455      :doc:`routed-eco`
 release-3              sign-off    +0.52      0           +0.101    0         0        87,581      :doc:`release-3`
+release-4              sign-off    +0.58      0           +0.079    0         2        87,360      :doc:`release-4`
 crossing-assertions    synthesis   -          -           -         -         -        76,961      :doc:`crossing-assertions`
 =====================  ==========  =========  ==========  ========  ========  =======  ==========  =============================
 
@@ -39,6 +40,7 @@ The routed-eco row is sign-off's timing group on release-2's routed database aft
    sram-edge
    routed-eco
    release-3
+   release-4
    release-1.0
    crossing-assertions
 
