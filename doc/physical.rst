@@ -197,6 +197,13 @@ outputs were worse. The chains are stitched after the port buffering, so each
 ``scan_out`` pin hung on its last flop's ``Q`` net, and ``repair_design`` ended
 that net on a ``buf_16`` 1.8 mm from the pin (``scan_out[6]``, 0.98 ns).
 
+The edge cells are held back in the flow (``SRAM_EDGE = 0`` in ``flow/config.mk``),
+and the routed ECO closes the antenna and electrical classes instead, as in
+release-3. In release-4, the only routed run with them, two lane 3 capture flops
+came onto a late leaf (0.528 ns of lane skew against 0.5), and the ECO's router
+left three trunk nets open beside them (run record release-4). The rest of this
+section describes the cells as they stand when switched on.
+
 ``flow/scripts/sram_edge.tcl`` adds the cells from ``flow/scripts/resize_pre.tcl``,
 after global placement and the scan stitch and before ``repair_design``, which
 then buffers the nets that lead to them and away from them. It finds the macros
@@ -423,7 +430,8 @@ which runs before the antenna repair, margins of 20% on slew and load. With them
 release-2 had 8 pins over the slew limit and 4 SRAM outputs over their 27.56 fF
 (246 and 9 in release-1, without them; the clock trees changed too). With the SRAM
 edge cells no SRAM pin or output port is over either limit at global route (run
-sram-edge). The routed ECO below repairs what is left on the extracted parasitics.
+sram-edge), but they are held back (above). The routed ECO below repairs what is
+left on the extracted parasitics.
 
 Detailed routing converged from 49,954 violations after the first iteration to
 none after nine, in 45 minutes on eight threads (runs/route-stock.rst). Most of

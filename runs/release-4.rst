@@ -80,11 +80,19 @@ Fix
   open nets, with ``clk_core_spine_west`` and ``net2330`` in later rounds.
 * A drive buffer of the ECO goes at most 200 um from its driver.
 
-A first form rerouted the broken nets at default width. On release-4's database
-that closed the opens in three rounds, but the trunk came out slower: the store
-gate's clock pin at 0.82 ns of slew and the core registers from 2.762 to 3.428 ns
-(0.666 ns of skew). The nets now get their rule back before they are routed
-again.
+On release-4's routed database, the ECO with these steps closed the opens in
+three rounds, but the trunk came out slower. Routed again at default width, the
+store gate's clock pin had 0.82 ns of slew and the core registers spread from
+2.762 to 3.428 ns (0.666 ns). With the non-default rule put back first, the
+figures were the same (0.82 ns, 2.762 to 3.430 ns). The pieces check stays in the
+ECO, since an open net is worse than a slow one, but its repair does not keep the
+trunk's timing.
+
+On release-3's routed database, which has no SRAM edge cells, the ECO with the
+skew step left no trunk net in more pieces (the script compared the DEF of
+``5_2_drt.odb`` and ``5_2_eco.odb`` of the clock-skew trial). The SRAM edge cells
+are therefore held back in the flow (``SRAM_EDGE = 0``), which also takes back the
+lane 3 miss, and the closing run starts from release-3's placement again.
 
 Runs stopped at the start
 -------------------------
@@ -92,6 +100,6 @@ Runs stopped at the start
 * release-5, from a clean clone of ffd708f (the core skew step), was stopped at
   the routed ECO once release-4's opens were known, since its ECO had the same
   fault.
-* release-6 (7ed2b76) and release-7 (190f971) were stopped during global
-  placement, when the lane 3 miss and the slow default-width reroute were found.
-  Neither reached routing.
+* release-6 (7ed2b76), release-7 (190f971) and release-8 (584d504) were stopped
+  during placement or the clock trees, when the lane 3 miss and the slow reroute
+  were found. None reached routing.

@@ -143,3 +143,15 @@ extracted parasitics, LVS and the clock reports. ``make scan-shift`` passed on t
 global-route database (13 chains through the new scan output buffers). The
 floorplan check reads the global placement, which this change does not touch, and
 was not run again.
+
+Routed
+------
+
+Release-4 routed the edge cells for the first time (run record release-4). Antenna,
+slew and load passed there apart from one buffer of the routed ECO, but two lane 3
+capture flops came onto a late leaf (lane skew 0.528 ns against 0.5), and the
+ECO's router left three trunk nets open. Closing those nets by routing them again
+made the trunk slower (core skew 0.666 ns, the store gate's clock pin 0.82 ns of
+slew). The edge cells are held back in the flow (``SRAM_EDGE = 0``) until the
+lane 3 tree and the ECO's routing near them are understood.
+
