@@ -42,6 +42,18 @@ ns after the rest. In release-3 the same lane spread over 0.296 ns. The clock
 tree report could not run, since the open nets have no parasitics in sign-off's
 SPEF.
 
+``make views-fault`` ran on release-4's views afterwards. The read-back failed on
+each view cut in half, as it must::
+
+    FAIL lef: openroad ended with code 1: Error: read_layout.tcl, 110 ODB-0292
+    FAIL netlist: openroad ended with code 1: Error: read_layout.tcl, 133 STA-0171
+    FAIL gds: KLayout cannot read .../fault-gds/views/feedback_controller.gds:
+         Unexpected end-of-file (position=81025774, record number=7190513, ...)
+    FAIL lib func ss_100C_1v60: sta ended with code 1: ... line 3941, unterminated
+         string constant
+    FAIL sdc func ss_100C_1v60: sta ended with code 1: Error 341:
+         func_ss_100C_1v60.sdc line 508, incomplete command at end of file.
+
 Cause of the opens
 ------------------
 
