@@ -457,7 +457,7 @@ sessions:
   wire estimate, so every net with a pin that is still within 10% of a limit on the
   extracted parasitics then gets a ``buf_8`` for all its loads, beside the driver if
   the driver is that close, else halfway from the driver to the centre of the
-  loads, but at most 200 um from the driver. Setup and hold are repaired at both
+  loads. Setup and hold are repaired at both
   corners with the flow's margins (0.05 and 0.10 ns).
 * ``eco_extract.tcl`` extracts the result in the same way (``5_2_eco_slow.spef``,
   ``5_2_eco_fast.spef``) and reports the same figures.

@@ -90,7 +90,11 @@ Fix
   pieces loses its wire and is routed again, with its non-default rule back, for
   up to five rounds. On release-4's routed database the script named the three
   open nets, with ``clk_core_spine_west`` and ``net2330`` in later rounds.
-* A drive buffer of the ECO goes at most 200 um from its driver.
+* A drive buffer of the ECO went at most 200 um from its driver. This was taken
+  back after release-9, where it left the buffers of the long output nets
+  (``scan_out``, ``gain_atten``, up to 1.9 mm) 1.7 mm from their ports, and 8 pins
+  over the slew limit (``scan_out[6]`` 1.10 ns). Halfway, as in release-3, left
+  none.
 
 On release-4's routed database, the ECO with these steps closed the opens in
 three rounds, but the trunk came out slower. Routed again at default width, the

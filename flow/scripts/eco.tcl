@@ -199,10 +199,8 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 # the last 1.8 mm to scan_out[6] and the SRAM outputs over their limits. A net with a
 # pin still within the same 10% of a limit on the extracted parasitics gets a buf_8 that
 # drives all its loads, beside the driver if the driver is that close, else halfway
-# from the driver to the centre of the loads, but never more than 200 um from the
-# driver. On release-4 a buffer halfway along 880 um from an SRAM output's buf_6 left
-# that buf_6 with 440 um of wire and its new buffer's input at 0.78 ns of slew. The
-# list of pins must reach below the margin, or some would be missed.
+# from the driver to the centre of the loads. The list of pins must reach below the
+# margin, or some would be missed.
 set pin_count 2000
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -max_count $pin_count -digits 5 -no_line_splits
@@ -281,15 +279,10 @@ dict for {net_name names} $loads {
     set y [expr {$y + $sink_y / double([llength $sinks])}]
   }
   lassign [pin_place $driver] driver_x driver_y
-  set dbu [$block getDbUnitsPerMicron]
-  set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
-  set share [expr {$distance > 0 ? min(0.5, 200.0 * $dbu / $distance) : 0.5}]
   insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets $net_name] \
-    -location [free_place [expr {round($driver_x + $share * ($x - $driver_x))}] \
-      [expr {round($driver_y + $share * ($y - $driver_y))}]] \
+    -location [free_place [expr {round(($x + $driver_x) / 2)}] [expr {round(($y + $driver_y) / 2)}]] \
     -buffer_name eco_drive_buffer_$buffer_count -net_name eco_drive_net_$buffer_count
-  utl::info FLW 982 [format "%s: buffer %.0f um towards its loads, %.0f um away, for %s" $net_name \
-    [expr {$share * $distance / $dbu}] [expr {$distance / $dbu}] [join [lrange $names 0 2] {, }]]
+  utl::info FLW 982 "$net_name: buffer halfway to its loads, for [join [lrange $names 0 2] {, }]"
   incr buffer_count
 }
 
