@@ -19,6 +19,7 @@ sram-edge              global rt.  +0.72      0           -         0         - 
 routed-eco             sign-off    -0.06      -0.17       +0.101    -         -        87,455      :doc:`routed-eco`
 release-3              sign-off    +0.52      0           +0.101    0         0        87,581      :doc:`release-3`
 release-4              sign-off    +0.58      0           +0.079    0         2        87,360      :doc:`release-4`
+release-9              sign-off    +0.53      0           +0.101    0         0        87,672      :doc:`release-9`
 crossing-assertions    synthesis   -          -           -         -         -        76,961      :doc:`crossing-assertions`
 =====================  ==========  =========  ==========  ========  ========  =======  ==========  =============================
 
@@ -41,6 +42,7 @@ The routed-eco row is sign-off's timing group on release-2's routed database aft
    routed-eco
    release-3
    release-4
+   release-9
    release-1.0
    crossing-assertions
 
