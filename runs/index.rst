@@ -20,10 +20,11 @@ routed-eco             sign-off    -0.06      -0.17       +0.101    -         - 
 release-3              sign-off    +0.52      0           +0.101    0         0        87,581      :doc:`release-3`
 release-4              sign-off    +0.58      0           +0.079    0         2        87,360      :doc:`release-4`
 release-9              sign-off    +0.53      0           +0.101    0         0        87,672      :doc:`release-9`
+release-10             sign-off    +0.52      0           +0.101    0         0        87,672      :doc:`release-10`
 crossing-assertions    synthesis   -          -           -         -         -        76,961      :doc:`crossing-assertions`
 =====================  ==========  =========  ==========  ========  ========  =======  ==========  =============================
 
-The routed-eco row is sign-off's timing group on release-2's routed database after the routed ECO, with the SDC of a later commit, whose shift lane window gives the negative slack (release-2's own database gives -0.065 ns under it). Its antenna and electrical groups passed, and DRC was not run. The clock-skew row is the ECO's own extraction of release-3's routed database after the core skew step (its attempts at the clock tree stage were judged at global route and dropped). The RTL is frozen at commit e2a06bf (:doc:`rtl-freeze`), apart from six assertions on the clock-domain crossings, which leave the synthesized netlist unchanged (:doc:`crossing-assertions`). ``runs/signoff.csv`` is generated: ``make signoff SIGNOFF_ARGS=--record`` wrote it in release-3 and renews it.
+The routed-eco row is sign-off's timing group on release-2's routed database after the routed ECO, with the SDC of a later commit, whose shift lane window gives the negative slack (release-2's own database gives -0.065 ns under it). Its antenna and electrical groups passed, and DRC was not run. The clock-skew row is the ECO's own extraction of release-3's routed database after the core skew step (its attempts at the clock tree stage were judged at global route and dropped). The RTL is frozen at commit e2a06bf (:doc:`rtl-freeze`), apart from six assertions on the clock-domain crossings, which leave the synthesized netlist unchanged (:doc:`crossing-assertions`). ``runs/signoff.csv`` is generated: ``make signoff SIGNOFF_ARGS=--record`` wrote it in release-10 and renews it.
 
 .. toctree::
    :hidden:
@@ -43,6 +44,7 @@ The routed-eco row is sign-off's timing group on release-2's routed database aft
    release-3
    release-4
    release-9
+   release-10
    release-1.0
    crossing-assertions
 

@@ -12,52 +12,45 @@ OpenRAM SRAMs.
 
 ![Routed layout](runs/layout.png)
 
-**The block is not signed off yet.** Release 1.0 is the closing run release-3
-(runs/release-3.rst, runs/release-1.0.rst) of commit 9a823f6: SIGNOFF FAIL on
-three stale pending rows and a routing-rule process killed for memory, with no
-fault found in the layout (a `signoff run --release` on it passed every layout
-check), and the clk_core skew of the own clock tree report missed (0.618 ns
-against 0.6).
-
-The latest closing run is release-9 (runs/release-9.rst): one `make signoff`
-from a clean clone of commit f1a6b19 with an empty build folder. The routed ECO
-now evens out the clock trees, and the clk_core skew meets its target on
-sign-off's parasitics (0.500 ns, insertion 3.26 ns). Every own check passes. Its
-verdict is SIGNOFF FAIL on one check, electrical: 8 pins over the 0.75 ns slew
-limit at ss (`scan_out[6]` 1.10 ns), all on long output nets whose ECO buffer a
-200 um bound had put next to the driver. That bound is taken back in commit
-599a917 (the buffer goes halfway again, as in release-3, which had no pin over),
-and no closing run of that commit has finished yet. Setup and hold pass in both
-modes at every corner (setup +0.53 ns at ss, hold +0.10 ns at ff), and DRC, LVS,
-antennas, clock slew, gate-level simulation, equivalence, crossings, power and
-IR drop pass. The SRAM edge cells (runs/sram-edge.rst) are held back in the flow
+**The block is signed off: SIGNOFF PASS.** The closing run is release-10
+(runs/release-10.rst): one `make signoff SIGNOFF_ARGS=--record` from a clean
+clone of commit 599a917 with an empty build folder and an empty HOME, every
+stage built by that make, in 132 minutes. Sign-off passed all 28 of its checks
+in both modes at every corner, and every own check passed: floorplan and scan
+check, four-state, scan shift, lane report and clock tree report (clk_core skew
+0.500 ns against 0.6, insertion 3.26 ns against 3.5, on sign-off's parasitics).
+Setup is +0.52 ns at ss and hold +0.10 ns at ff. DRC, LVS, antennas, slew and
+load, clock slew, gate-level simulation, equivalence, crossings, power and IR
+drop pass. The routed ECO evens out the clock trees (runs/clock-skew.rst). The
+SRAM edge cells (runs/sram-edge.rst) are held back in the flow
 (runs/release-4.rst). The RTL is frozen (runs/rtl-freeze.rst) apart from six
-assertions on the crossings (runs/crossing-assertions.rst). The picture shows
-release-9.
+assertions on the crossings (runs/crossing-assertions.rst). Release 1.0 was the
+closing run release-3 (runs/release-1.0.rst), which missed the clk_core skew.
+The picture shows release-10.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 75 MHz (13.333 ns) at ss, 1.60 V, 100 C | func setup +0.530 ns at ss (clk_core, inside the FFT); release-2 +0.08 ns on lane 0 | release-9 |
-| hold, 5% OCV | no violation in any mode and corner | worst +0.101 ns at ff, both modes | release-9 |
-| lane inputs | data valid 2.0 ns around each edge, in both modes | setup at ss 1.15 to 1.73 ns, hold at ff 1.47 to 1.63 ns on every lane and edge; worst slack +0.76 ns (hold at ss, lane 3) | release-9, runs/release-9-lanes.txt |
-| clk_core insertion, skew | at most 3.5 ns, 0.6 ns at ss over every register and SRAM clock pin | 3.26 ns and 0.500 ns routed, sign-off parasitics; release-3 3.26 and 0.618 ns | release-9, own clock tree report |
-| lane clock insertion, skew, data spread | at most 3.0, 0.5 and 1.0 ns at ss and ff | at most 1.81, 0.30 and 0.39 ns (lane 3 at ss), routed, sign-off parasitics | release-9, own lane report |
-| port skew at port registers | signoff's limits | passes (clocks check) | release-9 |
-| clock-pin slew at tt | at most 150 ps | 122 ps worst; release-2 had 182 ps on one lane 3 pin | release-9 |
-| global route | no overflow | 0 overflow | release-9 |
-| DRC, LVS | clean | 0 DRC violations (SRAMs as black boxes, density not checked); LVS matches; release-4 had 3 open trunk nets (runs/release-4.rst) | release-9 |
-| antennas | none | 0 nets after the routed ECO (3 before it) | release-9 |
-| slew, load | 0.75 ns at ss; Liberty loads | **8 pins over the slew limit** (`scan_out[6]` 1.10 ns, the ECO's 200 um buffer bound, taken back in 599a917), no load over; release-3 none | release-9 |
-| static IR drop | at most 3% per rail | 0.06%, ideal supplies over the met5 pins; power 128.6 mW at tt on the workload | release-9 |
-| utilization | 46% at start; die at most 5,500,000 um2 | 45.92% without the keep-out; die 5,489,869 um2; 706,405 um2 of cells after routing | release-9 |
-| keep-out, pin sides, macro orientation, scan chains | requirements' floorplan | floorplan check passes: 13 chains, keep-out empty | release-9, CI run of f1a6b19 |
+| clock | 75 MHz (13.333 ns) at ss, 1.60 V, 100 C | func setup +0.522 ns at ss (clk_core, inside the FFT); release-2 +0.08 ns on lane 0 | release-10 |
+| hold, 5% OCV | no violation in any mode and corner | worst +0.101 ns at ff, both modes | release-10 |
+| lane inputs | data valid 2.0 ns around each edge, in both modes | setup at ss 1.15 to 1.73 ns, hold at ff 1.47 to 1.63 ns on every lane and edge; worst slack +0.76 ns (hold at ss, lane 3) | release-10, runs/release-10-lanes.txt |
+| clk_core insertion, skew | at most 3.5 ns, 0.6 ns at ss over every register and SRAM clock pin | 3.26 ns and 0.500 ns routed, sign-off parasitics; release-3 3.26 and 0.618 ns | release-10, own clock tree report |
+| lane clock insertion, skew, data spread | at most 3.0, 0.5 and 1.0 ns at ss and ff | at most 1.81, 0.30 and 0.39 ns (lane 3 at ss), routed, sign-off parasitics | release-10, own lane report |
+| port skew at port registers | signoff's limits | passes (clocks check) | release-10 |
+| clock-pin slew at tt | at most 150 ps | 122 ps worst; release-2 had 182 ps on one lane 3 pin | release-10 |
+| global route | no overflow | 0 overflow | release-10 |
+| DRC, LVS | clean | 0 DRC violations (SRAMs as black boxes, density not checked); LVS matches; release-4 had 3 open trunk nets (runs/release-4.rst) | release-10 |
+| antennas | none | 0 nets after the routed ECO (3 before it) | release-10 |
+| slew, load | 0.75 ns at ss; Liberty loads | none over after the routed ECO (31 slew and 1 load before it); release-9 had 8 slew pins from an ECO buffer bound, taken back | release-10 |
+| static IR drop | at most 3% per rail | 0.06%, ideal supplies over the met5 pins; power 128.6 mW at tt on the workload | release-10 |
+| utilization | 46% at start; die at most 5,500,000 um2 | 45.92% without the keep-out; die 5,489,869 um2; 706,405 um2 of cells after routing | release-10 |
+| keep-out, pin sides, macro orientation, scan chains | requirements' floorplan | floorplan check passes: 13 chains, keep-out empty | release-10, CI run of 1de4724 |
 | update interval | at most 28,800/MAC_COUNT + 3,200 | 17,600 core cycles at MAC_COUNT 2 (235 us) | bench, workload run |
 | alarm to gain port | at most 6 core cycles | 5 cycles by construction, checked by assertions | bench |
 | size | about 38,000 cells in the requirements; the plan's corrected 77,000 (limits: 76,000, bound 1.5 times) | 76,954 cells with the SRAMs at MAC_COUNT 2; the ringing detector's working store, bin sums and squarers take about 40,000 | release-2 |
 | SRAM area | seven SRAMs, 1,710,000 um2 or more | 1,710,292 um2 | route-stock |
-| function | bench, coverage, mutants, gate level | 11 runs pass on RTL, the synthesized and the final netlist from three random and all-ones starts; coverage 99.9% lines, 99.5% branches; mutants 29 of 30 and 16 of 20 | release-9 |
+| function | bench, coverage, mutants, gate level | 11 runs pass on RTL, the synthesized and the final netlist from three random and all-ones starts; coverage 99.9% lines, 99.5% branches; mutants 29 of 30 and 16 of 20 | release-10 |
 
 The runs are recorded in `runs/` (`runs/index.rst`). The SRAMs have only a typical
 Liberty, so every figure on a path through them is an estimate.
@@ -112,13 +105,12 @@ What is not met yet stands in `signoff/pending`, one row each with its figure;
 it has no row now. The SDC sets no clock-path slew limit, so no own clock-slew
 script is needed; signoff's clock check holds the clock pins to 150 ps at tt.
 
-- No sign-off run has printed SIGNOFF PASS. Release-9 failed only on 8 pins over
-  the slew limit, caused by a drive-buffer bound of the routed ECO that commit
-  599a917 takes back; that commit has no finished closing run.
 - The routed ECO's router can leave a net that the ECO did not change in pieces
   without reporting it (three trunk nets in release-4). The ECO finds such nets
   and routes them again, but the rerouted trunk was slower (runs/release-4.rst).
-  The cause inside the router is not known.
+  The cause inside the router is not known. The check also flags nets whose
+  pieces join through a pin's own metal (two in release-10, which LVS found
+  connected), and reroutes them to no purpose.
 - The SRAM edge cells are held back (runs/sram-edge.rst, runs/release-4.rst).
 - In `shift`, the crossing bounds of the lane and core clocks also reach 807 and
   18 reset pins from `rst_n` (doc/constraints.rst).
