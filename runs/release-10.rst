@@ -85,5 +85,6 @@ layout.
 Release run
 -----------
 
-``signoff run --release`` ran on this layout from a clean clone of 26ac572 (this
-run's ``runs/signoff.csv`` committed), with its build folder linked in.
+``signoff run --release`` was started on this layout from a clean clone of
+26ac572 (this run's ``runs/signoff.csv`` committed), with its build folder
+linked in. Its verdict had not come back when this record was written.
