@@ -85,6 +85,13 @@ layout.
 Release run
 -----------
 
-``signoff run --release`` was started on this layout from a clean clone of
-26ac572 (this run's ``runs/signoff.csv`` committed), with its build folder
-linked in. Its verdict had not come back when this record was written.
+``signoff run --release`` ran on this layout from a clean clone of 26ac572 (this
+run's ``runs/signoff.csv`` committed), with its build folder linked in, in 34
+minutes. Its last lines::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS feedback_controller: 29 passed; not applicable: lock, frozen,
+    rebuilt, levels, faults
+
+``lock`` is not applicable outside the project's own checkout, where the locked
+limits are not beside it.
