@@ -5,17 +5,19 @@ The feedback controller (``feedback_controller``) is one flat hard block in
 sky130hd. It takes the four DDR lanes from the channelizer, one per band, and
 drives a 6-bit attenuation per band to the RF gain sequencer. Software reaches it
 through a 32-bit APB3 slave. The block measures 2,963.78 x 1,852.32 um, holds
-87,581 placed cells and seven OpenRAM SRAMs, and is timed at 75 MHz at ss (1.60 V,
+87,672 placed cells and seven OpenRAM SRAMs, and is timed at 75 MHz at ss (1.60 V,
 100 C). Its ports and registers are specified in *Feedback controller:
 interface*.
 
-Release 1.0 of the block is run release-3, one ``make signoff
-SIGNOFF_ARGS=--record`` from a clean clone of commit 9a823f6 into an empty build
-folder. Every measured figure in this note comes from that run. The tables were
-printed by ``flow/views/figures.py`` from its views (``make integration-figures
-RUN=release-3``), and the other figures come from its sign-off report and log.
-Its verdict and open items are given at the end of this note. Changes to the
-flow after commit 9a823f6 are not in these views.
+Release 1.1 of the block is run release-10, one ``make signoff
+SIGNOFF_ARGS=--record`` from a clean clone of commit 599a917 into an empty build
+folder, which gave SIGNOFF PASS. Every measured figure in this note comes from
+that run. The tables were printed by ``flow/views/figures.py`` from its views
+(``make integration-figures RUN=release-10``), and the other figures come from
+its sign-off report and log. Its verdict is given at the end of this note.
+Release 1.0 was run release-3, which missed the ``clk_core`` skew. The outline,
+pins, supply straps and the ``pclk`` and lane trees are the same in both, but
+the routed ECO of release-10 moved the ``clk_core`` arrivals (section Clocks).
 
 Hand-off views
 --------------
@@ -144,11 +146,14 @@ the straps and must leave met5 to them.
 figure                             value
 =================================  ==================================================
 static IR drop inside the block    0.06% (1.09 mV on ``VSS``, 0.74 mV on ``VDD``)
-                                   in release-3, against at most 3% per rail, with
-                                   ideal supplies over the 67 pin shapes of each net
-power at tt on the workload        127.5 mW in release-3 (func, ``tt_025C_1v80``)
-of which in the SRAMs              72 mW, namely 47 mW assumed for the macros when
-                                   active and 25 mW from their typical Liberty
+                                   against at most 3% per rail, with ideal supplies
+                                   over the 67 pin shapes of each net
+power at tt on the workload        128.6 mW (func, ``tt_025C_1v80``)
+of which in the SRAMs              72.3 mW, namely 47 mW assumed for the macros
+                                   when active and 25.3 mW from their typical
+                                   Liberty
+of which in the clock network      20.9 mW
+leakage                            0.10 mW
 SRAM power assumed when active     8 mW per 512x32 and 5 mW per 256x32
 =================================  ==================================================
 
@@ -181,7 +186,7 @@ each clock pin.
 =============  =========  ===================  ===================  ===================
 clock          registers  ss (ns)              tt (ns)              ff (ns)
 =============  =========  ===================  ===================  ===================
-``clk_core``   6,138      2.70 (2.40 to 2.99)  1.52 (1.36 to 1.67)  1.01 (0.90 to 1.11)
+``clk_core``   6,138      2.72 (2.52 to 2.99)  1.54 (1.43 to 1.67)  1.02 (0.96 to 1.11)
 ``lane_clk0``  468        1.02 (0.95 to 1.09)  0.58 (0.54 to 0.63)  0.40 (0.37 to 0.43)
 ``lane_clk1``  468        1.03 (1.00 to 1.15)  0.59 (0.57 to 0.66)  0.41 (0.39 to 0.45)
 ``lane_clk2``  468        1.00 (0.92 to 1.08)  0.58 (0.53 to 0.62)  0.39 (0.36 to 0.43)
@@ -190,7 +195,11 @@ clock          registers  ss (ns)              tt (ns)              ff (ns)
 =============  =========  ===================  ===================  ===================
 
 Each entry is the mean over the clock's registers, with the earliest and latest
-register in parentheses, in release-3.
+register in parentheses. The ``clk_core`` figures include the 91 ``clkbuf_16``
+that the routed ECO put in front of the earliest leaves, which raised the
+earliest register from 2.40 to 2.52 ns at ss against release 1.0, and the mean
+from 2.70 to 2.72 ns. A chip tree balanced to release 1.0 must be balanced
+again. The other clocks are unchanged.
 
 The block's own constraints put a ``buf_4`` in front of each clock pin as well
 (see the next section), which adds its own delay to these latencies. It adds most
@@ -232,14 +241,34 @@ OpenSTA takes that register's late arrival for a maximum and its early arrival
 for a minimum. The hand-off SDC adds exactly those arrivals to the budget at each
 corner, so it gives the same port slacks as the block's own sign-off. For example,
 at ss the input budget of ``psel`` (16 ns after the mean ``pclk`` arrival)
-becomes ``set_input_delay 16.7399 -max`` in release-3.
+becomes ``set_input_delay 16.7399 -max``. Every port of a group carries the
+same values:
+
+=====================  ======  ===============  ===============  ===============
+ports                  delay   ss (ns)          tt (ns)          ff (ns)
+=====================  ======  ===============  ===============  ===============
+APB inputs             input   16.740 / 0.669   16.426 / 0.386   16.291 / 0.263
+APB outputs            output  19.260 / -0.669  19.574 / -0.386  19.709 / -0.263
+gain port              output  3.021 / -2.695   4.318 / -1.522   4.881 / -1.013
+``scan_in[4]``         input   16.740 / 0.669   16.426 / 0.386   16.291 / 0.263
+``scan_out[4]``        output  19.260 / -0.669  19.574 / -0.386  19.709 / -0.263
+``scan_in[5:12]``      input   8.312 / 2.695    7.015 / 1.522    6.452 / 1.013
+``scan_out[5:12]``     output  3.688 / -2.695   4.985 / -1.522   5.547 / -1.013
+lane i data, frame     input   14.276 / 2.000   14.276 / 2.000   14.276 / 2.000
+=====================  ======  ===============  ===============  ===============
+
+Each entry is the ``-max`` and ``-min`` delay of ``func`` against the clock pin.
+The lane values are the window itself (16.276 ns half period less 2.0 ns, and
+2.0 ns), since the lanes are timed against their pin. In ``shift`` the same SDC
+files give 16 ns and 20 ns of the 40 ns period against each chain's clock, with
+the arrivals added in the same way.
 
 Timing models
 ~~~~~~~~~~~~~
 
 The models time every port against its clock pin, with an ideal clock edge and
 without clock uncertainty. The chip adds the delay of its own clock driver and its
-uncertainty. The worst figures of release-3 are:
+uncertainty. The worst figures are:
 
 =========================================  ============  ============  ============
 figure                                     ss (ns)       tt (ns)       ff (ns)
@@ -260,26 +289,26 @@ these figures, worst over the chains of each row:
 =========  ========================  ========================  ========================
 chains     ss (ns)                   tt (ns)                   ff (ns)
 =========  ========================  ========================  ========================
-0 to 3     1.57 / -0.92 / 3.78       0.80 / -0.47 / 1.96       0.47 / -0.27 / 1.26
+0 to 3     1.56 / -0.92 / 3.79       0.79 / -0.47 / 1.96       0.46 / -0.27 / 1.26
 4          0.88 / -0.52 / 2.80       0.43 / -0.24 / 1.41       0.24 / -0.14 / 0.90
-5 to 12    -0.14 / 1.38 / 5.39       -0.13 / 0.85 / 2.84       -0.11 / 0.59 / 1.82
+5 to 12    -0.34 / 1.36 / 5.39       -0.24 / 0.84 / 2.84       -0.19 / 0.58 / 1.82
 =========  ========================  ========================  ========================
 
 Each entry is the setup and the hold of ``scan_in`` and the latest ``scan_out``
-after the clock edge. On the core chains ``scan_in`` must therefore be held 1.38 ns
+after the clock edge. On the core chains ``scan_in`` must therefore be held 1.36 ns
 after the ``clk_core`` edge at the pin at ss, because the core tree is long.
 
 The lane figures give the worst setup and hold over the 25 bits of a lane and both
 clock edges. The window at the pins leaves 2.0 ns on each side, from which the
 chip's clock uncertainty must also be taken (0.652 ns on setup and 0.05 ns on
 hold in the block's own constraints). The block's own STA, with a ``buf_4`` on
-every input and that uncertainty, gave these slacks in release-3:
+every input and that uncertainty, gave these slacks:
 
 ======  =============  =============  =============
 lane    ss (ns)        tt (ns)        ff (ns)
 ======  =============  =============  =============
 lane 0  +1.37 / +0.98  +1.45 / +1.37  +1.48 / +1.54
-lane 1  +1.44 / +0.94  +1.49 / +1.35  +1.48 / +1.53
+lane 1  +1.44 / +0.95  +1.49 / +1.35  +1.48 / +1.53
 lane 2  +1.39 / +1.01  +1.46 / +1.38  +1.48 / +1.55
 lane 3  +1.30 / +0.76  +1.44 / +1.26  +1.47 / +1.47
 ======  =============  =============  =============
@@ -353,7 +382,7 @@ mode, so a new final stage makes them again.
   reads both SRAM files into one layout, and the ten leaf cells that both contain
   (bit cells, decoder gates and flops) end up with each shape twice. The copy
   gives every cell of both SRAMs the shapes of the kit's own file again.
-  The geometry is unchanged by this, and DRC and LVS of release-3 passed on the
+  The geometry is unchanged by this, and DRC and LVS of release-10 passed on the
   flow's file.
 * Abstract and netlists. ``flow/views/abstract.tcl`` runs ``write_abstract_lef``
   in OpenROAD and replaces its obstructions as described above. The same session
@@ -365,7 +394,7 @@ mode, so a new final stage makes them again.
   ``min`` at ff). The tech LEF gives no via resistance, so the session sets the
   kit's nominal values per cut (``mcon`` 9.3, ``via`` 4.5, ``via2`` and ``via3``
   3.41, ``via4`` 0.38 ohm). These files match the parasitics of the sign-off run
-  of release-3 value for value at every corner. Only the escaping of a few
+  of release-10 value for value at every corner. Only the escaping of a few
   hierarchical net names differs.
 * SDC. ``flow/views/constraints.tcl`` reads the database, the corner's SPEF and
   the flow's SDC in OpenROAD, writes it back with ``write_sdc`` and resolves each
@@ -399,14 +428,14 @@ How the views are checked
   nothing, and the worst setup and hold slack at every port must be within 1 ps of
   those under the flow's SDC.
 
-On release-3 all 16 checks pass (``16 passed, 0 failed``), and every SDC gives
-the port slacks of the flow's SDC within 0.1 ps at ss and 0.0 ps at tt and ff. ``make views-fault`` makes a copy
-of the views with one of the abstract, the netlist, the GDS, one model and one SDC
-cut in half, and fails unless the read-back fails on each. It was not run on
-release-3. On release-2 it failed all five as it should: the LEF in OpenROAD's
-reader (ODB-0292), the netlist at linking (STA-0171), the GDS at the end of the
-file in KLayout, the model with a Liberty syntax error and the SDC with an
-incomplete command. The first version of the GDS check also failed on the
+On release-10 all 16 checks pass (``16 passed, 0 failed``), and every SDC gives
+the port slacks of the flow's SDC within 0.1 ps at ss and 0.0 ps at tt and ff.
+``make views-fault`` makes a copy of the views with one of the abstract, the
+netlist, the GDS, one model and one SDC cut in half, and fails unless the
+read-back fails on each. On release-10's views the read-back refused all five:
+the LEF in OpenROAD's reader (ODB-0292), the netlist at linking (STA-0171), the
+GDS at the end of the file in KLayout, the model with a Liberty syntax error
+(unterminated string) and the SDC with an incomplete command. The first version of the GDS check also failed on the
 flow's own ``6_final.gds``, whose shared SRAM cells hold every shape twice, which
 is why the GDS view is written again.
 
@@ -416,65 +445,42 @@ Estimates and open points
 * Every timing figure on a path through an SRAM rests on its typical Liberty,
   derated by 10% each way, and is an estimate. No port arc of the models passes
   through an SRAM, but the block's internal paths to and from the SRAMs do.
-* The SRAM power of 72 mW is an estimate. It adds 47 mW assumed for the seven
-  macros when active to the 25 mW that their typical Liberty gives on the
-  workload.
+* The SRAM power of 72.3 mW is an estimate. It adds 47 mW assumed for the seven
+  macros when active to the 25.3 mW that their typical Liberty gives on the
+  workload. The activity comes from a simulation without cell delays, so glitch
+  power is left out of the whole 128.6 mW.
+* The static IR drop rests on the same power and on ideal supplies at the met5
+  pins, so it is an estimate too.
 * The abstract has no antenna figures on its pins, so the chip's antenna check
   cannot see the gate area that each pin reaches inside the block.
 
-Sign-off of release 1.0
+Sign-off of release 1.1
 -----------------------
 
-Release-3 is not signed off. The run log ends the sign-off with this verdict:
+Release-10 is signed off. Its run log ends the sign-off with this verdict:
 
 ::
 
-   SIGNOFF FAIL feedback_controller (not signed off): 24 passed; failed: routing,
-   antenna, clocks, electrical; not applicable: lock, frozen, rebuilt, levels,
-   faults, record
+   SIGNOFF PASS feedback_controller: 28 passed; not applicable: lock, frozen,
+   rebuilt, levels, faults, record
 
-==============  ======  ==========================================================
-group           result  item that did not pass
-==============  ======  ==========================================================
-``routing``     ERROR   ``rules``: openroad exited with -9 in tile 37, so the
-                        routing rules were not judged
-``antenna``     FAIL    ``pending/*``: nothing fails under the pending row
-``clocks``      FAIL    ``pending/*``: nothing fails under the pending row
-``electrical``  FAIL    ``pending/*``: nothing fails under the pending row
-==============  ======  ==========================================================
+``signoff run --release`` on the same layout passed all 29 of its checks, the
+comparison with ``runs/signoff.csv`` included. In the sign-off run:
 
-The antenna, clocks and electrical groups fail on their pending rows alone. Every
-other item in them passes, so the antenna, slew, load and clock-pin misses of
-release-2 are gone:
+* setup +0.522 ns at ss in ``func`` (inside the FFT), hold +0.101 ns at ff
+* no net breaks an antenna rule, and no pin is over the slew, capacitance or
+  fanout limit in either mode at any corner
+* no clock pin is over 150 ps at tt (worst 122 ps)
+* DRC 0 violations and LVS matched, with the SRAMs as black boxes and without
+  the density check
+* power 128.6 mW at tt on the workload and static IR drop 0.06%
 
-* no net breaks an antenna rule
-* no pin is over the slew, capacitance or fanout limit in either mode at any
-  corner (worst slew 0.67 ns against 0.75 ns at ss on an SRAM address input,
-  worst SRAM output load 23.16 fF against 27.56 fF)
-* no clock pin is over 150 ps at tt (worst 122.47 ps)
+The project's own checks passed in the same ``make``: the floorplan check, the
+four-state test (on the RTL and the synthesized netlist), the scan shift test
+(all 13 chains of the final netlist), the lane capture report and the clock tree
+report (``clk_core`` from 2.763 to 3.263 ns at ss over every register and SRAM
+clock pin, skew 0.500 ns against 0.6 and insertion 3.263 ns against 3.5). The
+views were written and read back in the same ``make``, and ``make views`` and
+``make views-fault`` ran again on its final database for the release.
 
-The routing group has no result for its rule check in this run, because its
-process was killed for lack of memory, taken by a second sign-off run started
-beside it. That run (``signoff run --release`` on the same layout, record
-release-1.0) passed all six routing items. The other five items pass here too (no open, no short, nothing
-above met4). DRC and LVS passed, with the SRAMs as black boxes and without the
-density check.
-
-The project's own checks ran after the sign-off. The floorplan check, the four-state test (on the RTL and on the synthesized netlist),
-the scan shift test (all 13 chains of the final database) and the lane capture
-report passed. The clock tree report failed:
-
-::
-
-   missed: clk_core skew 0.618 ns at ss (at most 0.6), from
-   g_lane[1].u_lane_receiver/u_pair_fifo/g_sync[3].u_write_gray_sync/q$_DFF_PN0_/CLK
-   2.645 ns to u_ringing_detector/u_fft32/store_imag[28][10]$_DFFE_PP_/CLK 3.263 ns
-
-The insertion of 3.263 ns meets its target of 3.5 ns. Because of this report and
-the sign-off verdict, ``make signoff`` ended in error. Release 1.0 therefore has
-these open items:
-
-* a ``signoff run`` that passes as a whole: the routing rule check passed only
-  in the ``--release`` run, and the stale pending rows of the antenna, clocks and
-  electrical groups are now removed
-* the ``clk_core`` skew of 0.618 ns at ss against 0.6 ns
+The record of the release is *Release 1.1* in ``runs/``.

@@ -427,21 +427,23 @@ Sign-off checks of the function
    * - design
      - ``design.json``, its files, clocks and resets, and the bench rules (runs,
        no parameter overrides, no reach into the design, no DPI, no file writes)
-     - passed, 14 of 14 items (commit c5f4686)
+     - passed, 14 of 14 items (release-10)
    * - bench
      - every run ends with ``BENCH PASS``, every clock and reset applied as
        ``design.json`` states
-     - passed, 19 of 19 items (commit c5f4686)
+     - passed, 19 of 19 items, 11 runs (release-10)
    * - coverage
      - 90% of lines and branches over all runs
-     - passed, 3 of 3 items, 99.9% of lines and 99.5% of branches (after commit bbc365e)
+     - passed, 3 of 3 items, 99.9% of lines (888 of 889) and 99.5% of branches
+       (362 of 364) (release-10)
    * - mutants
      - 26 of 30 mutants caught, and 14 of 20 in control logic
-     - passed, 29 of 30 and 16 of 20 (after commit bbc365e)
+     - passed, 29 of 30 and 16 of 20 (release-10)
    * - gatesim
      - every run on the synthesized and on the final netlist, from random and
        all-ones starts
-     - not run
+     - passed, 22 of 22 items: all 11 runs on both netlists, each from three
+       random starts and all ones (release-10)
 
 Own checks
 ----------
@@ -457,42 +459,41 @@ Own checks
      - Icarus, control outputs checked for X and Z at every falling ``clk_core``
        and ``pclk`` edge over 2,000 core cycles after a 160 ns reset, with two
        APB reads (``ID``, ``ATTEN0``)
-     - passes on the RTL and on the synthesized netlist
+     - passes on the RTL and on the synthesized netlist (release-10)
    * - scan shift (``tests/scan_shift/``)
      - chains traced from ``scan_in`` to ``scan_out`` with their clocks and
        order, then length + 16 pseudo-random bits shifted through all 13 chains
        at once under Icarus, with ``scan_en`` and ``test_mode`` at 1
-     - passes through all 13 chains on the stitched database after detail
-       placement
+     - passes through all 13 chains of the final netlist (release-10)
    * - floorplan check (``tests/check_floorplan.py``)
      - macros, keep-out, pins, orientations, scan flops and chains on the
        placed database
-     - exists, runs in CI
-   * - per-lane report
-     - data spread and capture-flop skew of each lane
-     - not written yet
-   * - ``clk_core`` tree report
-     - insertion delay and skew of the core tree
-     - not written yet
-   * - clock-slew check
-     - slew on every clock net
-     - not written yet
+     - runs in CI; passes on the placed database of release-10
+   * - lane report (``make lane-report``)
+     - data spread, capture-flop skew, insertion and window slacks of each
+       lane at ss and ff on the routed database
+     - passes (release-10)
+   * - ``clk_core`` tree report (``make clock-tree-report``)
+     - insertion delay and skew of the core tree over every register and SRAM
+       clock pin at ss
+     - passes, skew 0.500 ns, insertion 3.263 ns (release-10)
 
-We ran both checks again on the netlists of the ``MAC_COUNT`` = 2 flow run
-(runs, placement record, build folder ``build/fc_m2``). The four-state run
-passes on the RTL and on the synthesized netlist (``ID`` 0x46430102 on both, no
-unknown control output). The scan shift passes through all 13 chains of the
-placed database: 468 flops in each lane chain (25 on the falling edge, placed
-first), 68 in the ``pclk`` chain and 767 or 768 in each of the eight core
-chains, 8,078 scan flops in all (82 s in Icarus). The three missing checks need
-the routed layout.
+The SDC sets no slew limit on the clock paths, so there is no own clock-slew
+check. The sign-off clock check holds every clock pin to 150 ps at tt (122 ps
+worst in release-10).
+
+The scan shift of release-10 traced 468 flops in each lane chain (25 on the
+falling edge, placed first), 68 in the ``pclk`` chain and 767 or 768 in each of
+the eight core chains. The four-state run reads ``ID`` 0x46430102 on the RTL and
+the synthesized netlist with no unknown control output. The floorplan check and
+the clock reports fail on damaged copies of their inputs (``make
+check-floorplan-fault``, ``make clock-reports-fault``).
 
 Known gaps and weaknesses
 -------------------------
 
-Mutant survivors after the better tests (mutants run after commit bbc365e: 29 of
-30 caught overall, 16 of 20 in control logic). None of the five left can be
-seen at the ports:
+Mutant survivors after the better tests (release-10: 29 of 30 caught overall, 16
+of 20 in control logic). None of the five left can be seen at the ports:
 
 * the test pin of the FFT store clock gate: every store flop has its own
   write enable, so a clock that always runs changes only power,
@@ -508,10 +509,11 @@ Not checked at all:
 
 * ``MAC_COUNT`` = 4 and 8. The bench may not override parameters, and every
   run uses the value in ``fc_pkg`` (2).
-* Gate-level runs of the bench (gatesim). The recovery from random or all-ones
-  SRAM contents after power-up rests on the RTL runs, where the bench checks no
-  word that depends on them. The ``resets`` and ``apb_reset`` runs show only
-  that an unprimed band replaces the averages left from before a core reset.
+* The recovery from random or all-ones SRAM contents after power-up beyond the
+  gate-level runs. Those start from three random and one all-ones state of the
+  netlists, but the bench checks no word that depends on the old SRAM contents.
+  The ``resets`` and ``apb_reset`` runs show only that an unprimed band replaces
+  the averages left from before a core reset.
 * E, Px, Py, Q and the 37-bit bin sums, which no register shows. They are
   checked only through the margin and alarm decisions and the saturated
   spectrum words.
@@ -527,8 +529,8 @@ Not checked at all:
   pins. The lane window is a timing check.
 * Test mode beyond shifting: no capture cycle, and neither the reset bypass
   nor the deselected memories are checked in ``test_mode``.
-* Every timing item (lane window, ``scan_in`` in ``shift``, SRAM paths).
-  Sign-off timing and global route have not run.
+* Every timing item (lane window, ``scan_in`` in ``shift``, SRAM paths) is left
+  to sign-off timing, and the SRAM paths rest on their typical Liberty.
 
 Weaknesses of what runs:
 

@@ -137,6 +137,25 @@ def read_table(path):
     return [dict(zip(rows[0], row)) for row in rows[1:]]
 
 
+def read_delays(path):
+    if not path.is_file():
+        raise CannotRead(f"no {path}")
+    delays = {}
+    pattern = r"set_(input|output)_delay (\S+) -clock \[get_clocks \{\S+\}\]( -clock_fall)? -(min|max) " \
+              r"-add_delay \[get_ports \{(\S+)\}\]"
+    for line in path.read_text().splitlines():
+        match = re.fullmatch(pattern, line.strip())
+        if match:
+            kind, value, fall, bound, port = match.groups()
+            key = (kind, bound, port)
+            if key in delays and delays[key] != float(value):
+                raise CannotRead(f"{path.name}: {port} has two {kind} delays -{bound}")
+            delays[key] = float(value)
+        elif line.startswith(("set_input_delay", "set_output_delay")):
+            raise CannotRead(f"{path.name}: unread line {line.strip()}")
+    return delays
+
+
 def rst_table(header, rows):
     widths = [max(len(str(cell)) for cell in column) for column in zip(header, *rows)]
     rule = "  ".join("=" * width for width in widths)
@@ -280,6 +299,31 @@ def main():
         rows.append(cells)
     out += ["", "Scan chains in shift, worst scan_in setup / hold and latest scan_out, ns", "",
             rst_table(["chains", "ss", "tt", "ff"], rows)]
+
+    # PORT BUDGETS
+    # The hand-off SDC gives each budget as a plain delay against the clock pin,
+    # so every port of a group must carry one value per corner.
+    budget_groups = [("APB inputs", "input", apb_inputs), ("APB outputs", "output", apb_outputs),
+                     ("gain port", "output", gain), ("scan_in[4]", "input", ["scan_in[4]"]),
+                     ("scan_out[4]", "output", ["scan_out[4]"]),
+                     ("scan_in[5] to [12]", "input", [f"scan_in[{chain}]" for chain in range(5, 13)]),
+                     ("scan_out[5] to [12]", "output", [f"scan_out[{chain}]" for chain in range(5, 13)])]
+    budget_groups += [(f"lane {lane} data and frame", "input", lane_pins(lane)) for lane in range(4)]
+    rows = []
+    delays = {corner: read_delays(args.views / f"sdc/func_{corner}.sdc") for corner in CORNERS}
+    for label, kind, ports in budget_groups:
+        cells = [label, kind]
+        for corner in CORNERS:
+            pair = []
+            for bound in ("max", "min"):
+                found = {delays[corner].get((kind, bound, port)) for port in ports}
+                if None in found or len(found) != 1:
+                    raise CannotRead(f"{label}: {kind} delay -{bound} at {corner} is {sorted(map(str, found))}")
+                pair.append(found.pop())
+            cells.append(f"{pair[0]:.3f} / {pair[1]:.3f}")
+        rows.append(cells)
+    out += ["", "Port budgets of the hand-off SDC (func) against the clock pin, -max / -min, ns", "",
+            rst_table(["ports", "delay", "ss", "tt", "ff"], rows)]
 
     # PIN LOADS
     capacitance = read[("func", CORNERS[0])][1]
