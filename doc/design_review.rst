@@ -17,10 +17,10 @@ Each row gives the failing case, its severity, the fix and the test or run that
 covers it. A high severity marks a fault that breaks the function or the
 layout in use, a medium one a fault that shows only under a lane fault, a reset
 or a corner, or as a missed target, and a low one a cost or an inconsistency.
-The status gives what exists and what has run at commit c5f4686, as recorded in
-*Feedback controller: verification*, and for rows 4, 6 and 9 the routed passes
-(runs route-stock, route-trunk, release-1 and release-2). Every bench run named below passed on
-that commit.
+The status gives what has run in release-10, the closing run of release 1.1
+(commit 599a917), as recorded in *Feedback controller: verification*, with
+earlier runs named where they explain a change. Every bench run named below
+passed in release-10.
 
 Findings
 --------
@@ -87,10 +87,10 @@ Findings
      - ``+test=resets`` checks updates 1 and 2 after each reset. Gate-level
        bench runs from random and all-ones SRAM contents. The four-state Icarus
        run shows no unknown control output after reset.
-     - ``test=resets`` passes. In the sign-off runs route-stock, release-1 and
-       release-2 every bench run passes on the synthesized and on the final
-       netlist from three random starts and from all ones. The four-state run passes on the RTL and on an
-       older netlist, over 2,000 cycles that end before the first update.
+     - ``test=resets`` passes. In release-10 every bench run passes on the
+       synthesized and on the final netlist from three random starts and from
+       all ones. The four-state run passes on the RTL and on the synthesized
+       netlist, over 2,000 cycles that end before the first update.
    * - 5
      - Sums overflow at full scale. A coherent tone of radius 2047 in both taps
        gives abs(R) = 9.4e8 at every lag, so E = 2.8e19, above 2^64 (1.8e19). A
@@ -114,9 +114,9 @@ Findings
        2,422 um of 2,760 um. Every macro edge with pins gets a channel.
      - ``tests/check_floorplan.py`` in CI (no overlap, keep-out empty,
        orientations, pin sides) and global route without overflow.
-     - ``tests/check_floorplan.py`` passes in CI and in release-2. Global route
-       of release-2 ends with no overflow (20.8% of the resources), and
-       sign-off's macro and placement checks pass.
+     - ``tests/check_floorplan.py`` passes in CI and in release-10. Global
+       route of release-10 ends with no overflow, and sign-off's macro and
+       placement checks pass.
    * - 7
      - ``presetn`` in mid-transfer. The core synchronizer has already seen the
        request when ``presetn`` clears the address and data registers of the
@@ -159,12 +159,11 @@ Findings
      - Signoff timing items (setup and hold on ``lane_data`` and
        ``lane_frame`` at ss and ff) and the per-lane report of data spread and
        capture-flop skew.
-     - In route-stock the lane setup slack is +1.23 ns at ss and lane hold in
-       ``func`` is met at every corner. In route-trunk the shift hold buffers
-       cut the setup to +0.09 ns at ss; release-2 has +0.08 ns. Its per-lane
-       report on the routed database, with sign-off's parasitics, gives at most
-       0.16 ns of data spread, 0.37 ns of skew and 1.82 ns of insertion, at ss
-       and ff.
+     - In release-10 the per-lane report on the routed database, with
+       sign-off's parasitics, gives at most 0.39 ns of data spread, 0.30 ns of
+       skew and 1.81 ns of insertion (lane 3 at ss), and setup slack of 1.15 to
+       1.73 ns at ss on every lane and edge. The shift hold buffers of
+       route-trunk had cut the setup to +0.09 ns (row 11).
    * - 10
      - The engine needed about 9,200 cycles against the required 10,400
        (139 us), because the FFT was counted at 800 cycles instead of about
@@ -177,7 +176,7 @@ Findings
      - ``+test=workload`` prints ``FIGURE update_cycles`` and ``FIGURE
        mac_count``, checked by the goal ``update_period_excess_cycles``.
      - ``test=workload`` passes and prints 17,600 cycles at ``MAC_COUNT`` 2.
-       The goal is not judged yet.
+       The goal passes in release-10 (0 cycles over).
    * - 11
      - In ``shift`` the lane pins had a minimum input delay of 0 from the mean
        clock arrival. The hold repair that this minimum called for moved the
@@ -192,7 +191,7 @@ Findings
      - Signoff setup and hold on ``lane_data`` and ``lane_frame`` in both
        modes at ss and ff, and the per-lane report with setup and hold slack
        per lane and edge.
-     - In release-3 the lane setup slack is 1.15 to 1.73 ns at ss and the hold
+     - In release-10 the lane setup slack is 1.15 to 1.73 ns at ss and the hold
        slack 1.47 to 1.63 ns at ff on every lane and edge in both modes, from
        the per-lane report on the routed database.
 
@@ -233,8 +232,8 @@ Lesser concerns
      - ``scan_en`` drives the test enable of every ``clock_gate``.
      - Scan shift simulation through every chain, with the gated units
        disabled.
-     - The scan shift run passes through all 13 chains of the placed
-       ``MAC_COUNT`` = 2 database.
+     - The scan shift run passes through all 13 chains of the final netlist
+       of release-10.
    * - 15
      - In ``shift`` the falling-edge head flop of a lane chain is about 2 mm
        from its scan pin on the north edge, which leaves about 2.3 ns for the
@@ -243,7 +242,8 @@ Lesser concerns
      - The ``scan_in`` of each lane chain is timed against the falling edge of
        its lane clock in ``shift``.
      - Signoff timing items in ``shift`` (setup on ``scan_in[3:0]``).
-     - Signoff timing not run yet.
+     - Sign-off timing passes in ``shift`` at every corner in release-10
+       (worst setup +1.15 ns at ss).
    * - 16
      - The spectrum SRAM can't take the two read-modify-writes per cycle that
        the last FFT stage would need.

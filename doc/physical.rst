@@ -8,17 +8,17 @@ under ``flow/scripts`` that find their objects by query, and ``flow/config.mk``
 holds the settings by stage. Everything is built under
 ``build/feedback_controller``.
 
-=====================  =============================================================
-command                result
-=====================  =============================================================
-``make synth``         ``results/1_2_yosys.v`` and ``1_synth.odb``
-``make floorplan``     outline, scan swap, pins, macros, blockages, taps, power grid
-``make place``         global placement, lane fences, scan stitch, placement checks
+========================  =============================================================
+command                   result
+========================  =============================================================
+``make synth``            ``results/1_2_yosys.v`` and ``1_synth.odb``
+``make floorplan``        outline, scan swap, pins, macros, blockages, taps, power grid
+``make place``            global placement, lane fences, scan stitch, placement checks
 ``make check-floorplan``  the floorplan and scan check on the placed database (CI)
-``make cts``           clock trees and timing repair at both corners
-``make route``         global and detailed routing on met1 to met4, routed ECO
-``make final``         fill, final reports, ``6_final.odb`` and ``6_final.gds``
-=====================  =============================================================
+``make cts``              clock trees and timing repair at both corners
+``make route``            global and detailed routing on met1 to met4, routed ECO
+``make final``            fill, final reports, ``6_final.odb`` and ``6_final.gds``
+========================  =============================================================
 
 Each stage reruns when its section of ``flow/config.mk`` or one of its scripts
 changes, so a change restarts the flow from the stage that it touches.

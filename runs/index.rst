@@ -21,6 +21,7 @@ release-3              sign-off    +0.52      0           +0.101    0         0 
 release-4              sign-off    +0.58      0           +0.079    0         2        87,360      :doc:`release-4`
 release-9              sign-off    +0.53      0           +0.101    0         0        87,672      :doc:`release-9`
 release-10             sign-off    +0.52      0           +0.101    0         0        87,672      :doc:`release-10`
+release-1.1            release     +0.52      0           +0.101    0         0        87,672      :doc:`release-1.1`
 crossing-assertions    synthesis   -          -           -         -         -        76,961      :doc:`crossing-assertions`
 =====================  ==========  =========  ==========  ========  ========  =======  ==========  =============================
 
@@ -46,6 +47,7 @@ The routed-eco row is sign-off's timing group on release-2's routed database aft
    release-9
    release-10
    release-1.0
+   release-1.1
    crossing-assertions
 
 The test command (``.ci/run``, which runs ``make ci``) passed on a clean clone

@@ -12,21 +12,30 @@ OpenRAM SRAMs.
 
 ![Routed layout](runs/layout.png)
 
-**The block is signed off: SIGNOFF PASS.** The closing run is release-10
-(runs/release-10.rst): one `make signoff SIGNOFF_ARGS=--record` from a clean
-clone of commit 599a917 with an empty build folder and an empty HOME, every
-stage built by that make, in 132 minutes. Sign-off passed all 28 of its checks
-in both modes at every corner, and every own check passed: floorplan and scan
-check, four-state, scan shift, lane report and clock tree report (clk_core skew
-0.500 ns against 0.6, insertion 3.26 ns against 3.5, on sign-off's parasitics).
-Setup is +0.52 ns at ss and hold +0.10 ns at ff. DRC, LVS, antennas, slew and
-load, clock slew, gate-level simulation, equivalence, crossings, power and IR
-drop pass. The routed ECO evens out the clock trees (runs/clock-skew.rst). The
-SRAM edge cells (runs/sram-edge.rst) are held back in the flow
-(runs/release-4.rst). The RTL is frozen (runs/rtl-freeze.rst) apart from six
-assertions on the crossings (runs/crossing-assertions.rst). Release 1.0 was the
-closing run release-3 (runs/release-1.0.rst), which missed the clk_core skew.
-The picture shows release-10.
+**Release 1.1 is the hand-off, and it is signed off: SIGNOFF PASS.** It is the
+block of the closing run release-10 (runs/release-10.rst, runs/release-1.1.rst):
+one `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 599a917
+with an empty build folder and an empty HOME, every stage built by that make, in
+132 minutes. Sign-off passed all 28 of its checks in both modes at every corner,
+`signoff run --release` passed all 29 on the same layout, and every own check
+passed: floorplan and scan check, four-state, scan shift, lane report and clock
+tree report (clk_core skew 0.500 ns against 0.6, insertion 3.26 ns against 3.5,
+on sign-off's parasitics). Setup is +0.52 ns at ss and hold +0.10 ns at ff. DRC,
+LVS, antennas, slew and load, clock slew, gate-level simulation, equivalence,
+crossings, power (128.6 mW) and IR drop (0.06%) pass. The hand-off views were
+written and read back, and each cut view was refused (`make views`,
+`make views-fault`). Their figures are in the integration notes
+(doc/integration.rst). To rebuild release 1.1, check out commit 599a917 and run
+`make signoff` with an empty `build/` folder. The flow runs at a pinned twelve
+threads, and release-3, release-9 and release-10 gave the same figures up to
+detailed routing.
+
+The routed ECO evens out the clock trees (runs/clock-skew.rst). The SRAM edge
+cells (runs/sram-edge.rst) are held back in the flow (runs/release-4.rst). The
+RTL is frozen (runs/rtl-freeze.rst) apart from six assertions on the crossings
+(runs/crossing-assertions.rst). Release 1.0 was the closing run release-3
+(runs/release-1.0.rst), the first hand-off, which missed the clk_core skew. The
+picture shows release-10.
 
 ## Targets and results
 
@@ -48,7 +57,7 @@ The picture shows release-10.
 | keep-out, pin sides, macro orientation, scan chains | requirements' floorplan | floorplan check passes: 13 chains, keep-out empty | release-10, CI run of 1de4724 |
 | update interval | at most 28,800/MAC_COUNT + 3,200 | 17,600 core cycles at MAC_COUNT 2 (235 us) | bench, workload run |
 | alarm to gain port | at most 6 core cycles | 5 cycles by construction, checked by assertions | bench |
-| size | about 38,000 cells in the requirements; the plan's corrected 77,000 (limits: 76,000, bound 1.5 times) | 76,954 cells with the SRAMs at MAC_COUNT 2; the ringing detector's working store, bin sums and squarers take about 40,000 | release-2 |
+| size | about 38,000 cells in the requirements; the plan's corrected 77,000 (limits: 76,000, bound 1.5 times) | 76,954 cells with the SRAMs at MAC_COUNT 2; the ringing detector's working store, bin sums and squarers take about 40,000 | release-10 (synthesis) |
 | SRAM area | seven SRAMs, 1,710,000 um2 or more | 1,710,292 um2 | route-stock |
 | function | bench, coverage, mutants, gate level | 11 runs pass on RTL, the synthesized and the final netlist from three random and all-ones starts; coverage 99.9% lines, 99.5% branches; mutants 29 of 30 and 16 of 20 | release-10 |
 
