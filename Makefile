@@ -46,9 +46,9 @@ CTS_DEPENDENCIES := $(call stamp,cts,CLOCK TREE,flow/scripts/cts_pre.tcl flow/sc
 	flow/scripts/cts_post.tcl flow/scripts/lane_centre.tcl flow/scripts/netlist.tcl flow/scripts/sram_clocks.tcl flow/scripts/shift_hold.tcl \
 	flow/constraints/shift.sdc)
 ROUTE_DEPENDENCIES := $(call stamp,route,ROUTING,flow/scripts/route_pre.tcl flow/scripts/route_post.tcl \
-	flow/scripts/padding.tcl flow/scripts/eco_extract.tcl flow/scripts/eco.tcl)
+	flow/scripts/padding.tcl flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/wire_pieces.py)
 
-.PHONY: synth floorplan place cts route final image check-floorplan check-floorplan-fault edge-report ci ci-layout ci-function ci-early four-state scan-shift views views-fault integration-figures signoff worst-paths clean
+.PHONY: synth floorplan place cts route final image check-floorplan check-floorplan-fault wire-pieces wire-pieces-fault edge-report ci ci-layout ci-function ci-early four-state scan-shift views views-fault integration-figures signoff worst-paths clean
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -161,6 +161,29 @@ check-floorplan-fault:
 		fi; \
 		grep FAIL $(BUILD_DIR)/fault-$$fault.log; \
 	done
+
+# The routed ECO's pieces check on two routed DEFs, by default those that the ECO
+# wrote last. The check must flag a net with its longest straight wire cut out of a
+# copy of the DEF.
+PIECES_BEFORE ?= $(RESULTS)/5_2_drt.def
+PIECES_AFTER ?= $(RESULTS)/5_2_eco_routed.def
+PIECES_SKIP ?= $(RESULTS)/5_2_eco_changed_nets.txt
+PIECES_NET ?= clk_core_root
+PIECES_CHECK = $(PYTHON) flow/scripts/wire_pieces.py --lef $(PLATFORM_LEF)/sky130_fd_sc_hd_merged.lef \
+	$(SRAM_MACROS:%=--lef $(SRAM_VIEWS)/%.lef)
+PIECES_FAULT := $(BUILD_DIR)/fault-pieces
+
+wire-pieces:
+	$(PIECES_CHECK) --before $(PIECES_BEFORE) --after $(PIECES_AFTER) $(if $(PIECES_SKIP),--skip $(PIECES_SKIP))
+
+wire-pieces-fault:
+	mkdir -p $(PIECES_FAULT)
+	$(PYTHON) tests/wire_pieces/cut_wire.py --def $(PIECES_AFTER) --net $(PIECES_NET) --out $(PIECES_FAULT)/cut.def
+	$(PIECES_CHECK) --before $(PIECES_AFTER) --after $(PIECES_FAULT)/cut.def > $(PIECES_FAULT)/flagged.txt
+	if [ "$$(cut -d ' ' -f 1 $(PIECES_FAULT)/flagged.txt)" != "$(PIECES_NET)" ]; then \
+		echo "wire_pieces did not flag exactly $(PIECES_NET) with a wire cut"; exit 1; \
+	fi
+	cat $(PIECES_FAULT)/flagged.txt
 
 # The edge cells of the SRAM pins and output ports on a placed or later database,
 # which must have its SDC beside it. It fails on release-2's placed database.

@@ -486,6 +486,38 @@ both, and an unchanged net in more pieces than before loses its wire and is rout
 again with its non-default rule. Each round also repairs antennas, five rounds at
 most.
 
+The script joins a net's wire shapes by layer and via, and also through the metal
+of the pins that the net connects. Each cell and macro pin gives the rectangles of
+its LEF ports, placed and turned with its instance, and each block pin its own
+shapes. Two pieces that land on the same pin count as one, as they do in LVS. The
+LEF files are those of ``SC_LEF`` and ``ADDITIONAL_LEFS`` in the flow's
+environment, or those given with ``--lef``. Without the pin metal, release-10's ECO
+flagged two nets that sign-off's LVS found connected in its last four checks, and
+each of those checks cost another router run of about 190 s. Release-4's DEFs were
+written from its ``5_2_drt.odb`` and ``5_2_eco.odb``, and the nets whose pins or
+cells its ECO changed were skipped.
+
+==========  ===========  =======  ====================  ======================
+DEFs        nets read    skipped  flagged, wire only    flagged, with pins
+==========  ===========  =======  ====================  ======================
+release-10  83,804       226      2                     0
+release-4   84,056       51       4                     3
+==========  ===========  =======  ====================  ======================
+
+On release-10 the wire of ``clknet_3_6__leaf_u_ringing_detector/u_fft32/store_clk``
+is in three pieces, which meet on the li1 of the ``X`` pin of its ``clkbuf_16`` and
+of the ``A`` pin of ``clkload197``. The two pieces of ``net16116`` meet on the diode
+``ANTENNA_3847``. On release-4 ``net2330`` (2 pieces) meets on the ``Q`` pin of
+``u_snapshot_store/u_snapshot2/read0_q$_DFF_P_``. The three trunk nets stay
+flagged (``clk_core_root`` 2, ``clk_core_spine_east`` 2, ``clk_core_gate_root_18``
+3), the same three that sign-off's LVS found open.
+
+``make wire-pieces`` runs the script on the ECO's last pair of DEFs, or on
+``PIECES_BEFORE`` and ``PIECES_AFTER`` with ``PIECES_SKIP``. ``make
+wire-pieces-fault`` cuts the longest straight wire of ``clk_core_root`` out of a
+copy of the routed DEF and fails unless exactly that net is flagged. On release-10
+it took out 121.72 um of met4 and the script printed ``clk_core_root 2``.
+
 Extraction runs in sessions of its own because it rewrites every wire of the
 database in memory, and a detailed router started afterwards in the same session
 stopped with DRT-1010 (non-orthogonal wires) on nets that the ECO had not touched.
