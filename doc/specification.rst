@@ -83,8 +83,8 @@ Within an update:
 
 At ``MAC_COUNT`` = 2 the capture takes at most 288 lane cycles with a frame mark
 every 32 samples (about 705 core cycles), the correlation 4 x 16 passes of about
-229 cycles (about 14,650), and the last FFT with its write-back 1,130, so the
-engine needs about 16,450 cycles of the 17,600-cycle period. At ``MAC_COUNT`` =
+229 cycles (about 14,650), and the last FFT with its write-back 1,139, so the
+engine needs about 16,460 cycles of the 17,600-cycle period. At ``MAC_COUNT`` =
 4 the figures are 4 x 8 passes, about 9,380 cycles of 10,400.
 
 Capture
@@ -213,7 +213,7 @@ butterfly a cycle on a working store of 32 complex words of 18 bits in flops.
 * Load: A[bitrev5(j)] = y[32s + j] for j = 0..31, sign-extended to 18 bits.
   During the loads the detector also sums Q = sum over all 256 samples of
   yi^2 + yq^2 (below 2^31 + 1, held in 32 bits unsigned).
-* Stages s = 0..4, h = 2^s, and in each stage butterflies t = 0..15 in order:
+* Stages s = 0..4, h = 2^s, and in each stage butterflies t = 0..15:
   g = t >> s, p = t mod h, i0 = 2hg + p, i1 = i0 + h, twiddle index
   w = p x 16/h.
 * Twiddles: Wr = floor(16384 cos(2 pi w/32) + 0.5) and
@@ -224,36 +224,121 @@ butterfly a cycle on a working store of 32 complex words of 18 bits in flops.
 * Result: X[k] = A[k] after stage 4.
 
 |X| stays below 32 x 2048 x sqrt(2) plus the rounding growth of five stages, so
-each part fits 18 bits signed.
+each part fits 18 bits signed. The hardware issues the butterflies of stages 3
+and 4 interleaved (see the schedule below). Every butterfly still reads its two
+words after the butterflies of the previous stage that write them, so X is the
+same as in stage order.
 
-Butterfly pipeline and stall rule
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Working store
+~~~~~~~~~~~~~
+
+Word i of the store is placed in bank p(i), the XOR of its five index bits, at
+row i[4:1] of that bank. The two words of a butterfly differ in exactly one bit
+(bit s in stage s), so they always lie in different banks. Each bank has 16
+words of 36 bits, one read port and one write port, and each word has a plain
+write enable from its bank's row decoder.
+
+* Read. Each bank reads one row a cycle. Operand register A takes the word of
+  bank p(i0) and B the word of the other bank.
+* Write. In stages 0 to 3 output register 0 is written into bank p(i0) and
+  output register 1 into the other bank. A load writes word bitrev5(j) into
+  bank p(j) through output register 0.
+* The swap select is p(i0) of each butterfly, carried down the pipeline with
+  its indices. It alternates within a stage (in stage 0 butterfly 0 has A in
+  bank 0 and butterfly 1 has A in bank 1), so it is never derived from the
+  stage.
+
+Two reads or two writes in one bank in one cycle cannot occur, because i0 and
+i1 lie in different banks and a load write never shares a cycle with a
+butterfly write.
+
+Butterfly pipeline and schedule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 =====  ===========================================================
 cycle  step
 =====  ===========================================================
 0      read A[i0] and A[i1] into operand registers
 1      twiddle products, registered
-2      sum and difference, registered (the FFT output register in stage 4)
+2      sum and difference, registered (the FFT output registers in stage 4)
 3      write back into the working store
 =====  ===========================================================
 
-Stage s + 1 must not read a word before stage s has written it. The detector
-issues no butterfly of stage s + 1 until every butterfly of stage s has been
-written back, which costs three stall cycles at each stage boundary; an
-assertion in ``fft32`` checks the rule. The loads and the butterflies share the
-write port of the store, so the first butterfly also waits four cycles for the
-last load. A segment takes 32 loads, 80 butterflies and 16 stall cycles, 128
-cycles, so a band takes 1,024 cycles, and 1,130 from start to the end of the
-spectrum write-back.
+No butterfly may read a word while a write of that word is pending in the
+pipeline. A word written by a butterfly issued in cycle c can be read from
+cycle c + 4, and a word loaded by an SRAM read in cycle c can be read from
+cycle c + 5. The schedule meets this rule in two ways:
+
+* The first butterfly of stages 0, 1 and 2 and the first slot of the
+  interleave wait until no write into the store is pending. This costs four
+  stall cycles after the last load and three after each of stages 0, 1 and 2.
+* Within the interleave the slot order keeps every stage-4 read at least four
+  cycles after the stage-3 writes that it needs. Stage-4 butterfly t reads
+  words t and t + 16, which stage-3 butterflies (p, 0) and (p, 1) write, with
+  p = t mod 8.
+
+Stage-3 butterfly (p, g) has i0 = 16g + p, i1 = i0 + 8 and twiddle 2p.
+Stage-4 butterfly t has i0 = t, i1 = t + 16 and twiddle t, and it is not
+written back. The interleave has 36 slots:
+
+====================  ==========================================================
+slots                 butterfly
+====================  ==========================================================
+0 to 3                stage 3 (0, 0), (0, 1), (1, 0), (1, 1)
+4 to 26, even         stage 3 (2, 0), (2, 1), ... (7, 1) in that order
+5 to 27, odd          stage 4 t = 0, 8, 1, 9, 2, 10, 3, 11, 4, 12, 5, 13
+28, 30, 32, 34        none (gap)
+29, 31, 33, 35        stage 4 t = 6, 14, 7, 15
+====================  ==========================================================
+
+No two stage-4 butterflies issue in adjacent cycles, so their bins can share
+one pair of squarers (see the bin sums below). Counted from the first load of
+a segment:
+
+=========  ========================================================
+cycles     step
+=========  ========================================================
+0 to 31    loads, written into the store in cycles 4 to 35
+36 to 92   stages 0 to 2, with three stall cycles after each
+93 to 128  interleave of stages 3 and 4 (slots 0 to 35)
+101        first bins (0 and 16) in the FFT output registers
+129        first load of the next segment
+131        last bins (15 and 31) in the FFT output registers
+132        bin 31 squared from the hold register
+133        first sample of the next segment squared for Q
+=========  ========================================================
+
+A segment takes 32 loads, 80 butterflies, 13 stall cycles and 4 gaps, 129
+cycles in all. A band takes 1,032 cycles, and 1,139 from start to the end of
+the spectrum write-back. An assertion in ``fft32`` checks the read rule on
+every word. Four more check that the two words of every butterfly lie in
+different banks, that every write goes into the bank of its word with no bank
+written twice, that no two stage-4 butterflies issue in adjacent cycles, and
+that stage 4 is never written back.
 
 Bin sums and alarm
 ~~~~~~~~~~~~~~~~~~
 
 The power of each bin, |X[k]|^2 = Xr^2 + Xi^2 (36 bits), is added into the bin
 sum S[k] (37 bits, cleared at the band's first segment) as it leaves the last
-stage, two bins a cycle. After segment 7, S[k] is the eight-segment sum, below
-2^37.
+stage. After segment 7, S[k] is the eight-segment sum, below 2^37.
+
+One pair of 18-bit squarers serves every bin. Bin i0 of a stage-4 butterfly is
+squared from FFT output register 0. Bin i1 waits one cycle in a hold register
+(36 bits with its first and last flags) and is squared in the next cycle. A
+loaded sample is squared from output register 0 as well, for Q. The bins of a
+segment thus reach the squarers one a cycle for 32 cycles, the n-th of them
+(n = 0..31) being bin k = {n[0], n[1], n[4:2]}, that is 0, 16, 8, 24, 1, 17,
+9, 25 and so on.
+
+The bin sums are held in four sub-rings of eight 37-bit registers, sub-ring r
+holding bins 8r to 8r + 7. In the arrival order each sub-ring receives its own
+bins in ascending order. It turns one place per bin, so its head always holds
+the sum of the bin that is due. One three-input adder adds the two squares to
+the head of sub-ring k[4:3] (or to zero in segment 0) and writes the sum into
+that sub-ring's tail. The 1,184 flops can't be narrowed, because the alarm
+compare needs S[k] exact, S[0] reaches 2^36 for a constant input of
+-2048 - 2048j, and the spectrum SRAM has no spare words.
 
 By Parseval the mean of S over the 32 bins is Q. Bin k of the last segment
 raises the alarm when
@@ -261,24 +346,33 @@ raises the alarm when
     S[k] x 16 > ALARM_RATIO x Q
 
 (``ALARM_RATIO`` has 4 fraction bits; the reset value 0x80 is a ratio of 8). Q
-is complete before the first bin of segment 7 leaves the FFT. The alarm acts in
-every evaluation, primed or not. Its pipeline:
+is complete before the first bin of segment 7 leaves the FFT. The threshold
+register takes ``ALARM_RATIO`` x Q in every cycle, so a compare uses the
+register value of the cycle before it. The alarm acts in every evaluation,
+primed or not. The sum written in the previous cycle, at the tail of its
+sub-ring, is compared with the threshold, and the result is registered as the
+alarm. Counted from the cycle in which the bin of segment 7 is in its FFT
+output register:
 
-=====  ==============================================================
-cycle  register
-=====  ==============================================================
-0      FFT output register of the last segment (X of both bins)
-1      squares Xr^2 and Xi^2
-2      S[k] = |X[k]|^2 + the bin's seven-segment sum
-3      compare result
-4      alarm register
-5      attenuation register, which drives ``gain_atten``
-=====  ==============================================================
+=====  =================================  =================================
+cycle  bin i0                             bin i1
+=====  =================================  =================================
+0      FFT output register 0              FFT output register 1
+1      squares Xr^2 and Xi^2              hold register
+2      S[k] in its sub-ring               squares Xr^2 and Xi^2
+3      alarm register                     S[k] in its sub-ring
+4      attenuation register, which        alarm register
+       drives ``gain_atten``
+5      -                                  attenuation register
+=====  =================================  =================================
 
-Five cycles against the limit of six. Two assertions check the path: one in
-``power_spectrum`` that the alarm register rises four cycles after a bin of the
-last segment that exceeds the threshold, and one in ``gain_controller`` that the
-attenuation register reflects the alarm one cycle later.
+The latency is at most five cycles against the limit of six. Three assertions
+check the path. In ``power_spectrum`` the alarm register must equal, three
+cycles after a bin i0 of segment 7 in output register 0 and four cycles after
+a bin i1 in output register 1, the compare of that bin's Xr^2 + Xi^2 plus its
+sub-ring head against the threshold, and the squarers must never take a held
+bin in the same cycle as another bin or a sample. In ``gain_controller`` the
+attenuation register must reflect the alarm one cycle later.
 
 Spectrum write-back
 ~~~~~~~~~~~~~~~~~~~
@@ -291,6 +385,81 @@ After segment 7, for k = 0..31:
 
 last[k] goes to spectrum word 64b + k and avg[k] to word 64b + 32 + k. A
 constant input of -2048 - 2048j in every sample reaches the saturation.
+
+The write-back starts in the cycle after S[31] is in its sub-ring. It reads the
+sub-rings in the order 0 to 3, each one turning one place per written bin, so
+the bins are written in ascending order with three port cycles each.
+
+Cycle budget
+~~~~~~~~~~~~
+
+At ``MAC_COUNT`` = 2 the detector of band b runs while the correlator works on
+band b + 1, about 16 x 229 = 3,660 cycles, so bands 0 to 2 finish with about
+2,500 cycles to spare. Only band 3 adds to the engine time. The testbench reads
+the band registers 2,000 cycles after a margin back-off and 400 cycles after an
+alarm back-off. The margin back-off comes about 70 cycles after the detector
+starts, so the evaluation must end within about 2,070 cycles of the start,
+against 1,139. The earliest alarm of segment 7 is registered 131 cycles before
+the end of the write-back. At ``MAC_COUNT`` = 8 the detectors run back to back
+and end at about 6,200 cycles of the 6,800-cycle period.
+
+Size
+~~~~
+
+A Yosys synthesis of the two modules alone (assertions left out, generic
+synthesis, then ABC onto the sky130hd ss library) gives the counts below. The
+first column is the structure with a single 32-word store with two write paths
+per word and two pairs of squarers.
+
+==================  ================  ================
+module              one store, four   two banks, two
+                    squarers (cells)  squarers (cells)
+==================  ================  ================
+``fft32``           11,002            8,572
+``power_spectrum``  9,378             6,877
+total               20,380            15,449
+==================  ================  ================
+
+Most of what remains is the four twiddle multipliers (about 4,300 cells), the
+two squarers (about 2,100), the threshold multiplier (about 1,500) and the
+2,336 flops of the store and the sub-rings.
+
+The following were considered and left out:
+
+* The threshold ALARM_RATIO x Q could be formed once per band by an 8-step
+  shift-add, which would save about 1,200 cells. ``ALARM_RATIO`` would then be
+  read once per band, and a write during segment 7 would act differently from
+  the rule above.
+* The twiddle product could use three multipliers instead of four, with
+  k1 = Wr(Br + Bi), k2 = Br(Wi - Wr), k3 = Bi(Wr + Wi), Tr from k1 - k3 and Ti
+  from k1 + k2. This is exact, and Wi - Wr and Wr + Wi (-23,170 to 16,384) can
+  come from the ROM. It would save about 700 cells. The twiddle product is the
+  worst ``clk_core`` path at sign-off (+0.52 ns at ss in release-10), and its
+  multipliers would grow by one bit and gain an adder in front.
+* The gain controller (2,907 cells) holds the averaged tap powers (8 x 31 flops
+  with reset), the 68-bit energy copy, the 63-step shift-add product of
+  ``MARGIN`` x PXavg x PYavg and the 68-bit compare, about 560 flops in all.
+  Its size is in line with that content.
+
+Corner cases
+~~~~~~~~~~~~
+
+* Stage 0, butterflies 0 and 1. Operand A comes from bank 0, then from bank 1.
+  A swap driven by the stage fails here.
+* Stage 1, butterfly 0 (words 0 and 2). A bank taken from one index bit instead
+  of the parity puts both words into one bank.
+* Stage-0 butterfly 15 reads word 31, which the last load writes in cycle 35.
+* Slot 5, stage-4 butterfly 0, reads words 0 and 16, written by slots 0 and 1.
+  One slot earlier it would read a stale word 16.
+* Slots 28 to 35. Without the gaps, stage-4 butterflies 6 and 14 issue in
+  adjacent cycles and two bins reach the squarers in one cycle.
+* Bin 31 of a segment is squared in cycle 132 and the first sample of the next
+  segment in cycle 133. Loads one cycle earlier would collide with it.
+* Bin 16 of segment 0 passes the hold register, which must carry the first
+  flag, or it adds the previous band's sum.
+* The write-back must start after S[31] is in its sub-ring.
+* A full-scale input (-2048 - 2048j in every sample) gives S[0] = 2^36, which
+  needs all 37 bits, and the last word saturates.
 
 Gain controller
 ---------------

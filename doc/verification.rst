@@ -366,19 +366,28 @@ the start, against the reset period of 17,600.
 Assertions
 ----------
 
-The RTL holds fifteen concurrent assertions. Each is disabled while the reset
+The RTL holds twenty concurrent assertions. Each is disabled while the reset
 of its own clock domain is asserted, which is ``rst_n`` through its synchronizer
 for the core and the lanes and ``presetn`` for the ``pclk`` side of the APB
-bridge. Every bench run passes with them enabled (crossing-assertions run).
+bridge. Every bench run passes with them enabled (crossing-assertions and
+two-bank detector runs).
 
 ======================  ===============================================================
 module                  rule
 ======================  ===============================================================
 ``fft32``               no butterfly reads a word whose load or write-back is still in
-                        the pipeline (the stall rule)
-``power_spectrum``      the alarm register is set exactly four cycles after its bin
-                        leaves the FFT output register, from the bin sum and threshold
-                        of that bin
+                        the pipeline (the read rule of the schedule)
+``fft32``               the two words of every issued butterfly lie in different banks
+``fft32``               every write goes into the bank of its word, so no bank takes two
+                        words in one cycle
+``fft32``               no two stage-4 butterflies issue in adjacent cycles
+``fft32``               no stage-4 butterfly is written back into the store
+``power_spectrum``      the alarm register equals, three cycles after a bin i0 of segment
+                        7 is in FFT output register 0 and four cycles after a bin i1 is in
+                        output register 1, the compare of that bin's power plus its
+                        sub-ring head against the threshold
+``power_spectrum``      the squarers never take a held bin in the same cycle as another
+                        bin or a loaded sample
 ``gain_controller``     an alarm raises the band's attenuation in the next cycle,
                         unless it is at 63, the band has already stepped or an
                         ``ATTEN`` write wins
@@ -403,9 +412,32 @@ module                  rule
                         while the acknowledge is raised
 ======================  ===============================================================
 
-The five-cycle path from a bin to ``gain_atten`` is covered by the
+The path of at most five cycles from a bin to ``gain_atten`` is covered by the
 ``power_spectrum`` and ``gain_controller`` assertions together. There is no
 assertion in ``feedback_controller`` itself.
+
+The four assertions of ``fft32`` on the banks and on stage 4, and the two of
+``power_spectrum``, were each seen to fail in the ``workload`` run on a faulty
+scratch copy of the RTL (two-bank detector run):
+
+===============================  ===============================================
+assertion                        fault
+===============================  ===============================================
+words in different banks         i1 of stage 1 formed as i0 OR 3 instead of
+                                 i0 + 2 (words 0 and 3 in butterfly 0)
+write into the bank of its word  the index of output register 1 with bit 1
+                                 inverted, so both words of a write-back lie in
+                                 one bank
+stage 4 not in adjacent cycles   the four gaps of the interleave closed
+                                 (butterflies 6, 14, 7 and 15 in slots 28 to 31)
+stage 4 not written back         the write flag of the operand register set for
+                                 stage 4 as well
+alarm after its bin              the compare reads the tail of the wrong sub-ring
+                                 (select bit 0 inverted)
+squarers take one value          the load pipeline one cycle shorter, so the
+                                 first sample of a segment meets the held bin 31
+                                 of the segment before
+===============================  ===============================================
 
 The six on the crossings back the bounds of *Feedback controller: constraints*
 (section Crossings). Each was seen to fail on a faulty scratch copy of the RTL.
@@ -434,11 +466,13 @@ Sign-off checks of the function
      - passed, 19 of 19 items, 11 runs (release-10)
    * - coverage
      - 90% of lines and branches over all runs
-     - passed, 3 of 3 items, 99.9% of lines (888 of 889) and 99.5% of branches
-       (362 of 364) (release-10)
+     - passed, 3 of 3 items, 99.9% of lines (921 of 922) and 99.5% of branches
+       (392 of 394) (two-bank detector run); release-10: 888 of 889 and 362 of
+       364
    * - mutants
      - 26 of 30 mutants caught, and 14 of 20 in control logic
-     - passed, 29 of 30 and 16 of 20 (release-10)
+     - passed, 29 of 30 and 15 of 20 (two-bank detector run); release-10: 29
+       of 30 and 16 of 20
    * - gatesim
      - every run on the synthesized and on the final netlist, from random and
        all-ones starts
@@ -492,8 +526,16 @@ check-floorplan-fault``, ``make clock-reports-fault``).
 Known gaps and weaknesses
 -------------------------
 
-Mutant survivors after the better tests (release-10: 29 of 30 caught overall, 16
-of 20 in control logic). None of the five left can be seen at the ports:
+Mutant survivors of the two-bank detector run (29 of 30 caught overall, 15 of
+20 in control logic, against 16 of 20 in release-10). None of the six can be
+seen at the ports:
+
+* ``fft32``: the write flag of the operand register stuck on for stage 4
+  (``!fourth`` stuck at 0), so the stage-4 butterflies are written back into
+  the store. Every word is loaded again before it is read, so only the power
+  changes. The assertion that stage 4 is not written back fails on it in a
+  bench run, but the mutant runs simulate a netlist without assertions. This
+  survivor is the one by which the control score fell.
 
 * the test pin of the FFT store clock gate: every store flop has its own
   write enable, so a clock that always runs changes only power,
@@ -577,7 +619,8 @@ Where the specification left freedom, the bench takes these readings:
 Runs behind the figures
 -----------------------
 
-All on 2026-12-24, except the crossing-assertions run on 2026-12-25.
+All on 2026-12-24, except the crossing-assertions run on 2026-12-25 and the
+two-bank detector run on 2026-12-26.
 
 =========================  ==================================================================================
 run                        command and source
@@ -595,4 +638,8 @@ mutants and coverage       ``signoff run --only mutants,coverage`` after commit 
 crossing-assertions        ``signoff run --only lock,design,bench,coverage,mutants -j 2``, ``make synth``
                            and single bench tests on faulty scratch copies, on commit 23a5182 with the
                            crossing assertions added (run record crossing-assertions)
+two-bank detector          ``signoff run signoff/feedback_controller.toml --only
+                           lock,design,bench,coverage,mutants``, the four-state run on the RTL, and
+                           single ``workload`` runs on faulty scratch copies, on the RTL with the
+                           two-bank store and one squarer pair
 =========================  ==================================================================================

@@ -20,13 +20,20 @@ module fft32
   output logic signed [FFT_W-1:0] out_imag1
 );
 
-  localparam int LAST_STAGE = 4;
   localparam int PRODUCT_W = FFT_W + TWIDDLE_W;
   localparam int TWIDDLE_SHIFT = 14;
   localparam logic signed [PRODUCT_W:0] ROUND = 8192;
+  localparam int WORD_W = 2 * FFT_W;
+  localparam int ROWS = BINS / 2;
+  localparam logic [1:0] INTERLEAVE = 2'd3;     // stages 3 and 4
+  localparam logic [5:0] LAST_STEP = 6'd35;
 
   function automatic logic [4:0] bit_reverse(input logic [4:0] index);
     return {index[0], index[1], index[2], index[3], index[4]};
+  endfunction
+
+  function automatic logic bank_of(input logic [4:0] index);
+    return ^index;
   endfunction
 
   // SEGMENT SEQUENCE
@@ -34,16 +41,23 @@ module fft32
   logic [4:0] load_index;
   logic [2:0] segment;
   logic       transform;
-  logic [2:0] stage;
-  logic [3:0] butterfly;
+  logic [1:0] stage;
+  logic [5:0] step;
   logic       store_busy;
+  logic       advance;
+  logic       stage_end;
+  logic       fourth;       // step issues a stage-4 butterfly
+  logic       gap;
   logic       issue;
-  logic       last_butterfly;
 
-  // Stall rule: the first butterfly of a stage waits until every write into the
-  // store is done, of the loads before stage 0 and of the previous stage after.
-  assign issue = transform && !(butterfly == 4'd0 && store_busy);
-  assign last_butterfly = stage == 3'(LAST_STAGE) && butterfly == 4'd15;
+  // The first step of stages 0, 1, 2 and of the interleave waits until every
+  // write into the store is done. Inside the interleave the slot order keeps
+  // each stage-4 read at least four cycles after the stage-3 writes it needs.
+  assign advance = transform && !(step == 6'd0 && store_busy);
+  assign stage_end = step == ((stage == INTERLEAVE) ? LAST_STEP : 6'd15);
+  assign fourth = stage == INTERLEAVE && step[0] && step >= 6'd5;
+  assign gap = stage == INTERLEAVE && !step[0] && step >= 6'd28;
+  assign issue = advance && !gap;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
@@ -52,7 +66,7 @@ module fft32
       segment <= '0;
       transform <= 1'b0;
       stage <= '0;
-      butterfly <= '0;
+      step <= '0;
     end else if (start) begin
       loading <= 1'b1;
       segment <= '0;
@@ -62,11 +76,11 @@ module fft32
         loading <= 1'b0;
         transform <= 1'b1;
       end
-    end else if (issue) begin
-      butterfly <= butterfly + 4'd1;
-      if (butterfly == 4'd15)
-        stage <= (stage == 3'(LAST_STAGE)) ? 3'd0 : stage + 3'd1;
-      if (last_butterfly) begin
+    end else if (advance) begin
+      step <= stage_end ? 6'd0 : step + 6'd1;
+      if (stage_end)
+        stage <= stage + 2'd1;
+      if (stage_end && stage == INTERLEAVE) begin
         transform <= 1'b0;
         if (segment != 3'(SEGMENTS - 1)) begin
           segment <= segment + 3'd1;
@@ -106,36 +120,52 @@ module fft32
   end
 
   // BUTTERFLY ADDRESSES
+  // Interleave slots: stage 3 in 0 to 3 and in the even slots up to 26, stage 4
+  // in the odd slots from 5, gaps in the even slots from 28. Stage-3 butterfly
+  // {p, g} has i0 = 16g + p, and stage-4 count m issues t = {m[0], m[3:1]}, so
+  // t runs 0, 8, 1, 9, ... 7, 15.
+  logic [3:0] third;
+  logic [3:0] fourth_count;
   logic [4:0] issue_index0;
   logic [4:0] issue_index1;
+  logic [4:0] distance;
   logic [3:0] twiddle_index;
+
+  assign third = (step < 6'd4) ? step[3:0] : 4'(step[5:1] + 5'd2);
+  assign fourth_count = 4'(step[5:1] - 5'd2);
 
   always_comb begin
     case (stage)
-      3'd0: begin
-        issue_index0 = {butterfly, 1'b0};
+      2'd0: begin
+        issue_index0 = {step[3:0], 1'b0};
+        distance = 5'd1;
         twiddle_index = 4'd0;
       end
-      3'd1: begin
-        issue_index0 = {butterfly[3:1], 1'b0, butterfly[0]};
-        twiddle_index = {butterfly[0], 3'd0};
+      2'd1: begin
+        issue_index0 = {step[3:1], 1'b0, step[0]};
+        distance = 5'd2;
+        twiddle_index = {step[0], 3'd0};
       end
-      3'd2: begin
-        issue_index0 = {butterfly[3:2], 1'b0, butterfly[1:0]};
-        twiddle_index = {butterfly[1:0], 2'd0};
-      end
-      3'd3: begin
-        issue_index0 = {butterfly[3], 1'b0, butterfly[2:0]};
-        twiddle_index = {butterfly[2:0], 1'b0};
+      2'd2: begin
+        issue_index0 = {step[3:2], 1'b0, step[1:0]};
+        distance = 5'd4;
+        twiddle_index = {step[1:0], 2'd0};
       end
       default: begin
-        issue_index0 = {1'b0, butterfly};
-        twiddle_index = butterfly;
+        if (fourth) begin
+          issue_index0 = {1'b0, fourth_count[0], fourth_count[3:1]};
+          distance = 5'd16;
+          twiddle_index = {fourth_count[0], fourth_count[3:1]};
+        end else begin
+          issue_index0 = {third[0], 1'b0, third[3:1]};
+          distance = 5'd8;
+          twiddle_index = {third[3:1], 1'b0};
+        end
       end
     endcase
   end
 
-  assign issue_index1 = issue_index0 | (5'd1 << stage);
+  assign issue_index1 = issue_index0 | distance;
 
   // TWIDDLE ROM
   // {Wr, Wi} with Wr = floor(16384 cos(2 pi w / 32) + 0.5) and
@@ -164,13 +194,23 @@ module fft32
   end
 
   // WORKING STORE
-  logic                    store_clk;
-  logic                    write0;
-  logic                    write1;
-  logic [4:0]              out_index0;
-  logic [4:0]              out_index1;
-  logic signed [FFT_W-1:0] store_real [BINS];
-  logic signed [FFT_W-1:0] store_imag [BINS];
+  // Word i lies in bank bank_of(i) at row i[4:1]. The words of a butterfly
+  // differ in one bit, so they lie in different banks. Output register 0 goes
+  // to the bank of its word and register 1 to the other.
+  logic                         store_clk;
+  logic                         write0;
+  logic                         write1;
+  logic                         out_swap;       // bank of out_index0
+  logic [4:0]                   out_index0;
+  logic [4:0]                   out_index1;
+  logic [1:0]                   bank_write;
+  logic [1:0][3:0]              bank_row;
+  logic [1:0][WORD_W-1:0]       bank_word;
+  logic [WORD_W-1:0]            bank0 [ROWS];
+  logic [WORD_W-1:0]            bank1 [ROWS];
+  logic                         issue_swap;
+  logic [1:0][3:0]              read_row;
+  logic [1:0][WORD_W-1:0]       read_data;
 
   // write1 never comes without write0.
   clock_gate u_store_gate (
@@ -180,23 +220,34 @@ module fft32
     .gated_clk   (store_clk)
   );
 
+  assign bank_write[0] = out_swap ? write1 : write0;
+  assign bank_write[1] = out_swap ? write0 : write1;
+  assign bank_row[0] = out_swap ? out_index1[4:1] : out_index0[4:1];
+  assign bank_row[1] = out_swap ? out_index0[4:1] : out_index1[4:1];
+  assign bank_word[0] = out_swap ? {out_real1, out_imag1} : {out_real0, out_imag0};
+  assign bank_word[1] = out_swap ? {out_real0, out_imag0} : {out_real1, out_imag1};
+
   always_ff @(posedge store_clk) begin
-    for (int word = 0; word < BINS; word++) begin
-      if (write1 && out_index1 == 5'(word)) begin
-        store_real[word] <= out_real1;
-        store_imag[word] <= out_imag1;
-      end else if (write0 && out_index0 == 5'(word)) begin
-        store_real[word] <= out_real0;
-        store_imag[word] <= out_imag0;
-      end
+    for (int row = 0; row < ROWS; row++) begin
+      if (bank_write[0] && bank_row[0] == 4'(row))
+        bank0[row] <= bank_word[0];
+      if (bank_write[1] && bank_row[1] == 4'(row))
+        bank1[row] <= bank_word[1];
     end
   end
+
+  assign issue_swap = bank_of(issue_index0);
+  assign read_row[0] = issue_swap ? issue_index1[4:1] : issue_index0[4:1];
+  assign read_row[1] = issue_swap ? issue_index0[4:1] : issue_index1[4:1];
+  assign read_data[0] = bank0[read_row[0]];
+  assign read_data[1] = bank1[read_row[1]];
 
   // CYCLE 0: OPERANDS
   logic                        operand_write;
   logic                        operand_pair;
   logic                        operand_first;
   logic                        operand_last;
+  logic                        operand_swap;
   logic [4:0]                  operand_index0;
   logic [4:0]                  operand_index1;
   logic signed [FFT_W-1:0]     a_real;
@@ -213,22 +264,21 @@ module fft32
       operand_first <= 1'b0;
       operand_last <= 1'b0;
     end else begin
-      // The last stage is not written back. Its bins leave through the output
-      // register, and the next segment's loads take the store after its last read.
-      operand_write <= issue && stage != 3'(LAST_STAGE);
-      operand_pair <= issue && stage == 3'(LAST_STAGE);
+      // Stage 4 is not written back. Its bins leave through the output
+      // registers, and the next segment's loads take the store after its last read.
+      operand_write <= issue && !fourth;
+      operand_pair <= issue && fourth;
       operand_first <= segment == 3'd0;
       operand_last <= segment == 3'(SEGMENTS - 1);
     end
   end
 
   always_ff @(posedge clk_core) begin
+    operand_swap <= issue_swap;
     operand_index0 <= issue_index0;
     operand_index1 <= issue_index1;
-    a_real <= store_real[issue_index0];
-    a_imag <= store_imag[issue_index0];
-    b_real <= store_real[issue_index1];
-    b_imag <= store_imag[issue_index1];
+    {a_real, a_imag} <= read_data[issue_swap];
+    {b_real, b_imag} <= read_data[!issue_swap];
     w_real <= rom_word[TWIDDLE_W +: TWIDDLE_W];
     w_imag <= rom_word[0 +: TWIDDLE_W];
   end
@@ -238,6 +288,7 @@ module fft32
   logic                        product_pair;
   logic                        product_first;
   logic                        product_last;
+  logic                        product_swap;
   logic [4:0]                  product_index0;
   logic [4:0]                  product_index1;
   logic signed [FFT_W-1:0]     a_real_delayed;
@@ -262,6 +313,7 @@ module fft32
   end
 
   always_ff @(posedge clk_core) begin
+    product_swap <= operand_swap;
     product_index0 <= operand_index0;
     product_index1 <= operand_index1;
     a_real_delayed <= a_real;
@@ -305,10 +357,12 @@ module fft32
   // Loads pass through output register 0, so the store has a single write path.
   always_ff @(posedge clk_core) begin
     if (load_arrive) begin
+      out_swap <= bank_of(load_arrive_index);
       out_index0 <= bit_reverse(load_arrive_index);
       out_real0 <= {{(FFT_W - SAMPLE_W){read_word[23]}}, read_word[23:12]};
       out_imag0 <= {{(FFT_W - SAMPLE_W){read_word[11]}}, read_word[11:0]};
     end else begin
+      out_swap <= product_swap;
       out_index0 <= product_index0;
       out_real0 <= a_real_delayed + t_real;
       out_imag0 <= a_imag_delayed + t_imag;
@@ -341,6 +395,24 @@ module fft32
                 hits(write0, out_index0, issue_index0, issue_index1) ||
                 hits(write1, out_index1, issue_index0, issue_index1))))
     else $error("fft32: butterfly reads a word whose write is still in the pipeline");
+
+  assert property (@(posedge clk_core) disable iff (!rst_n)
+    !(issue && bank_of(issue_index0) == bank_of(issue_index1)))
+    else $error("fft32: both words of a butterfly lie in one bank");
+
+  assert property (@(posedge clk_core) disable iff (!rst_n)
+    !(write0 && (out_swap != bank_of(out_index0) || (write1 && bank_of(out_index1) == out_swap))))
+    else $error("fft32: a bank takes two words or a word of the other bank");
+
+  assert property (@(posedge clk_core) disable iff (!rst_n)
+    !(issue && fourth && operand_pair))
+    else $error("fft32: stage-4 butterflies in adjacent cycles");
+
+  // Stage-4 words are reloaded before any read, so a write-back would show at
+  // no output.
+  assert property (@(posedge clk_core) disable iff (!rst_n)
+    !(write1 && out_pair))
+    else $error("fft32: a stage-4 butterfly is written back");
   // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -28,6 +28,8 @@ module power_spectrum
 );
 
   localparam int HALF = BINS / 2;
+  localparam int RINGS = 4;
+  localparam int RING_LENGTH = BINS / RINGS;
   localparam int SQUARE_W = 2 * FFT_W - 1;
   localparam int THRESHOLD_W = 8 + MEAN_W;
   localparam int COMPARE_W = BIN_SUM_W + 4;
@@ -38,38 +40,74 @@ module power_spectrum
     return product;
   endfunction
 
-  // CYCLE 1: SQUARES
-  logic                squared_pair;
-  logic                squared_sample;
-  logic                squared_first;
-  logic                squared_last;
-  logic                squared_final;
-  logic [SQUARE_W-1:0] square_real0;
-  logic [SQUARE_W-1:0] square_imag0;
-  logic [SQUARE_W-1:0] square_real1;
-  logic [SQUARE_W-1:0] square_imag1;
+  // CYCLE 1: HOLD REGISTER
+  // Bin i1 of a pair waits here for one cycle, so that one squarer pair takes
+  // one bin a cycle. The FFT never issues stage-4 butterflies in adjacent cycles.
+  logic                    held;
+  logic                    held_first;
+  logic                    held_last;
+  logic                    held_upper;      // bin in 24..31
+  logic                    held_final;      // bin 31 of segment 7
+  logic signed [FFT_W-1:0] held_real;
+  logic signed [FFT_W-1:0] held_imag;
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
-      squared_pair <= 1'b0;
-      squared_sample <= 1'b0;
-      squared_first <= 1'b0;
-      squared_last <= 1'b0;
-      squared_final <= 1'b0;
+      held <= 1'b0;
+      held_first <= 1'b0;
+      held_last <= 1'b0;
+      held_upper <= 1'b0;
+      held_final <= 1'b0;
     end else begin
-      squared_pair <= out_pair;
-      squared_sample <= out_sample;
-      squared_first <= out_first;
-      squared_last <= out_last;
-      squared_final <= out_pair && out_last && out_bin == 4'(HALF - 1);
+      held <= out_pair;
+      held_first <= out_first;
+      held_last <= out_last;
+      held_upper <= out_bin[3];
+      held_final <= out_pair && out_last && out_bin == 4'(HALF - 1);
     end
   end
 
   always_ff @(posedge clk_core) begin
-    square_real0 <= square(out_real0);
-    square_imag0 <= square(out_imag0);
-    square_real1 <= square(out_real1);
-    square_imag1 <= square(out_imag1);
+    held_real <= out_real1;
+    held_imag <= out_imag1;
+  end
+
+  // SQUARES
+  logic                    squared_bin;
+  logic                    squared_sample;
+  logic                    squared_first;
+  logic                    squared_last;
+  logic                    squared_final;
+  logic [1:0]              squared_ring;
+  logic signed [FFT_W-1:0] magnitude_real;
+  logic signed [FFT_W-1:0] magnitude_imag;
+  logic [SQUARE_W-1:0]     square_real;
+  logic [SQUARE_W-1:0]     square_imag;
+
+  assign magnitude_real = held ? held_real : out_real0;
+  assign magnitude_imag = held ? held_imag : out_imag0;
+
+  always_ff @(posedge clk_core or negedge rst_n) begin
+    if (!rst_n) begin
+      squared_bin <= 1'b0;
+      squared_sample <= 1'b0;
+      squared_first <= 1'b0;
+      squared_last <= 1'b0;
+      squared_final <= 1'b0;
+      squared_ring <= '0;
+    end else begin
+      squared_bin <= out_pair || held;
+      squared_sample <= out_sample;
+      squared_first <= held ? held_first : out_first;
+      squared_last <= held ? held_last : out_last;
+      squared_final <= held_final;
+      squared_ring <= held ? {1'b1, held_upper} : {1'b0, out_bin[3]};
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    square_real <= square(magnitude_real);
+    square_imag <= square(magnitude_imag);
   end
 
   // SNAPSHOT POWER AND THRESHOLD
@@ -82,53 +120,61 @@ module power_spectrum
     if (start)
       snapshot_power <= '0;
     else if (squared_sample)
-      snapshot_power <= snapshot_power + MEAN_W'(square_real0) + MEAN_W'(square_imag0);
+      snapshot_power <= snapshot_power + MEAN_W'(square_real) + MEAN_W'(square_imag);
     threshold <= alarm_ratio * snapshot_power;
   end
 
-  // CYCLE 2: BIN SUMS
-  // Each half of the bins is a ring of 16 registers. Bins k and k + 16 leave the
-  // FFT in order of k, so the rings turn one place per pair and their heads hold
-  // the sums that are due.
-  logic                           writing;
-  logic [5:0]                     write_bin;
-  logic [1:0]                     write_phase;
-  logic                           shift_low;
-  logic                           shift_high;
-  logic [HALF-1:0][BIN_SUM_W-1:0] sum_low;
-  logic [HALF-1:0][BIN_SUM_W-1:0] sum_high;
-  logic [BIN_SUM_W-1:0]           sum_low_next;
-  logic [BIN_SUM_W-1:0]           sum_high_next;
+  // BIN SUMS
+  // Sub-ring r holds bins 8r to 8r + 7. The bins of a segment arrive in the
+  // order 0, 16, 8, 24, 1, 17, ..., so each sub-ring sees its own bins in
+  // ascending order and turns one place per bin, and its head holds the sum
+  // that is due next.
+  logic                             writing;
+  logic [5:0]                       write_bin;
+  logic [1:0]                       write_phase;
+  logic [RINGS-1:0][BIN_SUM_W-1:0]  heads;
+  logic [RINGS-1:0][BIN_SUM_W-1:0]  tails;
+  logic [1:0]                       head_ring;
+  logic [BIN_SUM_W-1:0]             head;
+  logic [BIN_SUM_W-1:0]             sum_next;
 
-  assign sum_low_next = BIN_SUM_W'(square_real0) + BIN_SUM_W'(square_imag0) + (squared_first ? '0 : sum_low[0]);
-  assign sum_high_next = BIN_SUM_W'(square_real1) + BIN_SUM_W'(square_imag1) + (squared_first ? '0 : sum_high[0]);
+  assign head_ring = writing ? write_bin[4:3] : squared_ring;
+  assign head = heads[head_ring];
+  assign sum_next = BIN_SUM_W'(square_real) + BIN_SUM_W'(square_imag) + (squared_first ? '0 : head);
 
-  assign shift_low = squared_pair || (writing && write_phase == 2'd1 && write_bin < 6'(HALF));
-  assign shift_high = squared_pair || (writing && write_phase == 2'd1 && write_bin >= 6'(HALF));
+  for (genvar ring = 0; ring < RINGS; ring++) begin : g_ring
+    logic                                   turn;
+    logic [RING_LENGTH-1:0][BIN_SUM_W-1:0] sums;
 
-  always_ff @(posedge clk_core) begin
-    if (shift_low)
-      sum_low <= {sum_low_next, sum_low[HALF-1:1]};
-    if (shift_high)
-      sum_high <= {sum_high_next, sum_high[HALF-1:1]};
+    assign turn = (squared_bin && squared_ring == 2'(ring))
+                  || (writing && write_phase == 2'd1 && write_bin[5:3] == 3'(ring));
+
+    always_ff @(posedge clk_core) begin
+      if (turn)
+        sums <= {sum_next, sums[RING_LENGTH-1:1]};
+    end
+
+    assign heads[ring] = sums[0];
+    assign tails[ring] = sums[RING_LENGTH-1];
   end
 
-  // CYCLES 3 AND 4: COMPARE AND ALARM
-  logic summed_last;
-  logic exceed_low;
-  logic exceed_high;
+  // COMPARE AND ALARM
+  // The sum just written is the tail of its sub-ring.
+  logic                 summed_last;
+  logic [1:0]           summed_ring;
+  logic [BIN_SUM_W-1:0] tail;
+
+  assign tail = tails[summed_ring];
 
   always_ff @(posedge clk_core or negedge rst_n) begin
     if (!rst_n) begin
       summed_last <= 1'b0;
-      exceed_low <= 1'b0;
-      exceed_high <= 1'b0;
+      summed_ring <= '0;
       alarm <= 1'b0;
     end else begin
-      summed_last <= squared_pair && squared_last;
-      exceed_low <= summed_last && {sum_low[HALF-1], 4'd0} > COMPARE_W'(threshold);
-      exceed_high <= summed_last && {sum_high[HALF-1], 4'd0} > COMPARE_W'(threshold);
-      alarm <= exceed_low || exceed_high;
+      summed_last <= squared_bin && squared_last;
+      summed_ring <= squared_ring;
+      alarm <= summed_last && {tail, 4'd0} > COMPARE_W'(threshold);
     end
   end
 
@@ -140,7 +186,6 @@ module power_spectrum
   // its read. Bins 32 and 33 only write the averages of bins 30 and 31.
   localparam logic [5:0] LAST_BIN = 6'(BINS + 1);
 
-  logic [BIN_SUM_W-1:0] head;
   logic [31:0]          last_word;
   logic [31:0]          average_old;
   logic [31:0]          average_base;
@@ -181,8 +226,6 @@ module power_spectrum
     end
   end
 
-  assign head = (write_bin < 6'(HALF)) ? sum_low[0] : sum_high[0];
-
   // An unprimed band takes last[k] with no term of the old average, which is
   // undefined after reset. In phase 1 the difference is formed for the
   // previous bin, whose last word last_word still holds as it loads this bin's.
@@ -221,14 +264,27 @@ module power_spectrum
     return scaled > COMPARE_W'(limit);
   endfunction
 
-  // The pair sits in the output register at cycle 0, the ring heads feed the
-  // sum in cycle 1 and the threshold the compare in cycle 2.
+  function automatic logic [BIN_SUM_W-1:0] head_of(input logic [RINGS-1:0][BIN_SUM_W-1:0] ring_heads,
+                                                   input logic [1:0] ring);
+    return ring_heads[ring];
+  endfunction
+
+  // Bin i0 is in output register 0 at cycle 0, is squared from there and added
+  // to its sub-ring head in cycle 1, and is compared in cycle 2. Bin i1 takes
+  // one cycle more through the hold register.
   // verilator lint_off SYNCASYNCNET
   assert property (@(posedge clk_core) disable iff (!rst_n)
-    alarm == ($past(out_pair && out_last, 4) &&
-              (bin_exceeds($past(sum_low[0], 3), $past(out_real0, 4), $past(out_imag0, 4), $past(threshold, 2)) ||
-               bin_exceeds($past(sum_high[0], 3), $past(out_real1, 4), $past(out_imag1, 4), $past(threshold, 2)))))
-    else $error("power_spectrum: alarm is not four cycles after its bin");
+    alarm == (($past(out_pair && out_last, 3) &&
+               bin_exceeds(head_of($past(heads, 2), {1'b0, $past(out_bin[3], 3)}),
+                           $past(out_real0, 3), $past(out_imag0, 3), $past(threshold))) ||
+              ($past(out_pair && out_last, 4) &&
+               bin_exceeds(head_of($past(heads, 2), {1'b1, $past(out_bin[3], 4)}),
+                           $past(out_real1, 4), $past(out_imag1, 4), $past(threshold)))))
+    else $error("power_spectrum: alarm is not three cycles after its bin i0 or four after its bin i1");
+
+  assert property (@(posedge clk_core) disable iff (!rst_n)
+    !(held && (out_pair || out_sample)))
+    else $error("power_spectrum: the squarers take a held bin and another value in one cycle");
   // verilator lint_on SYNCASYNCNET
 
 endmodule

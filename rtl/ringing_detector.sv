@@ -19,7 +19,7 @@ module ringing_detector
   output logic [7:0]  spec_addr,
   output logic [31:0] spec_wdata,
   input  logic [31:0] spec_rdata,     // in cycle c + 2 for a read in cycle c
-  output logic        alarm           // alarm register, cycle 4 after the FFT output register
+  output logic        alarm           // alarm register, cycle 3 or 4 after the FFT output register
 );
 
   // FFT
