@@ -192,15 +192,31 @@ clock groups and no full false paths, since they would leave these paths
 unbounded.
 
 A bound named by the launching clock also takes in every input port with a
-delay on that clock. In ``shift``, where ``rst_n`` has an input delay on each
-lane clock, each lane bound also covers the paths from ``rst_n`` to 807 reset
-pins of the core, and the core bound to each lane 18 reset pins of that lane.
-None of these is a crossing, so these bounds reach further than their reason.
-Naming the launching registers instead (``all_registers -clock``) was tried
-in the narrowed-exceptions run and taken back: the flow writes the SDC out
-after synthesis with those registers as a list of cells, the scan swap at
-floorplan replaces the cells, and the floorplan's SDC then carried empty
-``-from`` lists, which stopped the flow (STA-0562). The reach stays open.
+delay on that clock. In ``shift``, ``rst_n`` has an input delay on
+``clk_core`` and on each lane clock, and such a bound would also cover the
+paths from ``rst_n`` to the reset pins of the capturing domain, which are no
+crossing. The bounds of ``shift`` therefore start at the registers of the
+launching domain (``all_registers -clock``). The shift SDC selects this by
+setting ``crossing_from_registers`` before it sources ``common.tcl``, and the
+``rst_n`` paths between domains get bounds of their own (section Resets).
+
+``func`` keeps the bounds named by clock. Its SDC is written out after
+synthesis, where a register list becomes a list of cells, and the scan swap at
+floorplan replaces those cells. The reset ports of ``func`` have no input
+delay, so there the clock names reach only the crossings. The shift SDC is
+never written out by the flow. The clock tree stage's shift hold repair, the
+sign-off and the views read it from source on the scan-swapped database, so
+its register lists always name cells that exist.
+
+Two earlier forms were taken back:
+
+* Bounds named by the launching registers in both modes (the
+  narrowed-exceptions run) left the floorplan's SDC with empty ``-from``
+  lists, which stopped the flow (STA-0562).
+* Clock-named crossing bounds with a separate 40 ns bound on the ``rst_n``
+  copies named ``-through [get_ports rst_n]`` matched no path in the sign-off's
+  exception audit, so its exceptions check failed. Named ``-through [get_nets
+  rst_n]``, the same bounds stopped OpenROAD with a segmentation fault.
 
 =================  =================  ===============================  ==========  ==========
 from               to                 what crosses                     ``func``    ``shift``
@@ -249,11 +265,29 @@ flops they clear (``clk_core`` and the four lane clocks for ``rst_n``,
 
 Each of the five input delays of ``rst_n`` also reaches the flops of the other
 four domains, and counts there from a mean clock arrival that those flops do
-not share. Between the core and a lane these copies fall under the crossing
-bounds (section Crossings), and between two lanes they are timed as ordinary
-paths (18 reset pins for each pair). The worst removal of release-2 in
-``shift``, 0.649 ns at ss from ``rst_n`` on ``lane_clk0`` to a reset
-synchronizer flop of lane 1, was one of them.
+not share. ``shift`` bounds these copies on their own. From each clock of
+``rst_n``, the paths to the asynchronous pins of the other four domains get a
+``set_max_delay -ignore_clock_latency`` of 40 ns (the shift period) with their
+hold cut, and every reset pin keeps recovery and removal against its own
+clock. Under the SDC of release-10, the copies between the core and a lane
+fell under the crossing bounds and those between two lanes were timed as
+ordinary paths (18 reset pins for each pair). The worst removal of release-10
+in ``shift`` was one of the latter, from ``rst_n`` on ``lane_clk0`` to the
+reset synchronizer flop ``held`` of lane 1.
+
+The worst reset slacks of ``shift`` on the release-10 layout, with its
+sign-off parasitics, under the SDC of release-10 and under the present one:
+
+==========================================  ==========================  ==========================
+check                                       release-10 SDC, ns          present SDC, ns
+                                            (ss / tt / ff)              (ss / tt / ff)
+==========================================  ==========================  ==========================
+removal                                     0.481 / 0.301 / 0.173       0.598 / 0.364 / 0.214
+recovery against the flop's own clock       14.072 / 18.448 / 20.348    14.072 / 18.448 / 20.348
+``rst_n`` into another domain, 40 ns bound  12.895 / 17.951 / 20.154    12.895 / 17.951 / 20.154
+==========================================  ==========================  ==========================
+
+The removal now comes from the same flop against ``lane_clk1``, its own clock.
 
 Exceptions
 ----------
@@ -269,19 +303,18 @@ Path exceptions
 
 The sign-off timing session counts, at the slow corner of each mode, the
 endpoints that each path exception matches before it is applied (the
-``covers`` records of its audit). The counts below are those of release-2,
-whose SDC had the present exceptions, and of the narrowed-exceptions run, which
-timed the release-2 layout with the crossing bounds named by their launching
-registers (taken back, section Crossings). Each count holds for the bound and
-again for its hold cut.
+``covers`` records of its audit). The counts below are those of release-10,
+timed with its own SDC, and of the present SDC on the same layout (the
+release-10 layout column, from ``signoff run --early`` on the release-10 final
+database). Each count holds for the bound and again for its hold cut.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 18 18 18
 
    * - exception
-     - ``func``, release-2 / narrowed-exceptions
-     - ``shift``, release-2 / narrowed-exceptions
+     - ``func``, release-10 / release-10 layout
+     - ``shift``, release-10 / release-10 layout
      - reason
    * - ``lane_clk<i>`` to ``clk_core``, one core period (13.333 ns, 40 ns in
        ``shift``), each lane
@@ -308,13 +341,12 @@ again for its hold cut.
      - 3 / 3
      - none
      - Resets
-   * - ``rst_n`` on ``clk_core`` to the reset pins of the lanes, 40 ns (tried
-       only in narrowed-exceptions)
+   * - ``rst_n`` on ``clk_core`` to the reset pins of the lanes, 40 ns
      - none
      - none / 72
      - Resets
    * - ``rst_n`` on ``lane_clk<i>`` to the reset pins of the other domains,
-       40 ns, each lane (tried only in narrowed-exceptions)
+       40 ns, each lane
      - none
      - none / 861
      - Resets
@@ -325,18 +357,23 @@ and select pins of three SRAMs. The ``rst_n`` bound of ``func`` covers the 10
 flops of its five reset synchronizers, the test bypass input of each
 synchronizer, which ``test_mode`` leaves with no path onward, and two antenna
 diodes on the pin's net. That of ``presetn`` covers the two flops of its
-synchronizer and its bypass input. In ``shift`` the 926 endpoints of each
-lane bound are its 119 crossing endpoints and 807 reset pins of the core, and
-the 22 of each core bound are 4 crossing endpoints and 18 reset pins of that
-lane.
+synchronizer and its bypass input.
+
+In ``shift`` under the SDC of release-10, the 926 endpoints of each lane bound
+were its 119 crossing endpoints and 807 reset pins of the core, and the 22 of
+each core bound were 4 crossing endpoints and 18 reset pins of that lane. With
+the bounds started at the registers, only the crossing endpoints remain. The
+``rst_n`` bound from ``clk_core`` covers the 18 reset pins of each lane, and
+that from each lane clock the 807 of the core and the 18 of each other lane.
 
 The sign-off counts an endpoint once for each exception that reaches it, so
-the 9,382 excepted endpoints of release-2 (1,414 in ``func`` and 7,968 in
-``shift``) are a sum over 44 exception commands, not a share of its 46,054
-timed endpoints (23,038 in ``func`` and 23,016 in ``shift``). With the
-crossing bounds named by their registers and the separate reset bounds the sum
-was 9,814, since the 216 reset pins that the ``rst_n`` copies between two lanes
-reach were bounded there too.
+the 9,382 excepted endpoints of release-10 (1,414 in ``func`` and 7,968 in
+``shift``) are a sum over the exception commands, not a share of its 46,054
+timed endpoints. On the release-10 layout the present SDC gives 9,814 (1,414
+in ``func`` and 8,400 in ``shift``), since the 216 reset pins that the
+``rst_n`` copies between two lanes reach are now bounded as well. The
+``func`` counts and the ``func`` SDC that the sign-off reads are the same as
+before.
 
 Case analysis
 ~~~~~~~~~~~~~
@@ -475,8 +512,23 @@ arbitrary there):
   under one of the listed schemes. ``shift`` is not searched, since every flop
   shifts there.
 
+The shift SDC with its bounds started at the registers has been read on the
+release-10 layout wherever the flow reads it:
+
+* ``signoff run --early`` on the release-10 final database passes constrained,
+  sdc, exceptions and placement in both modes (SIGNOFF PARTIAL), with the
+  counts of section Path exceptions.
+* OpenROAD reads it on the release-10 clock tree database after the kit
+  libraries, as the shift hold repair does, with no warning or error.
+* The views' constraint session writes the standalone shift SDC at ss from the
+  release-10 final database. Read back on the same database and parasitics, it
+  gives every port slack within 0.1 ps of those of the session.
+* The ``func`` SDC written out on the release-10 synthesized netlist is the
+  same as before, line for line.
+
 Slack, clock latencies, the reference pins of ``at_mean_arrival``, the place of
 the port registers and the slew at the SRAM pins are judged only by a whole
-run on the routed block. Release-2 was such a run, with the crossing bounds
-named by their clocks and the earlier shift budget of the lane pins. The
-closing run times the present SDC on its own layout (see the run records).
+run on the routed block. Release-10 was such a run, with the crossing bounds
+of both modes named by their clocks. No layout has yet been built with the
+present shift SDC, whose hold cut on the ``rst_n`` copies the shift hold repair
+now also sees.

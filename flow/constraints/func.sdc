@@ -20,6 +20,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
+# The flow writes this file out at synthesis, before the scan swap replaces the
+# registers, so the crossing bounds start at clocks here.
+set crossing_from_registers 0
 source [file join [file dirname [info script]] common.tcl]
 source /opt/signoff/sdc.tcl
 

@@ -20,6 +20,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# The flow reads this file only on the scan-swapped database and never writes it
+# out, so the crossing bounds can name the launch registers here.
+set crossing_from_registers 1
 source [file join [file dirname [info script]] common.tcl]
 source /opt/signoff/sdc.tcl
 
@@ -83,3 +86,15 @@ foreach lane {0 1 2 3} {
 }
 set_input_delay {*}[at_mean_arrival pclk] -max 16.0 [get_ports presetn]
 set_input_delay {*}[at_mean_arrival pclk] -min 0.0 [get_ports presetn]
+
+set reset_clocks {clk_core lane_clk0 lane_clk1 lane_clk2 lane_clk3}
+foreach clock $reset_clocks {
+  set other_clocks [lsearch -all -inline -not -exact $reset_clocks $clock]
+  set other_resets [all_registers -clock [get_clocks $other_clocks] -async_pins]
+
+  # The copy of rst_n that this clock launches into the other domains' flops counts
+  # from a mean arrival that those flops do not share. It is bounded by the 40 ns
+  # shift period and not held, and every flop keeps its checks on its own clock.
+  set_max_delay -ignore_clock_latency 40.0 -from [get_clocks $clock] -to $other_resets
+  set_false_path -hold -from [get_clocks $clock] -to $other_resets
+}
