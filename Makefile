@@ -35,7 +35,7 @@ stamp = $(shell mkdir -p $(BUILD_DIR)/stamps && \
 
 VIEW_DEPENDENCIES := $(call stamp,views,SOURCES AND VIEWS,flow/platform/sram_views.py)
 SYNTH_DEPENDENCIES := $(call stamp,synth,SOURCES AND VIEWS|CORNERS|SYNTHESIS,$(RTL_FILES) design.json \
-	$(FLOW_SDC) $(wildcard flow/constraints/*.tcl))
+	$(FLOW_SDC) $(wildcard flow/constraints/*.tcl) flow/scripts/synth.tcl)
 FLOORPLAN_DEPENDENCIES := $(call stamp,floorplan,FLOORPLAN,flow/scripts/floorplan.py flow/scripts/plan.tcl \
 	flow/scripts/scan_swap.tcl flow/scripts/pins.tcl flow/scripts/macro_place.tcl flow/scripts/blockages.tcl \
 	flow/scripts/tapcell.tcl flow/scripts/pdn.tcl)

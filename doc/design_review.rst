@@ -324,3 +324,118 @@ Second reading
        alarm acts from the first complete snapshot.
      - ``+test=noise_tone`` with a tone in update 1 after reset.
      - ``test=noise_tone`` passes. The tone in band 2 backs it off in update 0.
+
+Area restructure
+----------------
+
+The restructure of the ringing detector for area (*Feedback controller:
+specification*, section Ringing detector) was read before its RTL was written,
+with only the requirements and the specification with the plan in hand. The
+reading walked the plan's schedule with a cycle model of the interleaved stages
+3 and 4, the banks and the load timing over 200 random segments and full scale:
+every bin matched a plain stage-by-stage FFT, no bank was written twice in a
+cycle and no word was read while its write was in flight. These rows are what
+it found, with the decision taken for the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 22 18 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 22
+     - The plan formed ALARM_RATIO x Q once per band, by an 8-step shift-add
+       started at cycle 37 of segment 7. A write of ``ALARM_RATIO`` from 0xFF
+       to 0x40 at cycle 60 of segment 7 would then leave bin 5 (compared at
+       cycle 123, 16 S = 6.25 Q) raising the alarm, where the present design
+       compares against the new ratio.
+     - medium
+     - The threshold product stays as it is, registered every cycle from the
+       current ``ALARM_RATIO``. The serial product is dropped, at a cost of
+       about 1,470 cells.
+     - The ``power_spectrum`` alarm assertion compares against the threshold
+       register of the compare cycle.
+     - Every bench run passes with the alarm assertion on the two-bank RTL
+       (two-bank detector run, *Feedback controller: verification*).
+   * - 23
+     - The plan's single ring of 32 bin sums made the spectrum write-back
+       follow the arrival order of the bins (0, 16, 8, 24, 1, ...). An
+       ``AVG_SHIFT`` write after the third bin written back would then reach
+       bins 1 and 2 with the new shift and bin 16 with the old one, and a
+       window read early in the write-back would see word 64b + 16 already
+       new.
+     - medium
+     - The bin sums are four sub-rings of eight (bins 0 to 7, 8 to 15, 16 to
+       23, 24 to 31). Each bin goes to the head of its own sub-ring, so each
+       is in ascending order, and the write-back reads them in turn, in the
+       present order and with the present three port cycles per bin.
+     - ``+test=noise_tone`` and ``+test=full_scale`` compare the ``SPECTRUM``
+       window with the model.
+     - ``test=noise_tone`` and ``test=full_scale`` pass on the two-bank RTL.
+   * - 24
+     - The cell counts did not add up: the trial synthesis gave 40,862 cells
+       for ``fft32`` and ``power_spectrum``, a synthesis with logic
+       optimization 20,380. If the difference were the assertions, cells
+       would serve no function.
+     - medium
+     - The difference is the mapping, measured per unit in the
+       area-recovery record. The flow's ABC mapped every path for the least
+       delay, and a separate synthesis against a required time gave the lower
+       count. The assertions do not reach the netlist: adding six of them left
+       the synthesized netlist unchanged (run record crossing-assertions).
+     - The per-unit table of the area-recovery record.
+     - The flow's synthesis of release-10 gave the detector 40,539 cells,
+       mapped against 11.0 ns 35,454, and with the restructure 27,168.
+   * - 25
+     - The stall rule read "no butterfly of stage s + 1 until every
+       butterfly of stage s is written back". Stage-4 butterfly 0 issues in
+       slot 5 while the stage-3 butterflies of slots 2 to 4 are in flight, so
+       a check stage by stage would fire in every segment.
+     - low
+     - The rule is stated per word: no butterfly reads a word whose write is
+       in flight. The ``fft32`` assertion was already per word.
+     - The ``fft32`` read-after-write assertion in every bench run.
+     - Every bench run passes with the per-word assertion on the two-bank
+       RTL.
+   * - 26
+     - The new control flops had no stated reset. With ``rst_n`` rising while
+       bin 31 sits in the hold register with its last flag, a stale bin could
+       be compared and raise a ``gain_strobe`` with no update running.
+     - low
+     - Every new control flop is reset (interleave step, hold flags, sub-ring
+       select); data flops are not.
+     - ``+test=resets`` and the four-state run.
+     - ``test=resets`` and the four-state run pass on the two-bank RTL.
+   * - 27
+     - The savings were overstated: 2,160 fewer multiplexer bits save about
+       1,600 cells rather than 1,900, and the 36-bit selection in front of the
+       squarers was not counted.
+     - low
+     - The figures are the synthesized counts.
+     - Synthesis per unit.
+     - ``fft32`` from 11,002 to 8,572 cells and ``power_spectrum`` from 9,378
+       to 6,877, each module synthesized alone with ABC onto the ss Liberty
+       before and after.
+   * - 28
+     - Each of the 1,184 bin-sum flops and 1,152 store flops needs a hold
+       path, which the plan did not count. A clock gate on the sub-rings could
+       remove about 1,184 of them.
+     - low
+     - Not taken: a new gated clock would need its own place in the clock
+       trees, whose skew targets are met by a designed trunk and a routed
+       ECO.
+     - \-
+     - Open, as a cost.
+   * - 29
+     - Stage 0 could start at segment cycle 33 instead of 36: a butterfly
+       issued at 33 first writes at 36, and every stage-0 read still comes at
+       least three cycles after its load.
+     - low
+     - Not taken: the cycle budget holds without it, and the segment schedule
+       stays as planned.
+     - \-
+     - Open, as an option.

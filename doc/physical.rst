@@ -31,11 +31,15 @@ SRAMs and the kit's ``sdlclkp`` are black boxes from their Liberty. We keep the
 hierarchy (``SYNTH_HIERARCHICAL = 1``), so that instance names carry their unit
 and the scripts can find macros and lane flops by path. ``SYNTH_ARGS = -noabc
 -booth`` and an empty ``ADDER_MAP_FILE`` keep the Kogge-Stone adders and the
-Booth multipliers of the coarse pass, which ABC would otherwise map back onto
-ripple chains. The price is a high cell count: the first full synthesis gave
-90,481 cells (634,751 um2) at four MACs and 76,954 at two, against the
-requirements' estimate of 38,000. Most of the difference is the ringing
-detector's working store, bin sums and squarers (about 40,000 cells). The plan
+Booth multipliers of the coarse pass, which Yosys's generic ABC pass would fold
+into ripple chains. ``flow/scripts/synth.tcl`` wraps the flow's synthesis
+script so that ABC maps each module against a required time of 11.0 ns
+(``ABC_CLOCK_PERIOD_IN_PS``) and not for the least delay. The first full
+synthesis gave 90,481 cells (634,751 um2) at four MACs and 76,954 at two with
+the flow's least-delay script. The required time brings the count at two MACs
+to 65,562 (499,304 um2, in the run record "Area recovery in synthesis"),
+against the requirements' estimate of 38,000. Most of the difference is the
+ringing detector's working store, bin sums and squarers. The plan
 was corrected to about 77,000 cells at ``MAC_COUNT`` 2, the count of the trial
 synthesis, and the size check allows 1.5 times the limits' 76,000.
 
@@ -88,11 +92,38 @@ estimate (2,760 x 1,725 um) assumed 0.42 mm2 of logic. The generator writes
 ``DIE_AREA`` and ``CORE_AREA`` to ``build/feedback_controller/floorplan.mk`` and the
 numbers above to ``floorplan.json``, which the floorplan check reads.
 
-The macros also set a lower bound on the outline: three snapshots and four
-channels must fit west of the keep-out, the north row with five channels must
-fit the core width, and the two rows must leave a logic band of at least 300 um.
-The generator grows the die to that bound and says so if the area alone would
-give less.
+The macros also set lower bounds on the die height. The generator takes the
+macro sizes from their masters in the database and uses the highest of four
+heights:
+
+================  ==========================================================  ==========
+bound             rule                                                        height
+================  ==========================================================  ==========
+utilization       core less keep-out holds the area above at the target       1,849.90
+south macro row   (3 x 683.1 + 4 x 60 + 2 x 10.12) / (1.6 - 0.2), three       1,649.67
+                  snapshots and four channels west of the keep-out
+north macro row   (3 x 479.78 + 683.1 + 5 x 60 + 2 x 10.12) / 1.6             1,526.67
+height stack      200 + 416.54 + 2 x 60 + 300 + 416.54 + 100 + 2 x 10.88,     1,574.84
+                  south strip, both rows, a logic band of 300 um between
+                  two channels, north channel
+================  ==========================================================  ==========
+
+The utilization figure is for the current synthesis (76,954 cells, 556,292 um2).
+``floorplan.json`` records every height, the one that binds
+(``binding_bound``) and the utilization to expect (``utilization_expected``),
+and the generator prints them. When a macro bound binds, the core holds less
+than 46%, and the floorplan check holds the placed design to the expected figure
+instead of the target.
+
+The macros alone take 1.71 mm2, so the south row binds only when the logic
+(cells and scan swap, with the 6% of global placement) falls below about
+164,000 um2. At 300,000 um2 of cells the utilization bound still gives a height
+of about 1,735 um. On a die that the south row binds, the channel east of
+snapshot 2 is about 63 um wide, narrower than a lane capture fence. Lane 3 and
+its fence then move west under snapshot 2 until the fence ends 12.42 um short of
+the keep-out, which is where it ends on the current outline with lane 3 in the
+middle of the channel. With 3.7 um left, global placement put two lane 3 buffers
+over the edge of the keep-out.
 
 Keep-out
 ~~~~~~~~
@@ -158,7 +189,8 @@ edge        ports                                        position
 ==========  ===========================================  ==============================================
 south       ``lane_data``, ``lane_frame``, ``lane_clk``  four groups of 26 at 2.76 um, lane 0 westmost;
                                                          lanes 0 to 2 under their snapshots, lane 3
-                                                         between snapshot 2 and the keep-out. In each
+                                                         between snapshot 2 and the keep-out (see
+                                                         the outline for a narrow die). In each
                                                          group Q[11:0], the clock, I[11:0], the frame
                                                          bit, so the clock pin is the 13th of 26
 east        ``gain_atten``, ``gain_strobe``              at 4.76 um, band by band from the south,
@@ -594,7 +626,9 @@ The global placement hook fails the flow on any of these, as plain tool commands
   no net after ``global_connect``.
 
 ``tests/check_floorplan.py`` then reads the placed database and prints each item:
-utilization without the keep-out within a point of the floorplan's 46%, the
+the die height against the highest bound of ``floorplan.json``, utilization
+without the keep-out within a point of the floorplan's 46% (or of the expected
+figure when a macro bound binds), the
 keep-out (position, size, hard blockage, routing obstructions, no cells, no signal
 wires, no supply shapes below met5), every port on its edge and layer, lanes in band
 order west of the keep-out with each clock pin in the middle of its group, gain pins

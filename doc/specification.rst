@@ -119,7 +119,7 @@ For a captured band the correlator computes, for lags k = 0..31,
     R[k] = sum over n = 31..255 of x[n] conj(y[n-k])
 
 that is Re = xi yi + xq yq and Im = xq yi - xi yq summed over the 225 products of
-each lag. One product's parts lie within +-2^23, so |Re| and |Im| of R stay below
+each lag. One product's parts lie within +-2^23, so abs(Re) and abs(Im) of R stay below
 225 x 2^23 < 2^31. The accumulators are 40 bits, and R is their low 32 bits,
 which holds the exact value.
 
@@ -223,7 +223,7 @@ butterfly a cycle on a working store of 32 complex words of 18 bits in flops.
   then A[i0] = A[i0] + T and A[i1] = A[i0] - T (the old A[i0] in both).
 * Result: X[k] = A[k] after stage 4.
 
-|X| stays below 32 x 2048 x sqrt(2) plus the rounding growth of five stages, so
+abs(X) stays below 32 x 2048 x sqrt(2) plus the rounding growth of five stages, so
 each part fits 18 bits signed. The hardware issues the butterflies of stages 3
 and 4 interleaved (see the schedule below). Every butterfly still reads its two
 words after the butterflies of the previous stage that write them, so X is the
@@ -319,7 +319,7 @@ that stage 4 is never written back.
 Bin sums and alarm
 ~~~~~~~~~~~~~~~~~~
 
-The power of each bin, |X[k]|^2 = Xr^2 + Xi^2 (36 bits), is added into the bin
+The power of each bin, abs(X[k])^2 = Xr^2 + Xi^2 (36 bits), is added into the bin
 sum S[k] (37 bits, cleared at the band's first segment) as it leaves the last
 stage. After segment 7, S[k] is the eight-segment sum, below 2^37.
 
@@ -523,13 +523,13 @@ low before it starts or accepts a transfer.
 Reset lengths
 ~~~~~~~~~~~~~
 
-=========  =========  ==============================================================
-reset      minimum    what it must clear
-=========  =========  ==============================================================
-``rst_n``  160 ns     four ``pclk`` cycles for the bridge's synchronizer of the core
-                      state, four cycles of each lane clock (130 ns), the core
-``presetn`` 160 ns    four ``pclk`` cycles, the bridge's pclk side
-=========  =========  ==============================================================
+===========  =========  ==============================================================
+reset        minimum    what it must clear
+===========  =========  ==============================================================
+``rst_n``    160 ns     four ``pclk`` cycles for the bridge's synchronizer of the core
+                        state, four cycles of each lane clock (130 ns), the core
+``presetn``  160 ns     four ``pclk`` cycles, the bridge's pclk side
+===========  =========  ==============================================================
 
 Read path of the SRAMs
 ----------------------

@@ -25,11 +25,15 @@ export FAST_LIB_FILES = $(KIT_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(ADDITIONA
 
 # SYNTHESIS
 # -noabc and the empty adder map keep the Kogge-Stone adders and Booth multipliers
-# of the coarse pass, which ABC would otherwise fold back into ripple chains.
+# of the coarse pass. Yosys's generic ABC pass folded the adders into ripple chains.
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_ARGS = -noabc -booth
-export ABC_AREA = 1
 export ADDER_MAP_FILE =
+# ABC maps every module against a required time of 11.0 ns in place of the least
+# delay, which recovers area on paths with slack. The 2.3 ns below the period leave
+# room for what ABC does not see: wires, scan flops, derates and the clock trees.
+export SYNTH_SCRIPT = $(SCRIPTS)/synth.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 11000
 
 # FLOORPLAN
 -include $(BUILD_DIR)/floorplan.mk

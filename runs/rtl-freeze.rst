@@ -21,3 +21,9 @@ mutants                        29 of 30, and 16 of 20 control mutants
 The figures are from the synthesis of route-stock and its sign-off run. From here
 on an RTL change needs a reason from a report, a review finding or a failing test,
 and that reason goes into its commit and into a run record.
+
+The ringing detector's RTL (``fft32``, ``power_spectrum``) changed after the
+freeze, with the per-unit area table of the area-recovery record as its reason:
+the detector took 40,539 of the 76,954 cells, against a plan of about 10,000.
+The restructure was reviewed before it was written (*Feedback controller: design
+review*, section Area restructure). No other unit changed.

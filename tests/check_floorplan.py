@@ -7,6 +7,7 @@ import odb
 
 KEEPOUT_SHARE = 0.2
 CHANNEL = 60.0
+ROW_HEIGHT = 2.72
 LEGAL_ORIENTATIONS = {"R0", "MX", "MY", "R180"}
 SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
 SCAN_CHAINS = 13
@@ -68,8 +69,20 @@ def check_utilization(report, block, plan, keepout):
     available = (core[2] - core[0]) * (core[3] - core[1]) - keepout_area
     utilization = (cells + macros) / available
     target = plan["utilization_target"]
+    bound = plan["binding_bound"]
+    heights = plan["height_bounds_um"]
+    die = box_um(block, block.getDieArea())
+    report.item("die height from the highest bound", max(heights, key=heights.get) == bound
+                and 0 <= die[3] - die[1] - heights[bound] < ROW_HEIGHT + 0.01,
+                f"{die[3] - die[1]:.2f} um, bound by {bound} at {heights[bound]:.2f} um")
+
+    # A macro bound leaves the core emptier than the target, by the generator's own estimate.
+    if bound != "utilization":
+        target = plan["utilization_expected"]
+        report.item("expected utilization at most the target", target <= plan["utilization_target"],
+                    f"{100 * target:.2f}% against {100 * plan['utilization_target']:.0f}%")
     report.item("utilization without the keep-out", abs(utilization - target) <= 0.01,
-                f"{100 * utilization:.2f}% against {100 * target:.0f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, "
+                f"{100 * utilization:.2f}% against {100 * target:.2f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, "
                 f"core less keep-out {available:.0f} um2)")
 
 

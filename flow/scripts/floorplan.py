@@ -82,23 +82,33 @@ def outline(height):
     return width, core_width * core_height - inside
 
 
-def minimum_height():
+def macro_size(database, name):
+    master = database.findMaster(name)
+    if master is None:
+        raise SystemExit(f"floorplan.py: no master {name} in the database")
+    micron = database.getTech().getDbUnitsPerMicron()
+    return master.getWidth() / micron, master.getHeight() / micron
+
+
+def height_bounds(database):
     # Rows of macros with their channels must fit beside and above the keep-out.
-    snapshot_width, snapshot_height = 683.1, 416.54
-    history_width, history_height = 479.78, 397.5
+    snapshot_width, snapshot_height = macro_size(database, SNAPSHOT)
+    history_width, history_height = macro_size(database, HISTORY)
     south_row = 3 * snapshot_width + 4 * CHANNEL
     north_row = 3 * history_width + snapshot_width + 5 * CHANNEL
-    by_south = (south_row + 2 * MARGIN_X) / (ASPECT - KEEPOUT_SHARE)
-    by_north = (north_row + 2 * MARGIN_X) / ASPECT
-    by_height = (SOUTH_STRIP + snapshot_height + 2 * CHANNEL + LOGIC_BAND_MIN
-                 + max(snapshot_height, history_height) + NORTH_CHANNEL + 2 * MARGIN_Y)
-    return max(by_south, by_north, by_height)
+    return {
+        "south macro row": (south_row + 2 * MARGIN_X) / (ASPECT - KEEPOUT_SHARE),
+        "north macro row": (north_row + 2 * MARGIN_X) / ASPECT,
+        "height stack": (SOUTH_STRIP + snapshot_height + 2 * CHANNEL + LOGIC_BAND_MIN
+                         + max(snapshot_height, history_height) + NORTH_CHANNEL + 2 * MARGIN_Y),
+    }
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--utilization", type=float, default=UTILIZATION)
     arguments = parser.parse_args()
 
     database = odb.dbDatabase.create()
@@ -111,7 +121,8 @@ def main():
     # adds port buffers and its own repair, 6% of the logic on the first full run.
     logic = (measured["cell_area_um2"] + measured["scan_area_um2"]) * (1 + PLACEMENT_GROWTH)
     macros = measured["macro_area_um2"]
-    available = (logic + macros * (1 - TAP_SHARE)) / (UTILIZATION - TAP_SHARE)
+    target = arguments.utilization
+    available = (logic + macros * (1 - TAP_SHARE)) / (target - TAP_SHARE)
 
     # OUTLINE
     low, high = 100.0, 10000.0
@@ -121,9 +132,13 @@ def main():
             low = middle
         else:
             high = middle
-    height = high
-    limited = height < minimum_height()
-    height = max(height, minimum_height())
+
+    # BINDING BOUND
+    # The highest of the four heights sets the die. When a macro bound binds, the
+    # core holds less than the target and utilization_expected gives the figure.
+    bounds = {"utilization": high, **height_bounds(database)}
+    binding = max(bounds, key=bounds.get)
+    height = bounds[binding]
     rows = math.ceil((height - 2 * MARGIN_Y) / ROW_HEIGHT)
     height = round(rows * ROW_HEIGHT + 2 * MARGIN_Y, 3)
     width = round(snap(ASPECT * height, SITE_WIDTH), 3)
@@ -136,9 +151,10 @@ def main():
 
     plan = {
         "measured": measured,
-        "utilization_target": UTILIZATION,
+        "utilization_target": target,
         "utilization_expected": round(expected, 4),
-        "limited_by_macros": limited,
+        "binding_bound": binding,
+        "height_bounds_um": {name: round(value, 2) for name, value in bounds.items()},
         "die": [0.0, 0.0, width, height],
         "core": core,
         "keepout": [round(width - keepout, 3), 0.0, width, keepout],
@@ -153,6 +169,10 @@ def main():
         handle.write(f"export CORE_AREA = {' '.join(str(value) for value in core)}\n")
         handle.write(f"export KEEPOUT_SIDE = {keepout}\n")
     print(json.dumps(plan, indent=2))
+    for name, value in bounds.items():
+        print(f"{name:16} height {value:9.2f} um{'  binds' if name == binding else ''}")
+    print(f"die {width} x {height} um, utilization {100 * expected:.2f}% expected "
+          f"against {100 * target:.0f}% targeted")
 
 
 if __name__ == "__main__":

@@ -38,12 +38,14 @@ proc capture_flops {port_name} {
   return $flops
 }
 
-set fence_width 110.4
-set fence_height [expr {14 * 2.72}]
+set fence_width $::plan_lane_fence_width
+set fence_height $::plan_lane_fence_height
+set fence_x_max [expr {0.46 * floor(([lindex $keepout 0] - $::plan_lane_fence_clearance - $fence_width) / 0.46 + 1e-6)}]
 for {set lane 0} {$lane < 4} {incr lane} {
   set clock_pin [lindex [[$block findBTerm "lane_clk\[$lane\]"] getBPins] 0]
   set center [plan_microns [[$clock_pin getBBox] xCenter]]
   set x0 [expr {0.46 * round(($center - $fence_width / 2.0) / 0.46)}]
+  set x0 [expr {min(max($x0, $core_x0), $fence_x_max)}]
   set box [list $x0 $core_y0 [expr {$x0 + $fence_width}] [expr {$core_y0 + $fence_height}]]
   set region [odb::dbRegion_create $block lane${lane}_capture]
   $region setRegionType EXCLUSIVE

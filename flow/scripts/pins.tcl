@@ -44,6 +44,13 @@ for {set lane 0} {$lane < 4} {incr lane} {
   } else {
     lassign [dict get $slots snapshot2] x y orientation width
     set center [expr {($x + $width + [lindex $keepout 0]) / 2.0}]
+
+    # On a narrow outline the channel east of snapshot 2 is narrower than the capture
+    # fence, so lane 3 moves west under the snapshot until its fence, centred on the
+    # clock pin half a pitch west of the middle, clears the keep-out. With 3.7 um
+    # left, global placement put two lane 3 buffers over the keep-out's edge.
+    set limit [expr {[lindex $keepout 0] - $::plan_lane_fence_clearance - $::plan_lane_fence_width / 2.0 + 1.38}]
+    set center [expr {min($center, $limit)}]
   }
   place_pin_row $names south $center 2.76
 }

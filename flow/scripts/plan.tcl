@@ -4,6 +4,9 @@ set ::plan_south_strip 200.0        ;# lane receivers and capture writers
 set ::plan_north_channel 100.0      ;# APB and scan pins, window read registers
 set ::plan_track_step 6.9           ;# macro tops sit 0.8 um above a multiple of it
 set ::plan_track_offset 0.8
+set ::plan_lane_fence_width 110.4   ;# capture fence of each lane, 240 sites
+set ::plan_lane_fence_height 38.08  ;# 14 rows
+set ::plan_lane_fence_clearance 12.42 ;# lane 3 fence to keep-out, 27 sites
 set ::plan_snapshot sky130_sram_2kbyte_1rw1r_32x512_8
 set ::plan_history sky130_sram_1kbyte_1rw1r_32x256_8
 
