@@ -30,6 +30,14 @@ written and read back, and each cut view was refused (`make views`,
 threads, and release-3, release-9 and release-10 gave the same figures up to
 detailed routing.
 
+Main now carries the area recovery for release 1.2, which is not signed off
+yet: ABC maps against a required time in place of the least delay, and the
+ringing detector's working store, squarers and bin sums are restructured
+(runs/area-recovery.rst, design review section Area restructure). It
+synthesizes to 57,284 cells and 457,221 um2 against release 1.1's 76,954 cells
+and 556,292 um2. Until a closing run of it passes, release 1.1 stays the
+hand-off and the figures below are release 1.1's.
+
 The routed ECO evens out the clock trees (runs/clock-skew.rst). The SRAM edge
 cells (runs/sram-edge.rst) are held back in the flow (runs/release-4.rst). The
 RTL is frozen (runs/rtl-freeze.rst) apart from six assertions on the crossings
