@@ -43,7 +43,7 @@ PLACE_DEPENDENCIES := $(call stamp,place,PLACEMENT,flow/scripts/netlist.tcl flow
 	flow/scripts/scan_stitch.tcl flow/scripts/place_hook.tcl flow/scripts/padding.tcl flow/scripts/resize_pre.tcl \
 	flow/scripts/sram_edge.tcl)
 CTS_DEPENDENCIES := $(call stamp,cts,CLOCK TREE,flow/scripts/cts_pre.tcl flow/scripts/core_trunk.tcl \
-	flow/scripts/cts_post.tcl flow/scripts/lane_centre.tcl flow/scripts/netlist.tcl flow/scripts/sram_clocks.tcl flow/scripts/shift_hold.tcl \
+	flow/scripts/cts_post.tcl flow/scripts/gated_balance.tcl flow/scripts/lane_centre.tcl flow/scripts/netlist.tcl flow/scripts/sram_clocks.tcl flow/scripts/shift_hold.tcl \
 	flow/constraints/shift.sdc)
 ROUTE_DEPENDENCIES := $(call stamp,route,ROUTING,flow/scripts/route_pre.tcl flow/scripts/route_post.tcl \
 	flow/scripts/padding.tcl flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/wire_pieces.py)

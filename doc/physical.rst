@@ -350,6 +350,15 @@ as a designed trunk (``flow/scripts/core_trunk.tcl``, called from
   feed buffer at the root net's end: the gate's clock pin then saw 1.25 ns at ss
   against 0.81 ns on the root net, and its 1,152 registers, seven stages deep, were
   the latest sinks (3.47 ns at placement). Without the feed buffer it sees 0.82 ns.
+* After the tree is built, a gated tree whose earliest register lies more than
+  0.45 ns under the latest sink of ``clk_core`` gets a ``clkbuf_8`` between its
+  gate and the tree, up to three in a row, as long as its own latest register
+  stays under the latest sink (``flow/scripts/gated_balance.tcl``). With the FFT
+  store in two compact banks its tree came out shallow: on the placement
+  parasitics of the area-recovery netlist its registers lay at 2.70 to 2.90 ns
+  and the MAC gate's at 2.74 to 2.91 ns, against a latest sink at 3.46 ns, so
+  clk_core spread over 0.76 ns. Two buffers on each gate moved them to 3.07 to
+  3.29 ns and the spread to 0.59 ns (test on that run's clock-tree database).
 * The root, spine, branch and gate root nets carry a non-default rule at double
   width and spacing on met3 (east and west) and met4 (the channel drops).
 

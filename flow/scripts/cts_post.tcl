@@ -303,6 +303,7 @@ global_connect
 # The SDC is read again with the tree built, so that port budgets count from the clock arrival at the registers.
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_FILE)
+source [file join [file dirname [info script]] gated_balance.tcl]
 estimate_parasitics -placement
 repair_timing_helper -setup
 repair_timing_helper -hold
