@@ -567,7 +567,12 @@ ECO routes and get them back before the database is written. A new router sessio
 finds spacing markers on their wires that are not in the database (474 on
 release-2, nearly one at every jog of the double-width trunk), and it rerouted the
 trunk to clear them. A pin that the router finds no access point for (DRT-1231)
-costs its net the wire, and the router runs once more.
+costs its net the wire, and the router runs once more. The stopped run leaves its
+unfinished wires behind: on the first routed run of the area-recovery netlist
+(release-11) the run after such a stop kept 418 shorts and spacing errors on the
+ECO's nets and their neighbours through all 64 of its iterations. After any run
+with violations, the nets that the violations name now lose their wires and are
+routed again, twice at most, before the ECO fails.
 
 The ECO fails make when a session stops, a SPEF is missing, or routing violations
 or unrouted nets are left. If nothing needs repair within these margins, it says so

@@ -385,31 +385,71 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend route_args -verbose 1
 
 # A pin that the router finds no access point for stops it (DRT-1231), though the net
-# is routed. Such a net loses its wire and the router runs once more.
+# is routed. Such a net loses its wire and the router runs once more. A stopped run
+# leaves its unfinished wires in the database: on the area-recovery netlist it left
+# 418 shorts and spacing errors on the ECO's nets and their neighbours, which the
+# next run kept through all its iterations. So after a run with violations, every
+# net that a violation names loses its wire and the router runs again, twice at most.
+proc violation_nets {report} {
+  set names [dict create]
+  set stream [open $report]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
+      foreach source $sources {
+        if {[regexp {^net:(.+)$} $source -> name]} {
+          dict set names [string map {\\ {}} $name] 1
+        }
+      }
+    }
+  }
+  close $stream
+  return [dict keys $names]
+}
 proc route_clean {arguments} {
   set block [ord::get_db_block]
-  utl::teeStringBegin
-  set failed [catch {log_cmd detailed_route {*}$arguments} message]
-  set output [utl::teeStringEnd]
-  if {$failed} {
-    set pins [lmap {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
-      set pin
-    }]
-    if {[llength $pins] == 0} {
-      error $message
+  set report [lindex $arguments [expr {[lsearch -exact $arguments -output_drc] + 1}]]
+  for {set attempt 0} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {log_cmd detailed_route {*}$arguments} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+      set pins [lmap {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output] {
+        set pin
+      }]
+      if {[llength $pins] == 0} {
+        error $message
+      }
+      foreach pin [lsort -unique $pins] {
+        set net [[$block findITerm $pin] getNet]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+        utl::warn FLW 983 "$pin has no access point, so [$net getName] is routed again from scratch"
+      }
+      log_cmd detailed_route {*}$arguments
     }
-    foreach pin [lsort -unique $pins] {
-      set net [[$block findITerm $pin] getNet]
+    set violations [drt::detailed_route_num_drvs]
+    if {$violations == 0} {
+      return
+    }
+    if {$attempt == 2} {
+      utl::error FLW 979 "$violations routing violations are left after the ECO's detailed routing"
+    }
+    set cleared 0
+    foreach name [violation_nets $report] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        utl::error FLW 1002 "the routing report names $name, which is no net of the block"
+      }
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
+        incr cleared
       }
-      utl::warn FLW 983 "$pin has no access point, so [$net getName] is routed again from scratch"
     }
-    log_cmd detailed_route {*}$arguments
-  }
-  set violations [drt::detailed_route_num_drvs]
-  if {$violations > 0} {
-    utl::error FLW 979 "$violations routing violations are left after the ECO's detailed routing"
+    utl::warn FLW 1003 "$violations routing violations left, so the $cleared nets that they name are routed again"
   }
 }
 route_clean $route_args
