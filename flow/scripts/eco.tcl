@@ -397,7 +397,7 @@ proc violation_nets {report} {
     if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
       foreach source $sources {
         if {[regexp {^net:(.+)$} $source -> name]} {
-          dict set names [string map {\\ {}} $name] 1
+          dict set names $name 1
         }
       }
     }
