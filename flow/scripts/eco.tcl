@@ -388,14 +388,16 @@ lappend route_args -verbose 1
 # is routed. Such a net loses its wire and the router runs once more. A stopped run
 # leaves its unfinished wires in the database: on the area-recovery netlist it left
 # 418 shorts and spacing errors on the ECO's nets and their neighbours, which the
-# next run kept through all its iterations. So after a run with violations, every
-# net that a violation names loses its wire and the router runs again, twice at most.
+# next run kept through all its iterations. So the changed nets lose their wires
+# again before that run, and after a run with violations every net that a
+# violation names loses its wire and the router runs again, twice at most.
 proc violation_nets {report} {
   set names [dict create]
   set stream [open $report]
   foreach line [split [read $stream] \n] {
     if {[regexp {^\s*srcs:\s*(.*)$} $line -> sources]} {
-      foreach source $sources {
+      # Not read as a Tcl list, which would drop the escapes of the bus brackets.
+      foreach source [regexp -all -inline {\S+} $sources] {
         if {[regexp {^net:(.+)$} $source -> name]} {
           dict set names $name 1
         }
@@ -425,6 +427,12 @@ proc route_clean {arguments} {
           odb::dbWire_destroy [$net getWire]
         }
         utl::warn FLW 983 "$pin has no access point, so [$net getName] is routed again from scratch"
+      }
+      foreach name [dict keys $::changed_nets] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
       }
       log_cmd detailed_route {*}$arguments
     }
