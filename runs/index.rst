@@ -25,9 +25,10 @@ release-1.1            release     +0.52      0           +0.101    0         0 
 crossing-assertions    synthesis   -          -           -         -         -        76,961      :doc:`crossing-assertions`
 area-recovery          placement   +0.34      0           -         -         -        65,569      :doc:`area-recovery`
 release-11             routed ECO  +0.375     0           +0.088    0         418      -           :doc:`release-11`
+release-15             routed ECO  +0.462     0           +0.068    0         245      -           :doc:`release-15`
 =====================  ==========  =========  ==========  ========  ========  =======  ==========  =============================
 
-The routed-eco row is sign-off's timing group on release-2's routed database after the routed ECO, with the SDC of a later commit, whose shift lane window gives the negative slack (release-2's own database gives -0.065 ns under it). Its antenna and electrical groups passed, and DRC was not run. The clock-skew row is the ECO's own extraction of release-3's routed database after the core skew step (its attempts at the clock tree stage were judged at global route and dropped). The RTL is frozen at commit e2a06bf (:doc:`rtl-freeze`), apart from six assertions on the clock-domain crossings, which leave the synthesized netlist unchanged (:doc:`crossing-assertions`), and the ringing detector's restructure for area (:doc:`area-recovery`). The release-11 row is the router's database before the routed ECO, whose detailed route then left 418 violations. ``runs/signoff.csv`` is generated: ``make signoff SIGNOFF_ARGS=--record`` wrote it in release-10 and renews it.
+The routed-eco row is sign-off's timing group on release-2's routed database after the routed ECO, with the SDC of a later commit, whose shift lane window gives the negative slack (release-2's own database gives -0.065 ns under it). Its antenna and electrical groups passed, and DRC was not run. The clock-skew row is the ECO's own extraction of release-3's routed database after the core skew step (its attempts at the clock tree stage were judged at global route and dropped). The RTL is frozen at commit e2a06bf (:doc:`rtl-freeze`), apart from six assertions on the clock-domain crossings, which leave the synthesized netlist unchanged (:doc:`crossing-assertions`), and the ringing detector's restructure for area (:doc:`area-recovery`). The release-11 and release-15 rows are the router's database before the routed ECO, whose detailed route then left 418 and 245 violations. ``runs/signoff.csv`` is generated: ``make signoff SIGNOFF_ARGS=--record`` wrote it in release-10 and renews it.
 
 .. toctree::
    :hidden:
@@ -53,9 +54,11 @@ The routed-eco row is sign-off's timing group on release-2's routed database aft
    crossing-assertions
    area-recovery
    release-11
+   release-15
 
 The test command (``.ci/run``, which runs ``make ci``) passed on a clean clone
-of commit 2938cd6 with an empty HOME in 26.6 minutes: design, bench, coverage
-and mutants passed, the flow reached global placement, the early run passed
-(lock not applicable outside the project's own checkout), and the floorplan and
-scan check passed.
+of commit e9670ba with an empty HOME in 17.1 minutes, beside a flow run: design,
+bench, coverage and mutants passed, the flow reached global placement, the early
+run passed (lock not applicable outside the project's own checkout), and the
+floorplan and scan check passed. The commits after e9670ba change only records
+and documents.

@@ -155,3 +155,30 @@ made the trunk slower (core skew 0.666 ns, the store gate's clock pin 0.82 ns of
 slew). The edge cells are held back in the flow (``SRAM_EDGE = 0``) until the
 lane 3 tree and the ECO's routing near them are understood.
 
+
+At the area-recovery floorplan
+------------------------------
+
+The edge cells were judged again on the outline of the area-recovery netlist
+(2,894.32 x 1,808.80 um). Release-15's global placement was copied to a scratch
+folder, and the placement resize, detailed placement, the clock trees and global
+routing ran again there with ``SRAM_EDGE = 1``, at three threads. Both global
+routes were read with the own clock reports on placement parasitics:
+
+==========================  =====================  =====================
+figure                      release-15             with edge cells
+==========================  =====================  =====================
+edge cells                  none                   329 input buffers, 64 tie
+                                                   cells, 352 output buffers;
+                                                   62 port buffers moved, 13
+                                                   added
+global route overflow       0                      0
+clk_core at ss              2.784 to 3.356 ns,     2.804 to 3.345 ns,
+                            skew 0.572 ns          skew 0.540 ns
+lane 3 at ss                skew 0.441 ns,         skew 0.450 ns,
+                            insertion 1.876 ns     insertion 1.876 ns
+==========================  =====================  =====================
+
+At global route the edge cells keep the trunk and the lane skew. They stay out of
+the flow until a routed run shows the same, since release-4's misses came only
+after routing.

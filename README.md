@@ -119,15 +119,30 @@ kit in `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`.
 ## Open items
 
 What is not met yet stands in `signoff/pending`, one row each with its figure;
-it has no row now. The SDC sets no clock-path slew limit, so no own clock-slew
+it has one row now, `routed_eco`, the first item below. The SDC sets no clock-path slew limit, so no own clock-slew
 script is needed; signoff's clock check holds the clock pins to 150 ps at tt.
 
+- Release 1.2 (the area recovery on main) is not signed off, and `make signoff`
+  on main stops in the routed ECO. Its two runs (runs/release-11.rst,
+  runs/release-15.rst) reached detailed routing with 0 violations, setup
+  +0.46 ns at ss and clk_core skew 0.609 ns before the ECO. In both, the ECO's
+  router stopped on a pin without an access point (DRT-1231) that the ECO had
+  not touched, and the reroutes kept the violations that the stopped run left
+  (418 and 245). A plain reroute of the routed database stops on the same pin,
+  so the next step is to find such pins before the ECO routes and unroute their
+  nets first. Release 1.1 stays the hand-off.
+- The control-mutant score of the restructured RTL is 15 of 20 (release 1.1: 16
+  of 20; the bar is 14). The new survivor writes the FFT's last stage back into
+  its store, which every next segment reloads before reading, so no port shows
+  it; an RTL assertion catches it in the bench, but the mutant runs simulate a
+  netlist without assertions (doc/verification.rst).
+- The area-recovery netlist has 57,284 cells against the requirements' estimate
+  of about 38,000. The flops take half of the cell area (runs/area-recovery.rst).
 - The routed ECO's router can leave a net that the ECO did not change in pieces
-  without reporting it (three trunk nets in release-4). The ECO finds such nets
-  and routes them again, but the rerouted trunk was slower (runs/release-4.rst).
-  The cause inside the router is not known. The check also flags nets whose
-  pieces join through a pin's own metal (two in release-10, which LVS found
-  connected), and reroutes them to no purpose.
-- The SRAM edge cells are held back (runs/sram-edge.rst, runs/release-4.rst).
-- In `shift`, the crossing bounds of the lane and core clocks also reach 807 and
-  18 reset pins from `rst_n` (doc/constraints.rst).
+  without reporting it (three trunk nets in release-4). The ECO finds such nets,
+  now through the pins' own metal too, and routes them again, but the rerouted
+  trunk was slower (runs/release-4.rst). The cause inside the router is not
+  known.
+- The SRAM edge cells are held back (runs/sram-edge.rst, runs/release-4.rst). At
+  the area-recovery floorplan they keep the trunk and lane skew at global route,
+  but no routed run has them yet.
