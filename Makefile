@@ -118,13 +118,20 @@ $(RESULTS)/4_cts.odb: $(RESULTS)/3_place.odb $(CTS_DEPENDENCIES)
 # The routed ECO runs between detailed routing and fill. Extraction has sessions of its
 # own, before and after the repair, since it rewrites the wires of the database that it
 # reads. Each step keeps its database, and fill reads the ECO's only if it was written.
+# A router stop on a pin without an access point ends the ECO's session, which then
+# runs again from the same database, three sessions at most.
 $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(ROUTE_DEPENDENCIES)
-	rm -f $(RESULTS)/5_2_drt.odb $(RESULTS)/5_2_drt_*.spef $(RESULTS)/5_2_eco.odb $(RESULTS)/5_2_eco_*.spef
+	rm -f $(RESULTS)/5_2_drt.odb $(RESULTS)/5_2_drt_*.spef $(RESULTS)/5_2_eco.odb $(RESULTS)/5_2_eco_*.spef \
+		$(RESULTS)/5_2_eco_unroute.txt
 	$(ORFS) do-5_1_grt do-5_2_route
 	cp $(RESULTS)/5_2_route.odb $(RESULTS)/5_2_drt.odb
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_1_eco_extract ECO_STAGE=5_2_drt
 	test -s $(RESULTS)/5_2_drt_slow.spef -a -s $(RESULTS)/5_2_drt_fast.spef
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_2_2_eco
+	for session in 1 2 3; do \
+		stem=5_2_2_eco; [ $$session = 1 ] || stem=5_2_2_eco_$$session; \
+		$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=$$stem && break; \
+		[ $$session -lt 3 ] && [ -s $(RESULTS)/5_2_eco_unroute.txt ] || exit 1; \
+	done
 	test -s $(RESULTS)/5_2_eco.odb
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/flow/scripts/eco_extract.tcl RUN_LOG_NAME_STEM=5_2_3_eco_check ECO_STAGE=5_2_eco
 	test -s $(RESULTS)/5_2_eco_slow.spef -a -s $(RESULTS)/5_2_eco_fast.spef

@@ -567,12 +567,17 @@ ECO routes and get them back before the database is written. A new router sessio
 finds spacing markers on their wires that are not in the database (474 on
 release-2, nearly one at every jog of the double-width trunk), and it rerouted the
 trunk to clear them. A pin that the router finds no access point for (DRT-1231)
-costs its net the wire, and the router runs once more. The stopped run leaves its
-unfinished wires behind: on the first routed run of the area-recovery netlist
-(release-11) the run after such a stop kept 418 shorts and spacing errors on the
-ECO's nets and their neighbours through all 64 of its iterations. After any run
-with violations, the nets that the violations name now lose their wires and are
-routed again, twice at most, before the ECO fails.
+stops the router, though its net is routed. On the area-recovery netlist a plain
+reroute of the routed database stopped on such a pin too, and every later run in
+the same session kept the violations that the stopped run had left (418 in
+release-11, box for box, even with the nets that they named unrouted). So a stop
+now ends the ECO's session and lists the pins' nets in
+``results/5_2_eco_unroute.txt``. The Makefile then runs the ECO again from the
+same database, three sessions at most, and each later session unroutes the
+listed nets before its first detailed route. With its own wire gone the pin
+found an access point in release-11. After a complete run that leaves
+violations, the nets that they name lose their wires and are routed again,
+twice at most, before the ECO fails.
 
 The ECO fails make when a session stops, a SPEF is missing, or routing violations
 or unrouted nets are left. If nothing needs repair within these margins, it says so

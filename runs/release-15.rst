@@ -63,10 +63,31 @@ What is known
   found an access point for it.
 * Release-10's ECO had no DRT-1231 stop.
 
-Next step: find the pins without an access point before the ECO's first
-detailed route (``pin_access`` in a session on the database to be routed), take
-their nets' wires there, and route once, so that no run stops with its work
-half done.
+``pin_access`` in a session of its own on that database gave the pin three
+preferred access points, so it cannot name such pins ahead of the router.
+
+Fix
+---
+
+A DRT-1231 stop now ends the ECO's session and lists the pin's net, and the
+Makefile runs the ECO again from the same database, three sessions at most.
+Each later session unroutes the listed nets before its first detailed route
+(commit after 9075ebe). On release-11's router database, with the same ECO
+changes (198 cells, 267 nets), the first session stopped on the same pin, and
+the second unrouted ``net15490`` first and routed clean:
+
+::
+
+    [INFO FLW-1005] 1 nets whose pins stopped an earlier ECO's router are unrouted first
+    [INFO DRT-0199]   Number of violations = 786.
+    [INFO DRT-0199]   Number of violations = 90.
+    [INFO DRT-0199]   Number of violations = 69.
+    [INFO DRT-0199]   Number of violations = 2.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Its antenna round (5 nets at global route) routed clean too, no unchanged net
+came out in more pieces, and the ECO wrote its database. No make signoff has
+run with this fix yet.
 
 Not reached: the ECO's result, fill, the final database, sign-off, the own
 checks and the views. Release 1.1 stays the hand-off.

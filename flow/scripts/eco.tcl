@@ -385,12 +385,30 @@ append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 lappend route_args -verbose 1
 
 # A pin that the router finds no access point for stops it (DRT-1231), though the net
-# is routed. Such a net loses its wire and the router runs once more. A stopped run
-# leaves its unfinished wires in the database: on the area-recovery netlist it left
-# 418 shorts and spacing errors on the ECO's nets and their neighbours, which the
-# next run kept through all its iterations. So the changed nets lose their wires
-# again before that run, and after a run with violations every net that a
-# violation names loses its wire and the router runs again, twice at most.
+# is routed. The stopped run leaves its half-done work in the router: on the
+# area-recovery netlist the runs after such a stop in the same session kept 418
+# shorts and spacing errors through every iteration, even with the nets that they
+# named unrouted. So a stop ends the session. The nets of such pins go to a list,
+# and the Makefile runs the ECO again, which unroutes them before its first
+# detailed route; with its own wire gone, the pin found an access point. After a
+# run that ends with violations, the nets that they name lose their wires and the
+# router runs again, twice at most.
+set unroute_file $::env(RESULTS_DIR)/5_2_eco_unroute.txt
+if {[file exists $unroute_file]} {
+  set stream [open $unroute_file]
+  set names [lsort -unique [split [string trim [read $stream]] \n]]
+  close $stream
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      utl::error FLW 1004 "$unroute_file names $name, which is no net of the block"
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  utl::info FLW 1005 "[llength $names] nets whose pins stopped an earlier ECO's router are unrouted first"
+}
 proc violation_nets {report} {
   set names [dict create]
   set stream [open $report]
@@ -421,20 +439,13 @@ proc route_clean {arguments} {
       if {[llength $pins] == 0} {
         error $message
       }
+      set stream [open $::unroute_file a]
       foreach pin [lsort -unique $pins] {
-        set net [[$block findITerm $pin] getNet]
-        if {[$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-        utl::warn FLW 983 "$pin has no access point, so [$net getName] is routed again from scratch"
+        puts $stream [[[$block findITerm $pin] getNet] getName]
       }
-      foreach name [dict keys $::changed_nets] {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-        }
-      }
-      log_cmd detailed_route {*}$arguments
+      close $stream
+      utl::error FLW 983 "[join $pins {, }] without an access point stopped the router; the ECO must run again, and\
+        it will unroute the nets listed in $::unroute_file first"
     }
     set violations [drt::detailed_route_num_drvs]
     if {$violations == 0} {

@@ -128,9 +128,10 @@ script is needed; signoff's clock check holds the clock pins to 150 ps at tt.
   +0.46 ns at ss and clk_core skew 0.609 ns before the ECO. In both, the ECO's
   router stopped on a pin without an access point (DRT-1231) that the ECO had
   not touched, and the reroutes kept the violations that the stopped run left
-  (418 and 245). A plain reroute of the routed database stops on the same pin,
-  so the next step is to find such pins before the ECO routes and unroute their
-  nets first. Release 1.1 stays the hand-off.
+  (418 and 245). A plain reroute of the routed database stops on the same pin.
+  A stop now ends the ECO's session, and the ECO runs again with that pin's net
+  unrouted first, which routed clean on release-11's database; no make signoff
+  has run with this fix yet. Release 1.1 stays the hand-off.
 - The control-mutant score of the restructured RTL is 15 of 20 (release 1.1: 16
   of 20; the bar is 14). The new survivor writes the FFT's last stage back into
   its store, which every next segment reloads before reading, so no port shows
