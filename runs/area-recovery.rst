@@ -272,3 +272,28 @@ MAC_COUNT    cells   area um2
 Each pair of MACs adds about 4,700 cells, so 2 stays the count, and the update
 period stays 28,800/2 + 3,200 = 17,600 core cycles.
 
+
+Routed
+------
+
+The restructured RTL with trial k's setting went through detailed routing in
+release-11 and release-15 (run records of those names), with no run reaching
+sign-off yet:
+
+==========================  ==================  ==================================
+figure                      release-10          release-15 (router's database)
+==========================  ==================  ==================================
+synthesized cells           76,954              57,284
+standard cell area          556,292 um2         457,221 um2 (synthesis)
+die                         5,489,869 um2       5,235,246 um2 (utilization binds)
+global route overflow       0                   0
+router violations           0                   0
+setup at ss                 +0.527 ns           +0.462 ns
+hold at ff                  +0.086 ns           +0.068 ns
+clk_core before the ECO     skew 0.617 ns       skew 0.609 ns
+power at tt                 128.6 mW            not measured
+==========================  ==================  ==================================
+
+The release-10 column is that run's router database as well, so both are read
+the same way. The die shrinks by only 5%, since the seven SRAMs (1.71 mm2) stay
+and the outline keeps 46% utilization.
