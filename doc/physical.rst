@@ -37,9 +37,9 @@ script so that ABC maps each module against a required time of 11.0 ns
 (``ABC_CLOCK_PERIOD_IN_PS``) and not for the least delay. The first full
 synthesis gave 90,481 cells (634,751 um2) at four MACs and 76,954 at two with
 the flow's least-delay script. The required time brings the count at two MACs
-to 65,562 (499,304 um2, in the run record "Area recovery in synthesis"),
-against the requirements' estimate of 38,000. Most of the difference is the
-ringing detector's working store, bin sums and squarers. The plan
+to 65,562 (499,304 um2, in the run record "Area recovery in synthesis"), and
+the restructured ringing detector to 57,284 (457,221 um2), against the
+requirements' estimate of 38,000. The flops take half of that area. The plan
 was corrected to about 77,000 cells at ``MAC_COUNT`` 2, the count of the trial
 synthesis, and the size check allows 1.5 times the limits' 76,000.
 

@@ -87,6 +87,7 @@ Liberty, so every figure on a path through them is an estimate.
 | `make four-state`, `make scan-shift` | the four-state Icarus run and the scan shift simulation |
 | `make lane-report`, `make clock-tree-report` | per-lane data spread, capture-flop skew and insertion at ss and ff, and the clk_core tree over every register and SRAM clock pin |
 | `make check-floorplan-fault`, `make clock-reports-fault` | each own check on a damaged copy, which must fail |
+| `make wire-pieces`, `make wire-pieces-fault` | the routed ECO's check for nets left in pieces, on the ECO's DEFs; and on a copy with a trunk wire cut out, which it must flag |
 
 `.ci/run` calls `make ci` on a clean checkout. `build/` is a working folder and
 is never committed.
