@@ -91,3 +91,26 @@ run with this fix yet.
 
 Not reached: the ECO's result, fill, the final database, sign-off, the own
 checks and the views. Release 1.1 stays the hand-off.
+
+Release-16
+----------
+
+``make signoff SIGNOFF_ARGS=--record`` from a clean clone of commit 0c4a465
+with an empty build folder and an empty HOME (from 09:00) ran the fix inside the
+flow. Up to the ECO it repeated release-15 figure for figure (gated trees,
+clk_core 2.558 to 3.168 ns before the ECO, 49 skew buffers, 114 cells and 199
+nets changed). The ECO's first session stopped on the same pin and listed its
+net, and the Makefile started a second session, which unrouted it first:
+
+::
+
+    [ERROR FLW-0983] u_gain_controller/px_avg\[69\]$_DFFE_PN0P_/RESET_B without an access point stopped the router; ...
+    [INFO FLW-1005] 1 nets whose pins stopped an earlier ECO's router are unrouted first
+    [INFO DRT-0199]   Number of violations = 224.
+    [INFO DRT-0199]   Number of violations = 21.
+    [INFO DRT-0199]   Number of violations = 9.
+    [INFO DRT-0199]   Number of violations = 0.
+
+Its antenna rounds (9 nets, then 1) routed with 0 violations as well. The run
+was still in those rounds at 10:07, when this record was written, and it ends
+with the session, before fill and sign-off, so it is no closing run.

@@ -131,8 +131,9 @@ script is needed; signoff's clock check holds the clock pins to 150 ps at tt.
   not touched, and the reroutes kept the violations that the stopped run left
   (418 and 245). A plain reroute of the routed database stops on the same pin.
   A stop now ends the ECO's session, and the ECO runs again with that pin's net
-  unrouted first, which routed clean on release-11's database; no make signoff
-  has run with this fix yet. Release 1.1 stays the hand-off.
+  unrouted first. That routed clean on release-11's database and inside
+  release-16's make signoff, which the session's end stopped before fill and
+  sign-off. Release 1.1 stays the hand-off.
 - The control-mutant score of the restructured RTL is 15 of 20 (release 1.1: 16
   of 20; the bar is 14). The new survivor writes the FFT's last stage back into
   its store, which every next segment reloads before reading, so no port shows
