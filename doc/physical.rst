@@ -492,14 +492,29 @@ sessions:
   hold and antennas on them. Sign-off extracts ss with the max deck too. The
   platform's single deck read ``scan_out[5]`` at 0.62 ns where sign-off read 0.82 ns.
 * ``flow/scripts/eco.tcl`` reads both SPEF files and repairs, with the route
-  stage's layer settings and padding. It first evens out the clock trees (below).
-  SRAM inputs that break an antenna rule get a ``buf_4`` beside the pin.
-  ``repair_design`` runs with 10% margins on slew and load. It decides on its own
-  wire estimate, so every net with a pin that is still within 10% of a limit on the
-  extracted parasitics then gets a ``buf_8`` for all its loads, beside the driver if
-  the driver is that close, else halfway from the driver to the centre of the
-  loads. Setup and hold are repaired at both
-  corners with the flow's margins (0.05 and 0.10 ns).
+  stage's layer settings, padding and the platform's dont-use cells. It first
+  evens out the clock trees (below). Every gate pin that breaks an antenna rule on
+  the router's database gets a ``buf_4`` beside it (SRAM inputs only until
+  release-17, which ended with a scan flop's SCD pin over the met1 rule after five
+  rounds of diodes). ``scan_en`` and ``test_mode`` are freed from their case
+  analysis while the design rules are repaired, so that their buffer trees are
+  repaired too. ``repair_design`` runs with 10% margins on slew and load. It
+  decides on its own wire estimate, so every net with a pin still within 20% of a
+  limit on the extracted parasitics is then repaired again alone, all other nets
+  held by ``dont_touch``:
+
+  - where all its loads lie within 200 um of each other and 250 um or more from
+    the driver, a ``buf_8`` beside them drives them, so that a wire that crosses an
+    SRAM (where no repeater can stand) ends on one input;
+  - ``repair_design`` runs on these nets with 40% margins and 300 um between
+    repeaters;
+  - the driving buffer of each of these nets that spans more than 300 um becomes a
+    ``buf_16``, since a detour round a macro can double the estimated wire.
+
+  Until release-17 such a net got a single ``buf_8`` beside the driver or halfway
+  to the centre of the loads, which left 11 pins over the slew limit there
+  (runs/release-17.rst). Setup and hold are then repaired at both corners with the
+  flow's margins (0.05 and 0.10 ns), with ``scan_en`` and ``test_mode`` at 0 again.
 * ``eco_extract.tcl`` extracts the result in the same way (``5_2_eco_slow.spef``,
   ``5_2_eco_fast.spef``) and reports the same figures.
 

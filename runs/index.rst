@@ -26,6 +26,7 @@ crossing-assertions    synthesis   -          -           -         -         - 
 area-recovery          placement   +0.34      0           -         -         -        65,569      :doc:`area-recovery`
 release-11             routed ECO  +0.375     0           +0.088    0         418      -           :doc:`release-11`
 release-15             routed ECO  +0.462     0           +0.068    0         245      -           :doc:`release-15`
+release-17             sign-off    +0.466     0           +0.090    0         0        66,632      :doc:`release-17`
 =====================  ==========  =========  ==========  ========  ========  =======  ==========  =============================
 
 The routed-eco row is sign-off's timing group on release-2's routed database after the routed ECO, with the SDC of a later commit, whose shift lane window gives the negative slack (release-2's own database gives -0.065 ns under it). Its antenna and electrical groups passed, and DRC was not run. The clock-skew row is the ECO's own extraction of release-3's routed database after the core skew step (its attempts at the clock tree stage were judged at global route and dropped). The RTL is frozen at commit e2a06bf (:doc:`rtl-freeze`), apart from six assertions on the clock-domain crossings, which leave the synthesized netlist unchanged (:doc:`crossing-assertions`), and the ringing detector's restructure for area (:doc:`area-recovery`). The release-11 and release-15 rows are the router's database before the routed ECO, whose detailed route then left 418 and 245 violations. ``runs/signoff.csv`` is generated: ``make signoff SIGNOFF_ARGS=--record`` wrote it in release-10 and renews it.
@@ -55,6 +56,7 @@ The routed-eco row is sign-off's timing group on release-2's routed database aft
    area-recovery
    release-11
    release-15
+   release-17
 
 The test command (``.ci/run``, which runs ``make ci``) passed on a clean clone
 of commit 0c4a465 with an empty HOME in 14.1 minutes, beside a flow run: design,

@@ -182,3 +182,48 @@ lane 3 at ss                skew 0.441 ns,         skew 0.450 ns,
 At global route the edge cells keep the trunk and the lane skew. They stay out of
 the flow until a routed run shows the same, since release-4's misses came only
 after routing.
+
+Routed at the area-recovery floorplan
+-------------------------------------
+
+The same scratch folder then ran detailed routing (ORFS ``do-5_2_route``), the
+routed ECO of commit 0c4a465 and its own extraction, at three threads. The
+comparison is release-17's router database and ECO (commit 8041cf7, without edge
+cells, twelve threads), both read with the own clock reports on each database's
+own extracted parasitics:
+
+==========================  =====================  =====================
+figure                      release-17             with edge cells
+==========================  =====================  =====================
+router's database           39 pins over the       4 pins over the slew
+                            slew limit, 1 over     limit, 0 over the load
+                            the load limit, 2      limit, 0 antenna nets
+                            antenna nets
+clk_core at ss, router's    2.558 to 3.167 ns,     2.618 to 3.191 ns,
+database                    skew 0.609 ns          skew 0.573 ns
+lane 3 at ss, router's      skew 0.473 ns,         skew 0.471 ns,
+database                    insertion 1.927 ns     insertion 1.924 ns
+routed ECO                  first session stopped  one session, routed
+                            (DRT-1231), second     clean
+                            routed clean
+clk_core at ss after ECO    2.671 to 3.168 ns,     2.700 to 3.200 ns,
+                            skew 0.497 ns          skew 0.500 ns
+lane 3 at ss after ECO      skew 0.339 ns,         skew 0.342 ns,
+                            insertion 1.952 ns     insertion 1.952 ns
+after ECO                   11 pins over the slew  46 pins over the slew
+                            limit, 1 antenna net   limit, 0 antenna nets
+==========================  =====================  =====================
+
+Routed, the edge cells keep the trunk and the lane skew, and they leave far fewer
+slew and antenna misses on the router's database. The 46 slew pins after the ECO
+are 45 scan-enable pins of one net and its driver, on which the ECO of that
+commit put a single ``buf_8`` (0.98 ns); release-17's misses come from the same
+ECO step (runs/release-17.rst). The runs differ in thread count as well, so the
+skew differences of a few tens of picoseconds are within what a rerun moves.
+
+Release 1.2 is built without them all the same: its run repeats release-17's
+router database exactly (the same database checksum in release-16 and
+release-17 at twelve threads), so the ECO fix could be judged on that database
+before the run. With edge cells the router's database would be new and untried.
+The edge cells stay held back (``SRAM_EDGE = 0``) as the first change after
+release 1.2.

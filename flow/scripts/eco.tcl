@@ -5,6 +5,9 @@ set script_dir [file dirname [info script]]
 source [file join $script_dir route_pre.tcl]
 source [file join [file dirname [info script]] netlist.tcl]
 set block [ord::get_db_block]
+# As in the flow's own repair stages. The probe cells have their pins on every metal
+# layer, and a repair that picked one as a repeater stopped global routing (GRT-0029).
+set_dont_use $::env(DONT_USE_CELLS)
 
 # PARASITICS
 # Every net keeps its extracted parasitics until the repair changes it. A changed net is
@@ -168,40 +171,66 @@ proc pin_place {pin} {
   return [lrange [$pin getAvgXY] 1 2]
 }
 
-# SRAM INPUT ANTENNAS
+# ANTENNAS BEFORE THE ECO
 # One diode is all that an SRAM input takes, and on a long wire that is not enough.
-# Such a pin gets a buf_4 beside it, so that the long wire ends on the buffer's input,
-# which has four times the gate area of the SRAM pin.
+# Release-17 also ended its routing with a scan flop's SCD pin over the met1 side-area
+# rule (ratio 470 against 400) on a met1 piece that reached only that pin, and five
+# rounds of diodes and rerouting in the ECO left it so. Every gate pin over a rule on
+# the routed database therefore gets a buf_4 beside it, so that the long wire ends
+# on the buffer's input, which has several times the gate area of the pin.
 set report $::env(REPORTS_DIR)/5_2_eco_antennas_before.log
 check_antennas -report_file $report
 set stream [open $report]
-set sram_pins {}
+set antenna_pins {}
+set pin ""
 while {[gets $stream line] >= 0} {
-  if {[regexp {^\s*Pin:\s+(\S+)\s+\(sky130_sram_\S+\)} $line -> pin]} {
-    lappend sram_pins $pin
+  if {[regexp {^\s*Net:} $line]} {
+    set pin ""
+  } elseif {[regexp {^\s*Pin:\s+(\S+)\s+\(} $line -> name]} {
+    set pin $name
+  } elseif {[string match "*(VIOLATED)*" $line]} {
+    if {$pin eq ""} {
+      utl::error FLW 1006 "$report names a violation outside a pin's section"
+    }
+    lappend antenna_pins $pin
   }
 }
 close $stream
 set buffer_count 0
-foreach pin [lsort -unique $sram_pins] {
+foreach pin [lsort -unique $antenna_pins] {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 1007 "$report names $pin, which is no pin of the block"
+  }
   insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -load_pins [get_pins $pin] \
-    -location [free_place {*}[pin_place [$block findITerm $pin]]] \
+    -location [free_place {*}[pin_place $iterm]] \
     -buffer_name eco_antenna_buffer_$buffer_count -net_name eco_antenna_net_$buffer_count
   utl::info FLW 976 "$pin: buffer beside the pin for its antenna ratio"
   incr buffer_count
 }
 
 # DESIGN RULES
+# scan_en and test_mode are constants in the functional SDC, and the repair leaves the
+# nets that they drive alone while they are: on release-17 their trees reached 1.12 ns
+# at 32 scan-enable pins of one net. Both are freed while the repairs run, as at
+# placement, and held at 0 again for the timing repair.
+unset_case_analysis [get_ports {scan_en test_mode}]
 # A margin of 10% leaves room for the rerouted nets and the diodes of the antenna rounds.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 
-# The repair sizes and buffers on its own estimate of the wire, and on release-2 it left
-# the last 1.8 mm to scan_out[6] and the SRAM outputs over their limits. A net with a
-# pin still within the same 10% of a limit on the extracted parasitics gets a buf_8 that
-# drives all its loads, beside the driver if the driver is that close, else halfway
-# from the driver to the centre of the loads. The list of pins must reach below the
-# margin, or some would be missed.
-set pin_count 2000
+# The repair sizes and buffers on its own estimate of the wire, which is shorter than
+# the routed one, so it leaves some nets over their limits on the extracted
+# parasitics. Release-2 left the last 1.8 mm to scan_out[6] and the SRAM outputs
+# over. A single buf_8, beside the driver or halfway to the loads, was not enough
+# either: on release-17 a buf_8 halfway on a net of 1.3 mm to three loads gave
+# 0.96 ns, and on the SRAM-edge run one on a scan enable net of 45 loads gave
+# 0.98 ns. So every net with a pin within 20% of a limit on the extracted parasitics
+# is repaired again alone, every other net held by dont_touch, with 300 um between
+# repeaters and a margin of 40% for the longer routed wire. The 20% reach nets that
+# the antenna rounds lengthen: on release-17 a net of the register file went from
+# 0.65 ns to 0.80 ns when it was rerouted with two diodes.
+# The list of pins must reach below the margin, or some would be missed.
+set pin_count 5000
 sta::redirect_string_begin
 report_check_types -max_slew -max_capacitance -max_count $pin_count -digits 5 -no_line_splits
 set checks [sta::redirect_string_end]
@@ -211,7 +240,7 @@ foreach line [split $checks "\n"] {
   if {[regexp {^max (slew|capacitance)} $line -> check]} {
     dict set close_count $check 0
   } elseif {[regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+[-\d.]+\s+\((VIOLATED|MET)\)} $line -> name limit value] &&
-            $value > 0.9 * $limit} {
+            $value > 0.8 * $limit} {
     lappend close_pins $name
     dict incr close_count $check
   }
@@ -221,70 +250,105 @@ if {[dict size $close_count] != 2} {
 }
 dict for {check count} $close_count {
   if {$count >= $pin_count} {
-    utl::error FLW 984 "the $pin_count pins listed for max $check are all within 10% of the limit"
+    utl::error FLW 984 "the $pin_count pins listed for max $check are all within 20% of the limit"
   }
 }
-set drivers [dict create]
-set loads [dict create]
+set close_nets [dict create]
 foreach name [lsort -unique $close_pins] {
   set pin [get_pins -quiet $name]
   if {[llength $pin]} {
-    set pin [sta::sta_to_db_pin $pin]
-    set is_driver [$pin isOutputSignal]
+    set net [[sta::sta_to_db_pin $pin] getNet]
   } else {
-    set pin [sta::sta_to_db_port [get_ports $name]]
-    set is_driver [expr {[$pin getIoType] eq "INPUT"}]
+    set net [[sta::sta_to_db_port [get_ports $name]] getNet]
   }
-  set net [$pin getNet]
   if {[$net getSigType] eq "CLOCK"} {
     utl::warn FLW 981 "$name is on the clock net [$net getName], which the ECO leaves to the clock tree stage"
-  } elseif {$is_driver} {
-    dict set drivers [$net getName] $pin
   } else {
-    dict lappend loads [$net getName] $name
+    dict set close_nets [$net getName] 1
   }
 }
+# A net that crosses an SRAM cannot take a repeater on the way, and the repair puts
+# the one that it would have put over the macro beside the driver: on release-17 the
+# scan-enable net to 32 flops below snapshot 1 kept 0.92 ns so. Where all loads of
+# such a net lie within 200 um of each other and 250 um or more from the driver, a
+# buf_8 beside them drives them, so that the crossing wire ends on one input.
+proc net_box {pins} {
+  set xs {}
+  set ys {}
+  foreach pin $pins {
+    lassign [pin_place $pin] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+}
+set dbu [$block getDbUnitsPerMicron]
 set buffer_count 0
-dict for {net_name pin} $drivers {
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets $net_name] -location [free_place {*}[pin_place $pin]] \
-    -buffer_name eco_drive_buffer_$buffer_count -net_name eco_drive_net_$buffer_count
-  utl::info FLW 982 "$net_name: buffer beside its driver"
-  incr buffer_count
-}
-dict for {net_name names} $loads {
-  if {[dict exists $drivers $net_name]} {
-    continue
-  }
-  set net [$block findNet $net_name]
+foreach name [dict keys $close_nets] {
+  set net [$block findNet $name]
   set driver [driver_of $net]
   if {$driver eq ""} {
-    set driver [lindex [$net getBTerms] 0]
+    continue
   }
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isOutputSignal]} {
-      lappend sinks $iterm
-    }
+  set loads [lmap iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set iterm
+  }]
+  if {[llength $loads] < 2 || [llength [$net getBTerms]]} {
+    continue
   }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      lappend sinks $bterm
-    }
-  }
-  set x 0
-  set y 0
-  foreach sink $sinks {
-    lassign [pin_place $sink] sink_x sink_y
-    set x [expr {$x + $sink_x / double([llength $sinks])}]
-    set y [expr {$y + $sink_y / double([llength $sinks])}]
-  }
+  lassign [net_box $loads] x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2}]
+  set y [expr {($y0 + $y1) / 2}]
   lassign [pin_place $driver] driver_x driver_y
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [get_nets $net_name] \
-    -location [free_place [expr {round(($x + $driver_x) / 2)}] [expr {round(($y + $driver_y) / 2)}]] \
-    -buffer_name eco_drive_buffer_$buffer_count -net_name eco_drive_net_$buffer_count
-  utl::info FLW 982 "$net_name: buffer halfway to its loads, for [join [lrange $names 0 2] {, }]"
+  if {($x1 - $x0) + ($y1 - $y0) > 200 * $dbu || abs($x - $driver_x) + abs($y - $driver_y) < 250 * $dbu} {
+    continue
+  }
+  # The pins are taken from the net, not by name: an escaped instance name may not
+  # read back as a pattern.
+  set load_pins {}
+  foreach pin [get_pins -of_objects [get_nets $name]] {
+    if {![[sta::sta_to_db_pin $pin] isOutputSignal]} {
+      lappend load_pins $pin
+    }
+  }
+  if {[llength $load_pins] != [llength $loads]} {
+    utl::error FLW 988 "$name: [llength $loads] loads, but [llength $load_pins] pins found by name"
+  }
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -load_pins $load_pins \
+    -location [free_place [expr {round($x)}] [expr {round($y)}]] \
+    -buffer_name eco_load_buffer_$buffer_count -net_name eco_load_net_$buffer_count
+  utl::info FLW 986 "$name: buffer beside its [llength $loads] loads, [expr {round((abs($x - $driver_x) + abs($y - $driver_y)) / $dbu)}] um from the driver"
   incr buffer_count
 }
+
+# The repair then runs on these nets and the ones that the buffers above made.
+set repaired_nets [dict create]
+if {[dict size $close_nets]} {
+  set held {}
+  foreach net [$block getNets] {
+    if {![dict exists $close_nets [$net getName]] && [dict exists $pins_before [$net getName]] &&
+        ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  utl::info FLW 982 "[dict size $close_nets] nets within 20% of a limit on the extracted parasitics\
+    are repaired again alone: [join [lrange [dict keys $close_nets] 0 9] {, }]"
+  repair_design -slew_margin 40 -cap_margin 40 -max_wire_length 300 -verbose
+
+  set repaired_nets [dict create]
+  foreach net [$block getNets] {
+    if {![$net isDoNotTouch] && ![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+      dict set repaired_nets [$net getName] 1
+    }
+  }
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+}
+
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # TIMING
 repair_timing_helper -setup
@@ -304,6 +368,44 @@ foreach inst [$block getInsts] {
   }
 }
 detailed_placement
+
+# The repair sizes the driver of a long net on its estimate of the wire, which a
+# detour round a macro doubles, and the repeaters that it meant for the middle of a
+# wire across an SRAM land at the macro's edge once placed: a buf_4 there drove 434 um
+# across snapshot 1 at 1.06 ns. So after placement the driving buffer of every net
+# that the second repair took or made and that spans more than 300 um becomes a
+# buf_16, and the changed cells are placed again.
+set strong [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
+set swapped 0
+foreach name [dict keys $repaired_nets] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    continue
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^sky130_fd_sc_hd__(clk)?buf_(1|2|4|6|8|12)$} $master]} {
+    continue
+  }
+  lassign [net_box [concat [$net getITerms] [$net getBTerms]]] x0 y0 x1 y1
+  set span [expr {round((($x1 - $x0) + ($y1 - $y0)) / double($dbu))}]
+  if {$span <= 300} {
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+  $inst swapMaster $strong
+  utl::info FLW 987 "$name: [$inst getName] from $master to buf_16 for $span um"
+  incr swapped
+}
+if {$swapped} {
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
