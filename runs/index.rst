@@ -59,8 +59,8 @@ The routed-eco row is sign-off's timing group on release-2's routed database aft
    release-17
 
 The test command (``.ci/run``, which runs ``make ci``) passed on a clean clone
-of commit 0c4a465 with an empty HOME in 14.1 minutes, beside a flow run: design,
+of commit 92bf743 with an empty HOME in 15.3 minutes, beside a flow run: design,
 bench, coverage and mutants passed, the flow reached global placement, the early
 run passed (lock not applicable outside the project's own checkout), and the
-floorplan and scan check passed. The commits after 0c4a465 change only records
+floorplan and scan check passed. The commits after 92bf743 change only records
 and documents.
