@@ -459,25 +459,24 @@ Sign-off checks of the function
    * - design
      - ``design.json``, its files, clocks and resets, and the bench rules (runs,
        no parameter overrides, no reach into the design, no DPI, no file writes)
-     - passed, 14 of 14 items (release-10)
+     - passed, 14 of 14 items (release-18)
    * - bench
      - every run ends with ``BENCH PASS``, every clock and reset applied as
        ``design.json`` states
-     - passed, 19 of 19 items, 11 runs (release-10)
+     - passed, 19 of 19 items, 11 runs (release-18)
    * - coverage
      - 90% of lines and branches over all runs
      - passed, 3 of 3 items, 99.9% of lines (921 of 922) and 99.5% of branches
-       (392 of 394) (two-bank detector run); release-10: 888 of 889 and 362 of
-       364
+       (392 of 394) (release-18); release-10: 888 of 889 and 362 of 364
    * - mutants
      - 26 of 30 mutants caught, and 14 of 20 in control logic
-     - passed, 29 of 30 and 15 of 20 (two-bank detector run); release-10: 29
-       of 30 and 16 of 20
+     - passed, 29 of 30 and 15 of 20 (release-18); release-10: 29 of 30 and 16
+       of 20
    * - gatesim
      - every run on the synthesized and on the final netlist, from random and
        all-ones starts
      - passed, 22 of 22 items: all 11 runs on both netlists, each from three
-       random starts and all ones (release-10)
+       random starts and all ones (release-18)
 
 Own checks
 ----------
@@ -493,32 +492,32 @@ Own checks
      - Icarus, control outputs checked for X and Z at every falling ``clk_core``
        and ``pclk`` edge over 2,000 core cycles after a 160 ns reset, with two
        APB reads (``ID``, ``ATTEN0``)
-     - passes on the RTL and on the synthesized netlist (release-10)
+     - passes on the RTL and on the synthesized netlist (release-18)
    * - scan shift (``tests/scan_shift/``)
      - chains traced from ``scan_in`` to ``scan_out`` with their clocks and
        order, then length + 16 pseudo-random bits shifted through all 13 chains
        at once under Icarus, with ``scan_en`` and ``test_mode`` at 1
-     - passes through all 13 chains of the final netlist (release-10)
+     - passes through all 13 chains of the final netlist (release-18)
    * - floorplan check (``tests/check_floorplan.py``)
      - macros, keep-out, pins, orientations, scan flops and chains on the
        placed database
-     - runs in CI; passes on the placed database of release-10
+     - runs in CI; passes on the placed database of release-18
    * - lane report (``make lane-report``)
      - data spread, capture-flop skew, insertion and window slacks of each
        lane at ss and ff on the routed database
-     - passes (release-10)
+     - passes (release-18)
    * - ``clk_core`` tree report (``make clock-tree-report``)
      - insertion delay and skew of the core tree over every register and SRAM
        clock pin at ss
-     - passes, skew 0.500 ns, insertion 3.263 ns (release-10)
+     - passes, skew 0.499 ns, insertion 3.170 ns (release-18)
 
 The SDC sets no slew limit on the clock paths, so there is no own clock-slew
-check. The sign-off clock check holds every clock pin to 150 ps at tt (122 ps
-worst in release-10).
+check. The sign-off clock check holds every clock pin to 150 ps at tt (111 ps
+worst in release-18).
 
-The scan shift of release-10 traced 468 flops in each lane chain (25 on the
-falling edge, placed first), 68 in the ``pclk`` chain and 767 or 768 in each of
-the eight core chains. The four-state run reads ``ID`` 0x46430102 on the RTL and
+The scan shift of release-18 traced 468 flops in each lane chain (25 on the
+falling edge, placed first), 68 in the ``pclk`` chain and 764 in each of the
+eight core chains. The four-state run reads ``ID`` 0x46430102 on the RTL and
 the synthesized netlist with no unknown control output. The floorplan check and
 the clock reports fail on damaged copies of their inputs (``make
 check-floorplan-fault``, ``make clock-reports-fault``).

@@ -297,3 +297,28 @@ power at tt                 128.6 mW            not measured
 The release-10 column is that run's router database as well, so both are read
 the same way. The die shrinks by only 5%, since the seven SRAMs (1.71 mm2) stay
 and the outline keeps 46% utilization.
+
+Signed off
+----------
+
+Release-18 (runs/release-18.rst) closed the recovered netlist to SIGNOFF PASS as
+release 1.2, with one ``make signoff`` from a clean clone of 92bf743 and an empty
+build folder. Against release 1.1, both from their sign-off runs:
+
+===========================  ==================  ==================
+figure                       release-10 (1.1)    release-18 (1.2)
+===========================  ==================  ==================
+synthesized cells            76,954              57,284
+placed cells                 87,672              66,775
+cell area after routing      706,405 um2         607,892 um2
+die                          5,489,869 um2       5,235,246 um2
+wire length                  3,467,469 um        2,714,260 um
+power at tt, workload        128.6 mW            124.5 mW
+clock network power at tt    20.9 mW             19.6 mW
+setup at ss, hold at ff      +0.522, +0.101 ns   +0.455, +0.091 ns
+clk_core skew at ss          0.500 ns            0.499 ns
+===========================  ==================  ==================
+
+The cell area falls by 14% and the die by 5%, since the seven SRAMs (1.71 mm2)
+stay and the outline keeps 46% utilization. The power falls by 3%: the SRAMs take
+72.3 mW of it in both, as far as their Liberty states.

@@ -12,62 +12,74 @@ OpenRAM SRAMs.
 
 ![Routed layout](runs/layout.png)
 
-**Release 1.1 is the hand-off, and it is signed off: SIGNOFF PASS.** It is the
-block of the closing run release-10 (runs/release-10.rst, runs/release-1.1.rst):
-one `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 599a917
+**Release 1.2 is the hand-off, and it is signed off: SIGNOFF PASS.** It is the
+block of the closing run release-18 (runs/release-18.rst, runs/release-1.2.rst):
+one `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 92bf743
 with an empty build folder and an empty HOME, every stage built by that make, in
-132 minutes. Sign-off passed all 28 of its checks in both modes at every corner,
-`signoff run --release` passed all 29 on the same layout, and every own check
-passed: floorplan and scan check, four-state, scan shift, lane report and clock
-tree report (clk_core skew 0.500 ns against 0.6, insertion 3.26 ns against 3.5,
-on sign-off's parasitics). Setup is +0.52 ns at ss and hold +0.10 ns at ff. DRC,
-LVS, antennas, slew and load, clock slew, gate-level simulation, equivalence,
-crossings, power (128.6 mW) and IR drop (0.06%) pass. The hand-off views were
-written and read back, and each cut view was refused (`make views`,
-`make views-fault`). Their figures are in the integration notes
-(doc/integration.rst). To rebuild release 1.1, check out commit 599a917 and run
-`make signoff` with an empty `build/` folder. The flow runs at a pinned twelve
-threads, and release-3, release-9 and release-10 gave the same figures up to
-detailed routing.
+101 minutes. Sign-off passed all 28 of its checks in both modes at every corner,
+and every own check passed: floorplan and scan check, four-state, scan shift,
+lane report and clock tree report (clk_core skew 0.499 ns against 0.6, insertion
+3.17 ns against 3.5, on sign-off's parasitics). The hand-off views were written
+and read back, and each cut view was refused (`make views`, `make views-fault`).
+Their figures are in the integration notes (doc/integration.rst). To rebuild
+release 1.2, check out commit 92bf743 and run `make signoff` with an empty
+`build/` folder. The flow runs at a pinned twelve threads, and release-16,
+release-17 and release-18 wrote the same routed database.
 
-Main now carries the area recovery for release 1.2, which is not signed off
-yet: ABC maps against a required time in place of the least delay, and the
-ringing detector's working store, squarers and bin sums are restructured
-(runs/area-recovery.rst, design review section Area restructure). It
-synthesizes to 57,284 cells and 457,221 um2 against release 1.1's 76,954 cells
-and 556,292 um2. Until a closing run of it passes, release 1.1 stays the
-hand-off and the figures below are release 1.1's.
+Release 1.2 is the area recovery of release 1.1 (runs/area-recovery.rst): ABC
+maps against a required time in place of the least delay, and the ringing
+detector's working store, squarers and bin sums are restructured (design review
+section Area restructure). The function, registers, update interval and alarm
+latency are those of release 1.1.
 
-The routed ECO evens out the clock trees (runs/clock-skew.rst). The SRAM edge
-cells (runs/sram-edge.rst) are held back in the flow (runs/release-4.rst). The
-RTL is frozen (runs/rtl-freeze.rst) apart from six assertions on the crossings
-(runs/crossing-assertions.rst). Release 1.0 was the closing run release-3
-(runs/release-1.0.rst), the first hand-off, which missed the clk_core skew. The
-picture shows release-10.
+| figure | release 1.1 (release-10, 599a917) | release 1.2 (release-18, 92bf743) |
+|---|---|---|
+| cells after synthesis | 76,954 | 57,284 |
+| placed cells, cell area | 87,672, 706,405 um2 | 66,775, 607,892 um2 |
+| die, utilization | 2,963.78 x 1,852.32 um (5,489,869 um2), 45.92% | 2,894.32 x 1,808.80 um (5,235,246 um2), 46.18% |
+| power at tt on the workload | 128.6 mW (72.3 mW in the SRAMs) | 124.5 mW (72.3 mW in the SRAMs) |
+| setup at ss, hold at ff | +0.522 ns, +0.101 ns | +0.455 ns, +0.091 ns |
+| clk_core insertion, skew at ss | 3.26 ns, 0.500 ns | 3.17 ns, 0.499 ns |
+| lane insertion, skew, data spread (worst lane, ss) | 1.81, 0.30, 0.39 ns | 1.95, 0.34, 0.40 ns (lane 3) |
+| lane window, worst slack | +0.76 ns | +0.63 ns (hold at ss, lane 3) |
+| clock-pin slew at tt | at most 150 ps | 111 ps worst; release-2 had 182 ps on one lane 3 pin | release-18 |
+| mutants caught, all and control | 29 of 30, 16 of 20 | 29 of 30, 15 of 20 |
+
+Release 1.1 (run release-10, commit 599a917, runs/release-1.1.rst) was the
+hand-off before. Its figures stay in its run records. Release 1.0 was the
+closing run release-3 (runs/release-1.0.rst), the first hand-off, which missed
+the clk_core skew.
+
+The routed ECO evens out the clock trees (runs/clock-skew.rst) and repairs what
+routing leaves over the slew, load and antenna rules (runs/release-17.rst). The
+SRAM edge cells (runs/sram-edge.rst) are held back in the flow. The RTL is frozen
+(runs/rtl-freeze.rst) apart from six assertions on the crossings
+(runs/crossing-assertions.rst) and the area restructure. The picture shows
+release-18.
 
 ## Targets and results
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 75 MHz (13.333 ns) at ss, 1.60 V, 100 C | func setup +0.522 ns at ss (clk_core, inside the FFT); release-2 +0.08 ns on lane 0 | release-10 |
-| hold, 5% OCV | no violation in any mode and corner | worst +0.101 ns at ff, both modes | release-10 |
-| lane inputs | data valid 2.0 ns around each edge, in both modes | setup at ss 1.15 to 1.73 ns, hold at ff 1.47 to 1.63 ns on every lane and edge; worst slack +0.76 ns (hold at ss, lane 3) | release-10, runs/release-10-lanes.txt |
-| clk_core insertion, skew | at most 3.5 ns, 0.6 ns at ss over every register and SRAM clock pin | 3.26 ns and 0.500 ns routed, sign-off parasitics; release-3 3.26 and 0.618 ns | release-10, own clock tree report |
-| lane clock insertion, skew, data spread | at most 3.0, 0.5 and 1.0 ns at ss and ff | at most 1.81, 0.30 and 0.39 ns (lane 3 at ss), routed, sign-off parasitics | release-10, own lane report |
-| port skew at port registers | signoff's limits | passes (clocks check) | release-10 |
-| clock-pin slew at tt | at most 150 ps | 122 ps worst; release-2 had 182 ps on one lane 3 pin | release-10 |
-| global route | no overflow | 0 overflow | release-10 |
-| DRC, LVS | clean | 0 DRC violations (SRAMs as black boxes, density not checked); LVS matches; release-4 had 3 open trunk nets (runs/release-4.rst) | release-10 |
-| antennas | none | 0 nets after the routed ECO (3 before it) | release-10 |
-| slew, load | 0.75 ns at ss; Liberty loads | none over after the routed ECO (31 slew and 1 load before it); release-9 had 8 slew pins from an ECO buffer bound, taken back | release-10 |
-| static IR drop | at most 3% per rail | 0.06%, ideal supplies over the met5 pins; power 128.6 mW at tt on the workload | release-10 |
-| utilization | 46% at start; die at most 5,500,000 um2 | 45.92% without the keep-out; die 5,489,869 um2; 706,405 um2 of cells after routing | release-10 |
-| keep-out, pin sides, macro orientation, scan chains | requirements' floorplan | floorplan check passes: 13 chains, keep-out empty | release-10, CI run of 1de4724 |
+| clock | 75 MHz (13.333 ns) at ss, 1.60 V, 100 C | func setup +0.455 ns at ss (clk_core, inside the FFT); release-2 +0.08 ns on lane 0 | release-18 |
+| hold, 5% OCV | no violation in any mode and corner | worst +0.091 ns at ff, both modes | release-18 |
+| lane inputs | data valid 2.0 ns around each edge, in both modes | setup at ss 1.23 to 1.74 ns, hold at ff 1.41 to 1.65 ns on every lane and edge; worst slack +0.63 ns (hold at ss, lane 3) | release-18, runs/release-18-lanes.txt |
+| clk_core insertion, skew | at most 3.5 ns, 0.6 ns at ss over every register and SRAM clock pin | 3.17 ns and 0.499 ns routed, sign-off parasitics; release-3 3.26 and 0.618 ns | release-18, own clock tree report |
+| lane clock insertion, skew, data spread | at most 3.0, 0.5 and 1.0 ns at ss and ff | at most 1.95, 0.34 and 0.40 ns (lane 3 at ss), routed, sign-off parasitics | release-18, own lane report |
+| port skew at port registers | signoff's limits | passes (clocks check) | release-18 |
+| clock-pin slew at tt | at most 150 ps | 111 ps worst; release-2 had 182 ps on one lane 3 pin | release-18 |
+| global route | no overflow | 0 overflow | release-18 |
+| DRC, LVS | clean | 0 DRC violations (SRAMs as black boxes, density not checked); LVS matches; release-4 had 3 open trunk nets (runs/release-4.rst) | release-18 |
+| antennas | none | 0 nets after the routed ECO (2 before it); release-17 had 1 net left by the ECO (runs/release-17.rst) | release-18 |
+| slew, load | 0.75 ns at ss; Liberty loads | none over after the routed ECO (39 slew and 1 load before it); release-17 had 11 slew pins left by the ECO | release-18 |
+| static IR drop | at most 3% per rail | 0.06%, ideal supplies over the met5 pins; power 124.5 mW at tt on the workload | release-18 |
+| utilization | 46% at start; die at most 5,500,000 um2 | 46.14% without the keep-out at placement; die 5,235,246 um2; 607,892 um2 of cells after routing | release-18 |
+| keep-out, pin sides, macro orientation, scan chains | requirements' floorplan | floorplan check passes: 13 chains, keep-out empty | release-18, CI run of 92bf743 |
 | update interval | at most 28,800/MAC_COUNT + 3,200 | 17,600 core cycles at MAC_COUNT 2 (235 us) | bench, workload run |
 | alarm to gain port | at most 6 core cycles | 5 cycles by construction, checked by assertions | bench |
-| size | about 38,000 cells in the requirements; the plan's corrected 77,000 (limits: 76,000, bound 1.5 times) | 76,954 cells with the SRAMs at MAC_COUNT 2; the ringing detector's working store, bin sums and squarers take about 40,000 | release-10 (synthesis) |
+| size | about 38,000 cells in the requirements; the plan's corrected 77,000 (limits: 76,000, bound 1.5 times) | 57,284 cells with the SRAMs at MAC_COUNT 2 (release 1.1: 76,954); the flops take half of the cell area | release-18 (synthesis) |
 | SRAM area | seven SRAMs, 1,710,000 um2 or more | 1,710,292 um2 | route-stock |
-| function | bench, coverage, mutants, gate level | 11 runs pass on RTL, the synthesized and the final netlist from three random and all-ones starts; coverage 99.9% lines, 99.5% branches; mutants 29 of 30 and 16 of 20 | release-10 |
+| function | bench, coverage, mutants, gate level | 11 runs pass on RTL, the synthesized and the final netlist from three random and all-ones starts; coverage 99.9% lines, 99.5% branches; mutants 29 of 30 and 15 of 20 | release-18 |
 
 The runs are recorded in `runs/` (`runs/index.rst`). The SRAMs have only a typical
 Liberty, so every figure on a path through them is an estimate.
@@ -120,32 +132,28 @@ kit in `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`.
 ## Open items
 
 What is not met yet stands in `signoff/pending`, one row each with its figure;
-it has one row now, `routed_eco`, the first item below. The SDC sets no clock-path slew limit, so no own clock-slew
+it has no row now. The SDC sets no clock-path slew limit, so no own clock-slew
 script is needed; signoff's clock check holds the clock pins to 150 ps at tt.
 
-- Release 1.2 (the area recovery on main) is not signed off, and `make signoff`
-  on main stops in the routed ECO. Its two runs (runs/release-11.rst,
-  runs/release-15.rst) reached detailed routing with 0 violations, setup
-  +0.46 ns at ss and clk_core skew 0.609 ns before the ECO. In both, the ECO's
-  router stopped on a pin without an access point (DRT-1231) that the ECO had
-  not touched, and the reroutes kept the violations that the stopped run left
-  (418 and 245). A plain reroute of the routed database stops on the same pin.
-  A stop now ends the ECO's session, and the ECO runs again with that pin's net
-  unrouted first. That routed clean on release-11's database and inside
-  release-16's make signoff, which the session's end stopped before fill and
-  sign-off. Release 1.1 stays the hand-off.
 - The control-mutant score of the restructured RTL is 15 of 20 (release 1.1: 16
   of 20; the bar is 14). The new survivor writes the FFT's last stage back into
   its store, which every next segment reloads before reading, so no port shows
   it; an RTL assertion catches it in the bench, but the mutant runs simulate a
   netlist without assertions (doc/verification.rst).
-- The area-recovery netlist has 57,284 cells against the requirements' estimate
-  of about 38,000. The flops take half of the cell area (runs/area-recovery.rst).
+- Release 1.2 has 57,284 cells against the requirements' estimate of about
+  38,000. The flops take half of the cell area (runs/area-recovery.rst). Power
+  falls only from 128.6 to 124.5 mW at tt, since the SRAMs take 72.3 mW of it.
+- The routed ECO's first router session stops on a pin without an access point
+  (DRT-1231, ``u_gain_controller/px_avg[69]`` RESET_B) that the ECO did not
+  touch. The Makefile then runs the ECO again with that pin's net unrouted
+  first, which routed clean in release-16, release-17 and release-18. The cause
+  inside the router is not known (runs/release-15.rst).
 - The routed ECO's router can leave a net that the ECO did not change in pieces
   without reporting it (three trunk nets in release-4). The ECO finds such nets,
   now through the pins' own metal too, and routes them again, but the rerouted
   trunk was slower (runs/release-4.rst). The cause inside the router is not
   known.
-- The SRAM edge cells are held back (runs/sram-edge.rst, runs/release-4.rst). At
-  the area-recovery floorplan they keep the trunk and lane skew at global route,
-  but no routed run has them yet.
+- The SRAM edge cells are held back (runs/sram-edge.rst). A routed run at the
+  area-recovery floorplan kept the trunk and lane skew with them, but release 1.2
+  was built without them, so that its ECO could be tested on a router database
+  that the release run repeats. They are the first change after release 1.2.
