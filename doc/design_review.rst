@@ -20,7 +20,9 @@ or a corner, or as a missed target, and a low one a cost or an inconsistency.
 The status gives what has run in release-10, the closing run of release 1.1
 (commit 599a917), as recorded in *Feedback controller: verification*, with
 earlier runs named where they explain a change. Every bench run named below
-passed in release-10.
+passed in release-10. The rows of section Area restructure give what has run on
+the restructured RTL, which release-18, the closing run of release 1.2 (commit
+92bf743), took to SIGNOFF PASS with every bench run passing.
 
 Findings
 --------

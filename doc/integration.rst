@@ -4,20 +4,35 @@ Feedback controller: integration notes
 The feedback controller (``feedback_controller``) is one flat hard block in
 sky130hd. It takes the four DDR lanes from the channelizer, one per band, and
 drives a 6-bit attenuation per band to the RF gain sequencer. Software reaches it
-through a 32-bit APB3 slave. The block measures 2,963.78 x 1,852.32 um, holds
-87,672 placed cells and seven OpenRAM SRAMs, and is timed at 75 MHz at ss (1.60 V,
+through a 32-bit APB3 slave. The block measures 2,894.32 x 1,808.80 um, holds
+66,775 placed cells and seven OpenRAM SRAMs, and is timed at 75 MHz at ss (1.60 V,
 100 C). Its ports and registers are specified in *Feedback controller:
 interface*.
 
-Release 1.1 of the block is run release-10, one ``make signoff
-SIGNOFF_ARGS=--record`` from a clean clone of commit 599a917 into an empty build
-folder, which gave SIGNOFF PASS. Every measured figure in this note comes from
-that run. The tables were printed by ``flow/views/figures.py`` from its views
-(``make integration-figures RUN=release-10``), and the other figures come from
-its sign-off report and log. Its verdict is given at the end of this note.
-Release 1.0 was run release-3, which missed the ``clk_core`` skew. The outline,
-pins, supply straps and the ``pclk`` and lane trees are the same in both, but
-the routed ECO of release-10 moved the ``clk_core`` arrivals (section Clocks).
+Release 1.2 of the block is run release-18, one ``make signoff
+SIGNOFF_ARGS=--record`` from a clean clone of commit 92bf743 into an empty build
+folder with an empty ``HOME``. It ran at twelve threads for 101 minutes and gave
+SIGNOFF PASS. Every measured figure in this note comes from that run. The tables
+of insertion delays, port timing, scan timing, port budgets and pins were printed
+by ``flow/views/figures.py`` from its views (``make integration-figures
+RUN=release-18``). The other figures come from its sign-off report, its logs and
+the project's own reports on its sign-off parasitics. Its verdict is given at the
+end of this note.
+
+Release 1.1 was run release-10 (commit 599a917), and release 1.0 was run
+release-3, which missed the ``clk_core`` skew. Release 1.2 differs from release
+1.1 in these points:
+
+* Area recovery. ABC maps against a required time, the ringing detector keeps
+  its FFT store in two banks, FFT stages 3 and 4 are interleaved on one squarer
+  pair, and the bin sums are kept in four sub-rings. The block holds 66,775
+  placed cells against 87,672 before.
+* A narrower and lower outline of 2,894.32 x 1,808.80 um (was 2,963.78 x
+  1,852.32 um) with a keep-out of 362.02 um (was 370.76 um). Every pin and
+  supply strap moved with the outline, and the lane 3 pins moved about 60 um
+  west with the edge of the keep-out.
+* A reworked routed ECO, which put 49 skew buffers into ``clk_core``. Every
+  insertion delay changed (section Clocks).
 
 Hand-off views
 --------------
@@ -55,9 +70,9 @@ Placement and pins
 Outline and keep-out
 ~~~~~~~~~~~~~~~~~~~~
 
-The outline is a rectangle of 2,963.78 x 1,852.32 um with its origin at the
-south-west corner. The south-east square of 370.76 um
-(x from 2,593.02 to 2,963.78 um, y from 0 to 370.76 um) is kept free for the
+The outline is a rectangle of 2,894.32 x 1,808.80 um with its origin at the
+south-west corner. The south-east square of 362.02 um
+(x from 2,532.30 to 2,894.32 um, y from 0 to 362.02 um) is kept free for the
 repeater's sampling-clock PLL. It holds no cell, no signal wire and no block power
 below met5. Only the block's met5 supply straps cross it.
 
@@ -75,53 +90,57 @@ Pins
 Every signal pin is a 0.28 x 2.0 um shape (met2) or a 2.0 x 0.3 um shape (met3)
 at the die edge, on a routing track. The table gives the pins in order, from the
 west on the south and north edges and from the south on the west and east edges,
-with the position of the pin centre along the edge.
+with the position of the pin centre along the edge in um.
 
-=====  =====  =============================================  ========  ========
-side   layer  pins                                           first     last
-=====  =====  =============================================  ========  ========
-west   met3   ``rst_n``                                      982.26    982.26
-west   met3   ``clk_core``                                   989.06    989.06
-south  met2   ``lane_data[0]`` ... ``lane_data[11]``         450.57    480.93
-south  met2   ``lane_clk[0]``                                483.69    483.69
-south  met2   ``lane_data[12]`` ... ``lane_data[23]``        486.45    516.81
-south  met2   ``lane_frame[0]``                              519.57    519.57
-south  met2   ``lane_data[24]`` ... ``lane_data[35]``        1267.07   1297.43
-south  met2   ``lane_clk[1]``                                1300.19   1300.19
-south  met2   ``lane_data[36]`` ... ``lane_data[47]``        1302.95   1333.31
-south  met2   ``lane_frame[1]``                              1336.07   1336.07
-south  met2   ``lane_data[48]`` ... ``lane_data[59]``        2083.57   2113.93
-south  met2   ``lane_clk[2]``                                2116.69   2116.69
-south  met2   ``lane_data[60]`` ... ``lane_data[71]``        2119.45   2149.81
-south  met2   ``lane_frame[2]``                              2152.57   2152.57
-south  met2   ``lane_data[72]`` ... ``lane_data[83]``        2492.05   2522.41
-south  met2   ``lane_clk[3]``                                2525.17   2525.17
-south  met2   ``lane_data[84]`` ... ``lane_data[95]``        2527.93   2558.29
-south  met2   ``lane_frame[3]``                              2561.05   2561.05
-east   met3   ``gain_atten[0]`` ... ``gain_atten[5]``        782.34    806.14
-east   met3   ``gain_strobe[0]``                             810.90    810.90
-east   met3   ``gain_atten[6]`` ... ``gain_atten[11]``       815.66    839.46
-east   met3   ``gain_strobe[1]``                             844.22    844.22
-east   met3   ``gain_atten[12]`` ... ``gain_atten[17]``      848.98    872.78
-east   met3   ``gain_strobe[2]``                             877.54    877.54
-east   met3   ``gain_atten[18]`` ... ``gain_atten[23]``      882.30    906.10
-east   met3   ``gain_strobe[3]``                             910.86    910.86
-north  met2   ``presetn``, ``psel``, ``penable``,            225.63    239.43
-              ``pwrite``
-north  met2   ``paddr[0]`` ... ``paddr[11]``                 244.03    294.63
-north  met2   ``pwdata[0]`` ... ``pwdata[31]``               299.23    441.83
-north  met2   ``pclk``                                       446.43    446.43
-north  met2   ``prdata[0]`` ... ``prdata[31]``               451.03    593.63
-north  met2   ``pready``, ``pslverr``                        598.23    602.83
-north  met2   ``scan_en``, ``test_mode``                     1419.79   1424.39
-north  met2   ``scan_in[0]``, ``scan_out[0]``,               1428.99   1543.99
-              ``scan_in[1]`` ... ``scan_out[12]``
-=====  =====  =============================================  ========  ========
+=====  =====  ========================================  =======  =======
+side   layer  pins                                      first    last
+=====  =====  ========================================  =======  =======
+west   met3   rst_n                                     957.78   957.78
+west   met3   clk_core                                  964.58   964.58
+south  met2   lane_data[0] ... lane_data[11]            435.39   465.75
+south  met2   lane_clk[0]                               468.51   468.51
+south  met2   lane_data[12] ... lane_data[23]           471.27   501.63
+south  met2   lane_frame[0]                             504.39   504.39
+south  met2   lane_data[24] ... lane_data[35]           1236.71  1267.07
+south  met2   lane_clk[1]                               1269.83  1269.83
+south  met2   lane_data[36] ... lane_data[47]           1272.59  1302.95
+south  met2   lane_frame[1]                             1305.71  1305.71
+south  met2   lane_data[48] ... lane_data[59]           2038.03  2068.39
+south  met2   lane_clk[2]                               2071.15  2071.15
+south  met2   lane_data[60] ... lane_data[71]           2073.91  2104.27
+south  met2   lane_frame[2]                             2107.03  2107.03
+south  met2   lane_data[72] ... lane_data[83]           2431.79  2462.15
+south  met2   lane_clk[3]                               2464.91  2464.91
+south  met2   lane_data[84] ... lane_data[95]           2467.67  2498.03
+south  met2   lane_frame[3]                             2500.79  2500.79
+east   met3   gain_atten[0] ... gain_atten[5]           754.46   778.26
+east   met3   gain_strobe[0]                            783.02   783.02
+east   met3   gain_atten[6] ... gain_atten[11]          787.78   811.58
+east   met3   gain_strobe[1]                            816.34   816.34
+east   met3   gain_atten[12] ... gain_atten[17]         821.10   844.90
+east   met3   gain_strobe[2]                            849.66   849.66
+east   met3   gain_atten[18] ... gain_atten[23]         854.42   878.22
+east   met3   gain_strobe[3]                            882.98   882.98
+north  met2   presetn                                   211.83   211.83
+north  met2   psel                                      216.43   216.43
+north  met2   penable                                   221.03   221.03
+north  met2   pwrite                                    225.63   225.63
+north  met2   paddr[0] ... paddr[11]                    230.23   280.83
+north  met2   pwdata[0] ... pwdata[31]                  285.43   428.03
+north  met2   pclk                                      432.63   432.63
+north  met2   prdata[0] ... prdata[31]                  437.23   579.83
+north  met2   pready                                    584.43   584.43
+north  met2   pslverr                                   589.03   589.03
+north  met2   scan_en                                   1385.29  1385.29
+north  met2   test_mode                                 1389.89  1389.89
+north  met2   scan_in[0], scan_out[0] ... scan_out[12]  1394.49  1509.03
+=====  =====  ========================================  =======  =======
 
-The pitch is 2.76 um in the lane groups, 4.76 um on the east edge and 4.6 um on
-the north edge. In each lane group the 12 Q bits come first, then the clock, the
-12 I bits and the frame bit, so the clock pin is the 13th of 26. The lanes lie
-west of the keep-out and the gain pins north of it.
+The pitch is 2.76 um in the lane groups, 4.76 um on the east edge and 4.6 um on the
+north edge, except for 4.14 um between ``scan_in[0]`` and ``scan_out[0]``. In each
+lane group the 12 Q bits come first, then the clock, the 12 I bits and the frame
+bit, so the clock pin is the 13th of 26. The lanes lie west of the keep-out and the
+gain pins north of it.
 
 The lane window holds at the block pins, so the chip must route each lane's 25
 bits and its clock as a matched group from the channelizer.
@@ -129,11 +148,11 @@ bits and its clock as a matched group from the channelizer.
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS`` (1.80 V nominal), whose pins
-are its met5 straps. There are 67 straps of each net, 1.60 um wide, running east
-to west across the core (x from 10.12 to 2,953.66 um). ``VSS`` starts at
-y = 23.68 um and ``VDD`` at y = 37.28 um, and the nets alternate every 13.6 um, so
-each net repeats every 27.2 um. Inside the block they connect down through met4
+The block has one supply pair, ``VDD`` and ``VSS`` (1.80 V nominal), whose pins are
+its met5 straps. There are 66 straps of ``VSS`` and 65 of ``VDD``, 1.60 um wide,
+running east to west across the core (x from 10.12 to 2,884.20 um). ``VSS`` starts
+at y = 23.68 um and ``VDD`` at y = 37.28 um, and the nets alternate every 13.6 um,
+so each net repeats every 27.2 um. Inside the block they connect down through met4
 straps to the met1 rails of the cells and to the ``vccd1`` and ``vssd1`` rings of
 the seven SRAMs, which share the block's supply.
 
@@ -147,12 +166,13 @@ figure                             value
 =================================  ==================================================
 static IR drop inside the block    0.06% (1.09 mV on ``VSS``, 0.74 mV on ``VDD``)
                                    against at most 3% per rail, with ideal supplies
-                                   over the 67 pin shapes of each net
-power at tt on the workload        128.6 mW (func, ``tt_025C_1v80``)
+                                   over the 66 pin shapes of ``VSS`` and the 65
+                                   of ``VDD``
+power at tt on the workload        124.5 mW (func, ``tt_025C_1v80``)
 of which in the SRAMs              72.3 mW, namely 47 mW assumed for the macros
                                    when active and 25.3 mW from their typical
                                    Liberty
-of which in the clock network      20.9 mW
+of which in the clock network      19.6 mW
 leakage                            0.10 mW
 SRAM power assumed when active     8 mW per 512x32 and 5 mW per 256x32
 =================================  ==================================================
@@ -168,7 +188,7 @@ Clocks
 =============  ===========  ===============================================  =========
 port           frequency    source                                           registers
 =============  ===========  ===============================================  =========
-``clk_core``   75 MHz       chip PLL                                         6,138
+``clk_core``   75 MHz       chip PLL                                         6,112
 ``lane_clk``   30.72 MHz    forwarded with each lane by the channelizer,     468 each
                             both edges used
 ``pclk``       25 MHz       APB clock of the chip                            68
@@ -183,27 +203,32 @@ arrival. The chip balances its own clock trees against the mean. The models carr
 the same latencies as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
 each clock pin.
 
-=============  =========  ===================  ===================  ===================
-clock          registers  ss (ns)              tt (ns)              ff (ns)
-=============  =========  ===================  ===================  ===================
-``clk_core``   6,138      2.72 (2.52 to 2.99)  1.54 (1.43 to 1.67)  1.02 (0.96 to 1.11)
-``lane_clk0``  468        1.02 (0.95 to 1.09)  0.58 (0.54 to 0.63)  0.40 (0.37 to 0.43)
-``lane_clk1``  468        1.03 (1.00 to 1.15)  0.59 (0.57 to 0.66)  0.41 (0.39 to 0.45)
-``lane_clk2``  468        1.00 (0.92 to 1.08)  0.58 (0.53 to 0.62)  0.39 (0.36 to 0.43)
-``lane_clk3``  468        1.33 (1.14 to 1.39)  0.76 (0.65 to 0.79)  0.51 (0.44 to 0.53)
-``pclk``       68         0.62 (0.61 to 0.62)  0.36 (0.35 to 0.36)  0.25 (0.24 to 0.25)
-=============  =========  ===================  ===================  ===================
+=========  =========  ===================  ===================  ===================
+clock      registers  ss                   tt                   ff
+=========  =========  ===================  ===================  ===================
+clk_core   6112       2.67 (2.43 to 2.90)  1.51 (1.38 to 1.66)  1.01 (0.93 to 1.10)
+lane_clk0  468        1.00 (0.93 to 1.07)  0.57 (0.53 to 0.61)  0.39 (0.36 to 0.42)
+lane_clk1  468        1.03 (0.96 to 1.12)  0.59 (0.55 to 0.64)  0.40 (0.38 to 0.44)
+lane_clk2  468        1.02 (0.95 to 1.11)  0.59 (0.54 to 0.64)  0.40 (0.37 to 0.44)
+lane_clk3  468        1.27 (1.19 to 1.37)  0.73 (0.68 to 0.78)  0.49 (0.46 to 0.53)
+pclk       68         0.61 (0.61 to 0.62)  0.36 (0.35 to 0.36)  0.24 (0.24 to 0.25)
+=========  =========  ===================  ===================  ===================
 
-Each entry is the mean over the clock's registers, with the earliest and latest
-register in parentheses. The ``clk_core`` figures include the 91 ``clkbuf_16``
-that the routed ECO put in front of the earliest leaves, which raised the
-earliest register from 2.40 to 2.52 ns at ss against release 1.0, and the mean
-from 2.70 to 2.72 ns. A chip tree balanced to release 1.0 must be balanced
-again. The other clocks are unchanged.
+Each entry is the mean over the clock's registers in ns, with the earliest and
+latest register in parentheses. The ``clk_core`` figures include the 49
+``clkbuf_16`` that the routed ECO put in front of the earliest leaves. On its
+estimated wires the ECO moved the earliest of the 6,126 ``clk_core`` sinks at ss
+from 2.558 to 2.669 ns and the skew from 0.609 to 0.498 ns. It also put two
+buffers on ``lane_clk3``.
+
+Against release 1.1 the ``clk_core`` mean fell from 2.72 to 2.67 ns at ss, the
+earliest register from 2.52 to 2.43 ns and the latest from 2.99 to 2.90 ns. The
+lane and ``pclk`` latencies moved by up to 0.06 ns (``lane_clk3``). A chip tree
+balanced to release 1.1 must be balanced again.
 
 The block's own constraints put a ``buf_4`` in front of each clock pin as well
 (see the next section), which adds its own delay to these latencies. It adds most
-on ``lane_clk[3]``, whose pin carries 99 fF.
+on ``lane_clk[3]``, whose pin carries 96 fF.
 
 Port timing
 -----------
@@ -213,11 +238,11 @@ Budgets
 
 The block is constrained with every input, the clock ports included, driven by
 ``sky130_fd_sc_hd__buf_4`` and every output loaded with 20 fF, in both modes. The
-chip must keep to these or time the block again with its own drivers and loads.
-Most inputs load their driver with less than 20 fF. The largest loads in the ss
-model are ``rst_n`` (115 fF), ``lane_clk[3]`` (99 fF) and ``scan_in[10]`` (84 fF).
-Budgets count from the mean clock arrival at the block's registers, except for
-the lanes, which are timed against their clock pin.
+chip must keep to these or time the block again with its own drivers and loads. Most
+inputs load their driver with less than 20 fF. The largest loads in the ss model are
+``scan_in[10]`` (97 fF), ``lane_clk[3]`` (96 fF) and ``scan_in[3]`` (84 fF). Budgets
+count from the mean clock arrival at the block's registers, except for the lanes,
+which are timed against their clock pin.
 
 ===================================  ===================  ================================================
 ports                                clock                budget at the pin
@@ -241,83 +266,94 @@ OpenSTA takes that register's late arrival for a maximum and its early arrival
 for a minimum. The hand-off SDC adds exactly those arrivals to the budget at each
 corner, so it gives the same port slacks as the block's own sign-off. For example,
 at ss the input budget of ``psel`` (16 ns after the mean ``pclk`` arrival)
-becomes ``set_input_delay 16.7399 -max``. Every port of a group carries the
+becomes ``set_input_delay 16.7344 -max``. Every port of a group carries the
 same values:
 
 =====================  ======  ===============  ===============  ===============
-ports                  delay   ss (ns)          tt (ns)          ff (ns)
+ports                  delay   ss               tt               ff
 =====================  ======  ===============  ===============  ===============
-APB inputs             input   16.740 / 0.669   16.426 / 0.386   16.291 / 0.263
-APB outputs            output  19.260 / -0.669  19.574 / -0.386  19.709 / -0.263
-gain port              output  3.021 / -2.695   4.318 / -1.522   4.881 / -1.013
-``scan_in[4]``         input   16.740 / 0.669   16.426 / 0.386   16.291 / 0.263
-``scan_out[4]``        output  19.260 / -0.669  19.574 / -0.386  19.709 / -0.263
-``scan_in[5:12]``      input   8.312 / 2.695    7.015 / 1.522    6.452 / 1.013
-``scan_out[5:12]``     output  3.688 / -2.695   4.985 / -1.522   5.547 / -1.013
-lane i data, frame     input   14.276 / 2.000   14.276 / 2.000   14.276 / 2.000
+APB inputs             input   16.734 / 0.664   16.421 / 0.381   16.288 / 0.260
+APB outputs            output  19.266 / -0.664  19.579 / -0.381  19.712 / -0.260
+gain port              output  3.069 / -2.652   4.344 / -1.498   4.894 / -1.000
+scan_in[4]             input   16.734 / 0.664   16.421 / 0.381   16.288 / 0.260
+scan_out[4]            output  19.266 / -0.664  19.579 / -0.381  19.712 / -0.260
+scan_in[5] to [12]     input   8.264 / 2.652    6.989 / 1.498    6.439 / 1.000
+scan_out[5] to [12]    output  3.736 / -2.652   5.011 / -1.498   5.561 / -1.000
+lane 0 data and frame  input   14.276 / 2.000   14.276 / 2.000   14.276 / 2.000
+lane 1 data and frame  input   14.276 / 2.000   14.276 / 2.000   14.276 / 2.000
+lane 2 data and frame  input   14.276 / 2.000   14.276 / 2.000   14.276 / 2.000
+lane 3 data and frame  input   14.276 / 2.000   14.276 / 2.000   14.276 / 2.000
 =====================  ======  ===============  ===============  ===============
 
-Each entry is the ``-max`` and ``-min`` delay of ``func`` against the clock pin.
-The lane values are the window itself (16.276 ns half period less 2.0 ns, and
+Each entry is the ``-max`` and ``-min`` delay of ``func`` against the clock pin, in
+ns. The lane values are the window itself (16.276 ns half period less 2.0 ns, and
 2.0 ns), since the lanes are timed against their pin. In ``shift`` the same SDC
-files give 16 ns and 20 ns of the 40 ns period against each chain's clock, with
-the arrivals added in the same way.
+files give 16 ns and 20 ns of the 40 ns period against each chain's clock, with the
+arrivals added in the same way.
 
 Timing models
 ~~~~~~~~~~~~~
 
 The models time every port against its clock pin, with an ideal clock edge and
 without clock uncertainty. The chip adds the delay of its own clock driver and its
-uncertainty. The worst figures are:
+uncertainty. The lanes give these worst setup and hold figures over both
+edges, in ns:
 
-=========================================  ============  ============  ============
-figure                                     ss (ns)       tt (ns)       ff (ns)
-=========================================  ============  ============  ============
-lane 0, setup / hold on ``lane_clk[0]``    0.02 / 0.78   -0.08 / 0.48  -0.11 / 0.34
-lane 1, setup / hold on ``lane_clk[1]``    0.06 / 0.77   -0.07 / 0.47  -0.08 / 0.33
-lane 2, setup / hold on ``lane_clk[2]``    0.05 / 0.71   -0.06 / 0.44  -0.10 / 0.31
-lane 3, setup / hold on ``lane_clk[3]``    0.24 / 0.79   0.01 / 0.47   -0.05 / 0.34
-APB inputs, setup on ``pclk``              2.24          1.30          0.68
-APB inputs, hold on ``pclk``               -0.05         0.05          0.06
-APB outputs, ``pclk`` to output            1.61 to 1.83  0.87 to 0.97  0.58 to 0.64
-gain port, ``clk_core`` to output          3.88 to 5.97  2.17 to 3.29  1.44 to 2.13
-=========================================  ============  ============  ============
+======  ===========  ============  ============
+lane    ss           tt            ff
+======  ===========  ============  ============
+lane 0  0.04 / 0.72  -0.07 / 0.45  -0.11 / 0.32
+lane 1  0.08 / 0.75  -0.05 / 0.46  -0.07 / 0.33
+lane 2  0.02 / 0.72  -0.08 / 0.44  -0.12 / 0.32
+lane 3  0.08 / 0.93  -0.08 / 0.56  -0.10 / 0.40
+======  ===========  ============  ============
+
+The APB and gain ports give these figures, in ns:
+
+=============================  ============  ============  ============
+arc                            ss            tt            ff
+=============================  ============  ============  ============
+APB inputs, setup on pclk      3.00          1.73          0.96
+APB inputs, hold on pclk       -0.07         0.04          0.06
+APB outputs, pclk to output    1.58 to 2.36  0.85 to 1.25  0.57 to 0.82
+gain port, clk_core to output  3.77 to 5.38  2.10 to 2.98  1.40 to 1.95
+=============================  ============  ============  ============
 
 Output delays are taken at the assumed 20 fF. In ``shift`` the scan ports give
 these figures, worst over the chains of each row:
 
-=========  ========================  ========================  ========================
-chains     ss (ns)                   tt (ns)                   ff (ns)
-=========  ========================  ========================  ========================
-0 to 3     1.56 / -0.92 / 3.79       0.79 / -0.47 / 1.96       0.46 / -0.27 / 1.26
-4          0.88 / -0.52 / 2.80       0.43 / -0.24 / 1.41       0.24 / -0.14 / 0.90
-5 to 12    -0.34 / 1.36 / 5.39       -0.24 / 0.84 / 2.84       -0.19 / 0.58 / 1.82
-=========  ========================  ========================  ========================
+=======  ===================  ===================  ===================
+chains   ss                   tt                   ff
+=======  ===================  ===================  ===================
+0 to 3   2.23 / -0.91 / 3.75  1.20 / -0.44 / 1.95  0.73 / -0.25 / 1.26
+4        0.94 / -0.56 / 1.89  0.47 / -0.27 / 1.00  0.28 / -0.16 / 0.66
+5 to 12  -0.08 / 1.43 / 6.56  -0.11 / 0.87 / 3.52  -0.10 / 0.60 / 2.29
+=======  ===================  ===================  ===================
 
 Each entry is the setup and the hold of ``scan_in`` and the latest ``scan_out``
-after the clock edge. On the core chains ``scan_in`` must therefore be held 1.36 ns
-after the ``clk_core`` edge at the pin at ss, because the core tree is long.
+after the clock edge, in ns. On the core chains ``scan_in`` must therefore be held
+1.43 ns after the ``clk_core`` edge at the pin at ss, because the core tree is long.
 
 The lane figures give the worst setup and hold over the 25 bits of a lane and both
 clock edges. The window at the pins leaves 2.0 ns on each side, from which the
 chip's clock uncertainty must also be taken (0.652 ns on setup and 0.05 ns on
 hold in the block's own constraints). The block's own STA, with a ``buf_4`` on
-every input and that uncertainty, gave these slacks:
+every input and that uncertainty, gave these slacks in ns:
 
 ======  =============  =============  =============
-lane    ss (ns)        tt (ns)        ff (ns)
+lane    ss             tt             ff
 ======  =============  =============  =============
-lane 0  +1.37 / +0.98  +1.45 / +1.37  +1.48 / +1.54
-lane 1  +1.44 / +0.95  +1.49 / +1.35  +1.48 / +1.53
-lane 2  +1.39 / +1.01  +1.46 / +1.38  +1.48 / +1.55
-lane 3  +1.30 / +0.76  +1.44 / +1.26  +1.47 / +1.47
+lane 0  +1.38 / +1.02  +1.46 / +1.39  +1.48 / +1.56
+lane 1  +1.38 / +0.99  +1.46 / +1.38  +1.45 / +1.55
+lane 2  +1.42 / +1.01  +1.48 / +1.38  +1.49 / +1.55
+lane 3  +1.45 / +0.63  +1.52 / +1.18  +1.53 / +1.41
 ======  =============  =============  =============
 
 The lanes are not the worst paths of the functional mode. Its worst setup slack
-at ss is 0.52 ns, inside the FFT of the ringing detector. The two tables differ by
+at ss is 0.46 ns, inside the FFT of the ringing detector. The two tables differ by
 the driver on the clock pin, which the models leave to the chip. Its delay comes
 late on the clock side, so without it the setup at the pin is higher and the hold
-lower, by up to 0.19 ns and 0.40 ns on lane 3 at ss.
+lower, by up to 0.18 ns and 0.39 ns on lane 3 at ss.
 
 No arc of the models starts or ends at an SRAM, so none of these figures rests on
 the SRAMs' typical Liberty.
@@ -363,11 +399,11 @@ chain      clock               flops    order
 =========  ==================  =======  =====================================================
 0 to 3     ``lane_clk[i]``     468      lane i, its falling-edge capture flops first
 4          ``pclk``            68       APB side of the bridge
-5 to 12    ``clk_core``        767/768  core, split into eight chains of equal length
+5 to 12    ``clk_core``        764      core, split into eight chains of equal length
 =========  ==================  =======  =====================================================
 
-Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. A pattern therefore needs 768
-shift cycles (30.7 us at 25 MHz). Since a lane chain starts with falling-edge
+Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. A pattern therefore needs 764
+shift cycles (30.6 us at 25 MHz). Since a lane chain starts with falling-edge
 flops, ``scan_in[0]`` to ``scan_in[3]`` are timed against the falling edge of
 their lane clock. The chains are stitched after placement, so only the final
 netlist carries them, and ``scan_out`` is 0 in the RTL.
@@ -382,7 +418,7 @@ mode, so a new final stage makes them again.
   reads both SRAM files into one layout, and the ten leaf cells that both contain
   (bit cells, decoder gates and flops) end up with each shape twice. The copy
   gives every cell of both SRAMs the shapes of the kit's own file again.
-  The geometry is unchanged by this, and DRC and LVS of release-10 passed on the
+  The geometry is unchanged by this, and DRC and LVS of release-18 passed on the
   flow's file.
 * Abstract and netlists. ``flow/views/abstract.tcl`` runs ``write_abstract_lef``
   in OpenROAD and replaces its obstructions as described above. The same session
@@ -393,9 +429,9 @@ mode, so a new final stage makes them again.
   the corners take the kit's OpenRCX rules (``max`` at ss, ``nom`` at tt and
   ``min`` at ff). The tech LEF gives no via resistance, so the session sets the
   kit's nominal values per cut (``mcon`` 9.3, ``via`` 4.5, ``via2`` and ``via3``
-  3.41, ``via4`` 0.38 ohm). These files match the parasitics of the sign-off run
-  of release-10 value for value at every corner. Only the escaping of a few
-  hierarchical net names differs.
+  3.41, ``via4`` 0.38 ohm). On release-10 these files matched the parasitics of
+  its sign-off run value for value at every corner, apart from the escaping of a
+  few hierarchical net names. That comparison was not repeated on release-18.
 * SDC. ``flow/views/constraints.tcl`` reads the database, the corner's SPEF and
   the flow's SDC in OpenROAD, writes it back with ``write_sdc`` and resolves each
   budget as described under Budgets. Nothing in it sources another file.
@@ -428,16 +464,16 @@ How the views are checked
   nothing, and the worst setup and hold slack at every port must be within 1 ps of
   those under the flow's SDC.
 
-On release-10 all 16 checks pass (``16 passed, 0 failed``), and every SDC gives
-the port slacks of the flow's SDC within 0.1 ps at ss and 0.0 ps at tt and ff.
-``make views-fault`` makes a copy of the views with one of the abstract, the
-netlist, the GDS, one model and one SDC cut in half, and fails unless the
-read-back fails on each. On release-10's views the read-back refused all five:
-the LEF in OpenROAD's reader (ODB-0292), the netlist at linking (STA-0171), the
-GDS at the end of the file in KLayout, the model with a Liberty syntax error
-(unterminated string) and the SDC with an incomplete command. The first version of the GDS check also failed on the
-flow's own ``6_final.gds``, whose shared SRAM cells hold every shape twice, which
-is why the GDS view is written again.
+On release-18 all 16 checks pass (``16 passed, 0 failed``), and every SDC gives the
+port slacks of the flow's SDC within 0.1 ps (0.0 ps in ``func`` at ff).
+``make views-fault`` makes a copy of the views with one of the abstract, the netlist, the
+GDS, one model and one SDC cut in half, and fails unless the read-back fails on
+each. On release-18's views the read-back refused all five: the LEF in OpenROAD's
+reader (ODB-0292), the netlist at linking (STA-0171), the GDS at the end of the file
+in KLayout, the model with a Liberty syntax error and the SDC with an incomplete
+command. The first version of the GDS check also failed on the flow's own
+``6_final.gds``, whose shared SRAM cells hold every shape twice, which is why the
+GDS view is written again.
 
 Estimates and open points
 -------------------------
@@ -448,39 +484,37 @@ Estimates and open points
 * The SRAM power of 72.3 mW is an estimate. It adds 47 mW assumed for the seven
   macros when active to the 25.3 mW that their typical Liberty gives on the
   workload. The activity comes from a simulation without cell delays, so glitch
-  power is left out of the whole 128.6 mW.
+  power is left out of the whole 124.5 mW.
 * The static IR drop rests on the same power and on ideal supplies at the met5
   pins, so it is an estimate too.
 * The abstract has no antenna figures on its pins, so the chip's antenna check
   cannot see the gate area that each pin reaches inside the block.
 
-Sign-off of release 1.1
+Sign-off of release 1.2
 -----------------------
 
-Release-10 is signed off. Its run log ends the sign-off with this verdict:
+Release-18 is signed off. Its run log ends the sign-off with this verdict:
 
 ::
 
    SIGNOFF PASS feedback_controller: 28 passed; not applicable: lock, frozen,
    rebuilt, levels, faults, record
 
-``signoff run --release`` on the same layout passed all 29 of its checks, the
-comparison with ``runs/signoff.csv`` included. In the sign-off run:
+With ``--record`` the run wrote its 16 recorded figures to ``runs/signoff.csv``
+and did not compare them. In the sign-off run:
 
-* setup +0.522 ns at ss in ``func`` (inside the FFT), hold +0.101 ns at ff
+* setup +0.455 ns at ss in ``func`` (inside the FFT), hold +0.091 ns at ff
 * no net breaks an antenna rule, and no pin is over the slew, capacitance or
   fanout limit in either mode at any corner
-* no clock pin is over 150 ps at tt (worst 122 ps)
+* no clock pin is over 150 ps at tt (worst 111 ps)
 * DRC 0 violations and LVS matched, with the SRAMs as black boxes and without
   the density check
-* power 128.6 mW at tt on the workload and static IR drop 0.06%
+* power 124.5 mW at tt on the workload and static IR drop 0.06%
 
 The project's own checks passed in the same ``make``: the floorplan check, the
 four-state test (on the RTL and the synthesized netlist), the scan shift test
 (all 13 chains of the final netlist), the lane capture report and the clock tree
-report (``clk_core`` from 2.763 to 3.263 ns at ss over every register and SRAM
-clock pin, skew 0.500 ns against 0.6 and insertion 3.263 ns against 3.5). The
-views were written and read back in the same ``make``, and ``make views`` and
-``make views-fault`` ran again on its final database for the release.
-
-The record of the release is *Release 1.1* in ``runs/``.
+report (``clk_core`` from 2.671 to 3.170 ns at ss over every register and SRAM
+clock pin, skew 0.499 ns against 0.6 and insertion 3.170 ns against 3.5). The
+views were written and read back in the same ``make``, and ``make views-fault``
+ran afterwards on the same views.

@@ -99,7 +99,7 @@ heights:
 ================  ==========================================================  ==========
 bound             rule                                                        height
 ================  ==========================================================  ==========
-utilization       core less keep-out holds the area above at the target       1,849.90
+utilization       core less keep-out holds the area above at the target       1,807.97
 south macro row   (3 x 683.1 + 4 x 60 + 2 x 10.12) / (1.6 - 0.2), three       1,649.67
                   snapshots and four channels west of the keep-out
 north macro row   (3 x 479.78 + 683.1 + 5 x 60 + 2 x 10.12) / 1.6             1,526.67
@@ -108,7 +108,9 @@ height stack      200 + 416.54 + 2 x 60 + 300 + 416.54 + 100 + 2 x 10.88,     1,
                   two channels, north channel
 ================  ==========================================================  ==========
 
-The utilization figure is for the current synthesis (76,954 cells, 556,292 um2).
+The utilization height is that of the area-recovery synthesis (57,284 cells,
+457,221 um2), which gives release 1.2 its die of 2,894.32 x 1,808.80 um
+(1,849.90 um for release 1.1's 76,954 cells).
 ``floorplan.json`` records every height, the one that binds
 (``binding_bound``) and the utilization to expect (``utilization_expected``),
 and the generator prints them. When a macro bound binds, the core holds less
