@@ -518,3 +518,7 @@ report (``clk_core`` from 2.671 to 3.170 ns at ss over every register and SRAM
 clock pin, skew 0.499 ns against 0.6 and insertion 3.170 ns against 3.5). The
 views were written and read back in the same ``make``, and ``make views-fault``
 ran afterwards on the same views.
+
+``signoff run --release`` then ran on release-18's layout with the recorded
+figures and passed all 29 of its checks, the record among them (run record
+Release 1.2).
