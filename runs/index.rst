@@ -62,9 +62,10 @@ The routed-eco row is sign-off's timing group on release-2's routed database aft
    release-18
    release-1.2
 
-The test command (``.ci/run``, which runs ``make ci``) passed on a clean clone
-of commit 92bf743 with an empty HOME in 15.3 minutes, beside a flow run: design,
+The test command (``.ci/run``, which runs ``make ci``) passed on clean clones
+of commit 92bf743 (15.3 minutes, beside a flow run) and of commit 1d52f00 (14.4
+minutes, beside a sign-off run), each with an empty HOME: design,
 bench, coverage and mutants passed, the flow reached global placement, the early
 run passed (lock not applicable outside the project's own checkout), and the
-floorplan and scan check passed. The commits after 92bf743 change only records
+floorplan and scan check passed. The commits after 1d52f00 change only records
 and documents.
