@@ -41,7 +41,7 @@ FLOORPLAN_DEPENDENCIES := $(call stamp,floorplan,FLOORPLAN,flow/scripts/floorpla
 	flow/scripts/tapcell.tcl flow/scripts/pdn.tcl)
 PLACE_DEPENDENCIES := $(call stamp,place,PLACEMENT,flow/scripts/netlist.tcl flow/scripts/lane_fences.tcl \
 	flow/scripts/scan_stitch.tcl flow/scripts/place_hook.tcl flow/scripts/padding.tcl flow/scripts/resize_pre.tcl \
-	flow/scripts/sram_edge.tcl)
+	flow/scripts/sram_edge.tcl flow/scripts/spares.tcl)
 CTS_DEPENDENCIES := $(call stamp,cts,CLOCK TREE,flow/scripts/cts_pre.tcl flow/scripts/core_trunk.tcl \
 	flow/scripts/cts_post.tcl flow/scripts/gated_balance.tcl flow/scripts/lane_centre.tcl flow/scripts/netlist.tcl flow/scripts/sram_clocks.tcl flow/scripts/shift_hold.tcl \
 	flow/constraints/shift.sdc)
@@ -159,9 +159,10 @@ FLOORPLAN_CHECK := $(OPENROAD) -python -exit -no_splash tests/check_floorplan.py
 check-floorplan:
 	$(FLOORPLAN_CHECK) --odb $(RESULTS)/3_3_place_gp.odb
 
-# The check must fail on a placed database with a macro turned by 90 degrees and on one with a lane clock pin moved.
+# The check must fail on a placed database with a macro turned by 90 degrees, on one with a lane clock pin
+# moved, and on one with a spare gate's input left open.
 check-floorplan-fault:
-	for fault in rotated-macro moved-pin; do \
+	for fault in rotated-macro moved-pin untied-spare; do \
 		$(FLOORPLAN_CHECK) --odb $(RESULTS)/3_3_place_gp.odb --plant $$fault --write $(BUILD_DIR)/fault-$$fault.odb || exit 1; \
 		if $(FLOORPLAN_CHECK) --odb $(BUILD_DIR)/fault-$$fault.odb > $(BUILD_DIR)/fault-$$fault.log; then \
 			echo "check-floorplan passed the $$fault fault"; exit 1; \
@@ -243,6 +244,7 @@ view_run = mkdir -p $(VIEWS) $(VIEW_WORK)/logs $(VIEW_WORK)/figures $(@D) && \
 VIEW_OPENROAD = $(OPENROAD) -no_splash -no_init -threads $(VIEW_THREADS) -exit
 
 VIEW_FILES := $(VIEWS)/$(DESIGN).gds $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pg.v \
+	$(VIEWS)/$(DESIGN).spares.tsv \
 	$(VIEW_CORNERS:%=$(VIEWS)/spef/%.spef) \
 	$(foreach mode,$(VIEW_MODES),$(VIEW_CORNERS:%=$(VIEWS)/sdc/$(mode)_%.sdc) \
 		$(VIEW_CORNERS:%=$(VIEWS)/lib/$(DESIGN)_$(mode)_%.lib))
@@ -267,6 +269,10 @@ $(VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN).pg.v $(VIEW_WORK)
 	$(call view_run,abstract,VIEWS_ODB=$< VIEWS_LEF=$(VIEWS)/$(DESIGN).lef VIEWS_NETLIST=$(VIEWS)/$(DESIGN).v \
 		VIEWS_PG_NETLIST=$(VIEWS)/$(DESIGN).pg.v VIEWS_OUTLINE=$(VIEW_WORK)/figures/outline.tsv \
 		$(VIEW_OPENROAD) flow/views/abstract.tcl)
+
+# Spare cells with their cell, clock domain, region and place, for metal-only ECOs.
+$(VIEWS)/$(DESIGN).spares.tsv: $(RESULTS)/6_final.odb flow/views/spares.tcl flow/views/ports.tcl flow/scripts/netlist.tcl
+	$(call view_run,spares,VIEWS_ODB=$< VIEWS_SPARES=$@ $(VIEW_OPENROAD) flow/views/spares.tcl)
 
 $(VIEWS)/spef/%.spef: $(RESULTS)/6_final.odb flow/views/extract.tcl
 	$(call view_run,extract_$*,VIEWS_ODB=$< VIEWS_CORNER=$* VIEWS_RULES=$(RCX_$*) VIEWS_SPEF=$@ \
@@ -296,7 +302,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view
 
 # The read-back must fail on a copy of the views with one view cut in half.
 VIEW_FAULTS := lef:$(DESIGN).lef netlist:$(DESIGN).v gds:$(DESIGN).gds lib:lib/$(DESIGN)_func_ss_100C_1v60.lib \
-	sdc:sdc/func_ss_100C_1v60.sdc
+	sdc:sdc/func_ss_100C_1v60.sdc spares:$(DESIGN).spares.tsv
 
 views-fault: $(VIEW_FILES)
 	for fault in $(VIEW_FAULTS); do \

@@ -54,10 +54,8 @@ export PLACE_DENSITY = 0.45
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 export POST_GLOBAL_PLACE_TCL = $(SCRIPTS)/place_hook.tcl
 export PRE_RESIZE_TCL = $(SCRIPTS)/resize_pre.tcl
-# The SRAM edge cells are held back. In release-4 they moved two lane 3 capture
-# flops onto a late leaf (0.528 ns of skew against 0.5), and the routed ECO's router
-# left three trunk nets open there, which the reroute closed only with a slower trunk.
-export SRAM_EDGE = 0
+# SRAM edge cells: a buffer or tie cell beside every SRAM pin and output port.
+export SRAM_EDGE = 1
 export PRE_DETAIL_PLACE_TCL = $(SCRIPTS)/padding.tcl
 
 # CLOCK TREE

@@ -12,6 +12,17 @@ LEGAL_ORIENTATIONS = {"R0", "MX", "MY", "R180"}
 SIGNAL_LAYERS = {"met1", "met2", "met3", "met4"}
 SCAN_CHAINS = 13
 CORE_CHAINS = range(5, 13)
+SPARE_REGIONS = ["correlator", "fft", "power_spectrum", "gain_controller", "snapshot_store", "register_file",
+                 "apb_bridge"] + [f"lane{lane}" for lane in range(4)] + [f"lane{lane}_capture" for lane in range(4)]
+SPARE_CELLS = {"tie": "conb_1", "inv": "inv_2", "nand2": "nand2_1", "nor2": "nor2_1", "a21oi": "a21oi_1",
+               "o21ai": "o21ai_1", "xor2": "xor2_1", "mux2": "mux2_1", "buf": "buf_4", "flop_0": "dfrtp_1",
+               "flop_1": "dfrtp_1"}
+SPARE_SHARE = (0.01, 0.02)
+SPARE_NAME = re.compile(r"spare_(\w+?)_(\d+)_(" + "|".join(SPARE_CELLS) + r")$")
+
+
+def is_spare(inst):
+    return SPARE_NAME.match(inst.getName()) is not None
 
 
 class Report:
@@ -62,7 +73,7 @@ def check_utilization(report, block, plan, keepout):
         area = microns(block, master.getWidth()) * microns(block, master.getHeight())
         if master.isBlock():
             macros += area
-        elif not master.isFiller():
+        elif not master.isFiller() and not is_spare(inst):
             cells += area
     inside = [max(core[0], keepout[0]), max(core[1], keepout[1]), min(core[2], keepout[2]), min(core[3], keepout[3])]
     keepout_area = max(0.0, inside[2] - inside[0]) * max(0.0, inside[3] - inside[1])
@@ -81,7 +92,7 @@ def check_utilization(report, block, plan, keepout):
         target = plan["utilization_expected"]
         report.item("expected utilization at most the target", target <= plan["utilization_target"],
                     f"{100 * target:.2f}% against {100 * plan['utilization_target']:.0f}%")
-    report.item("utilization without the keep-out", abs(utilization - target) <= 0.01,
+    report.item("utilization without the keep-out, spares aside", abs(utilization - target) <= 0.01,
                 f"{100 * utilization:.2f}% against {100 * target:.2f}% (cells {cells:.0f} um2, macros {macros:.0f} um2, "
                 f"core less keep-out {available:.0f} um2)")
 
@@ -356,8 +367,8 @@ def flop_clock(inst):
 def check_scan(report, block):
     flops = [inst for inst in block.getInsts() if inst.findITerm("SCD") is not None]
     plain = [inst.getName() for inst in block.getInsts()
-             if re.search(r"__e?df", inst.getMaster().getName())]
-    report.item("every flop is a scan flop", not plain, f"{len(plain)} plain flops, {len(flops)} scan flops")
+             if re.search(r"__e?df", inst.getMaster().getName()) and not is_spare(inst)]
+    report.item("every flop is a scan flop, spares aside", not plain, f"{len(plain)} plain flops, {len(flops)} scan flops")
 
     scan_en = block.findBTerm("scan_en").getNet()
     enabled = {iterm.getInst().getName() for iterm in loads_through_buffers(scan_en)
@@ -408,6 +419,85 @@ def check_scan(report, block):
     report.item("core chains of equal length", max(core) - min(core) <= 1, " ".join(map(str, core)))
 
 
+# SPARE CELLS
+def check_spares(report, block):
+    groups = {}
+    spare_area = 0.0
+    logic_area = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.isFiller():
+            continue
+        area = microns(block, master.getWidth()) * microns(block, master.getHeight())
+        match = SPARE_NAME.match(inst.getName())
+        if match:
+            groups.setdefault((match.group(1), int(match.group(2))), {})[match.group(3)] = inst
+            spare_area += area
+        else:
+            logic_area += area
+    counts = {region: sum(1 for name, index in groups if name == region) for region in SPARE_REGIONS}
+    empty = [region for region, count in counts.items() if count == 0]
+    strays = sorted({name for name, index in groups if name not in SPARE_REGIONS})
+    report.item("spare groups in every unit region and lane fence", not empty and not strays,
+                " ".join(f"{region} {count}" for region, count in counts.items())
+                + (f"; unknown regions {' '.join(strays)}" if strays else ""))
+    share = spare_area / logic_area if logic_area else 0.0
+    report.item(f"spare cells {100 * SPARE_SHARE[0]:.0f} to {100 * SPARE_SHARE[1]:.0f}% of the standard-cell area",
+                SPARE_SHARE[0] <= share <= SPARE_SHARE[1],
+                f"{len(groups)} groups, {spare_area:.0f} um2 against {logic_area:.0f} um2 of other cells, "
+                f"{100 * share:.2f}%")
+
+    incomplete = []
+    untied = []
+    loaded = []
+    touch = []
+    clocks = []
+    fences = []
+    for (region, index), cells in sorted(groups.items()):
+        label = f"spare_{region}_{index}"
+        wrong = [suffix for suffix, cell in SPARE_CELLS.items()
+                 if suffix not in cells or not cells[suffix].getMaster().getName().endswith("__" + cell)]
+        if wrong:
+            incomplete.append(f"{label} ({' '.join(wrong)})")
+            continue
+        tie = cells["tie"]
+        tie_nets = {iterm.getNet().getId() for iterm in tie.getITerms()
+                    if iterm.isOutputSignal() and iterm.getNet() is not None}
+        for suffix, inst in cells.items():
+            flop = inst.findITerm("Q") is not None
+            if inst.isDoNotTouch() == flop:
+                touch.append(inst.getName())
+            if fences_of(region) and (inst.getGroup() is None or inst.getGroup().getName() != region):
+                fences.append(inst.getName())
+            for iterm in inst.getITerms():
+                if iterm.getMTerm().getSigType() not in ("SIGNAL", "CLOCK"):
+                    continue
+                net = iterm.getNet()
+                if iterm.isInputSignal():
+                    if iterm.getMTerm().getName() == "CLK":
+                        port, inverted = clock_root(iterm)
+                        if port is None or inverted:
+                            clocks.append(inst.getName())
+                    elif net is None or net.getId() not in tie_nets:
+                        untied.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+                elif iterm.isOutputSignal() and suffix != "tie" and net is not None:
+                    loaded.append(f"{inst.getName()}/{iterm.getMTerm().getName()}")
+        for net in [tie.findITerm("LO").getNet(), tie.findITerm("HI").getNet()]:
+            if net is None or not net.isDoNotTouch() \
+                    or any(not is_spare(iterm.getInst()) for iterm in net.getITerms()):
+                untied.append(f"{label} tie net {net.getName() if net else 'missing'}")
+    report.item("every spare group has its eleven cells", not incomplete, ", ".join(incomplete[:5]))
+    report.item("spare inputs tied to their group's tie cell, clocks from a clock port",
+                not untied and not clocks, ", ".join((untied + clocks)[:5]))
+    report.item("spare outputs open", not loaded, ", ".join(loaded[:5]))
+    report.item("spare gates and tie cells dont_touch, spare flops free", not touch, ", ".join(touch[:5]))
+    report.item("lane fence spares inside their fence", not fences, ", ".join(fences[:5]))
+
+
+def fences_of(region):
+    return region.endswith("_capture")
+
+
 # FAULT INPUTS
 def plant(block, fault):
     if fault == "rotated-macro":
@@ -415,6 +505,15 @@ def plant(block, fault):
         inst.setPlacementStatus("PLACED")
         inst.setOrient("R90")
         inst.setPlacementStatus("FIRM")
+    elif fault == "untied-spare":
+        inst = next(inst for inst in block.getInsts() if inst.getName().endswith("_nand2") and is_spare(inst))
+        pin = inst.findITerm("B")
+        net = pin.getNet()
+        net.setDoNotTouch(False)
+        inst.setDoNotTouch(False)
+        pin.disconnect()
+        inst.setDoNotTouch(True)
+        net.setDoNotTouch(True)
     elif fault == "moved-pin":
         bterm = block.findBTerm("lane_clk[0]")
         pin = bterm.getBPins()[0]
@@ -431,7 +530,7 @@ def main():
     parser.add_argument("--odb", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--config", default="flow/config.mk")
-    parser.add_argument("--plant", choices=["rotated-macro", "moved-pin"])
+    parser.add_argument("--plant", choices=["rotated-macro", "moved-pin", "untied-spare"])
     parser.add_argument("--write")
     arguments = parser.parse_args()
 
@@ -452,6 +551,7 @@ def main():
     check_macros(report, block, keepout)
     check_layers(report, block, arguments.config)
     check_scan(report, block)
+    check_spares(report, block)
     print(f"{report.failures} failed" if report.failures else "all passed")
     return 1 if report.failures else 0
 

@@ -1,6 +1,7 @@
 # The placed but unstitched design is kept, so that this hook can be rerun alone.
 write_db $::env(OBJECTS_DIR)/3_3_place_gp_unstitched.odb
 source [file join [file dirname [info script]] lane_fences.tcl]
+source [file join [file dirname [info script]] spares.tcl]
 source [file join [file dirname [info script]] scan_stitch.tcl]
 source [file join [file dirname [info script]] plan.tcl]
 global_connect

@@ -8,7 +8,7 @@ from pathlib import Path
 
 HERE = Path(__file__).resolve().parent
 SESSION_LIMIT = 1800
-CHECKS = ["lef", "netlist", "pg_netlist", "gds", "lib", "sdc"]
+CHECKS = ["lef", "netlist", "pg_netlist", "gds", "lib", "sdc", "spares"]
 SLACK_TOLERANCE_NS = 0.001
 
 # Ports that reach no register, so the models give them no arc (Feedback controller: interface, Registers).
@@ -220,6 +220,41 @@ def check_sdc(args, work, mode, corner):
     return f"{mode}_{corner}.sdc: stands alone, {len(flow)} port slacks within {worst * 1000:.1f} ps of the flow's SDC"
 
 
+def check_spares(args, ports):
+    rows = table(args.views / f"{args.design}.spares.tsv")
+    text = (args.views / f"{args.design}.v").read_text(errors="replace")
+    placed = dict((name, cell) for cell, name in re.findall(r"^\s*(\w+)\s+(spare_\w+)\s*\(", text, re.M))
+    listed = {row["instance"]: row["cell"] for row in rows}
+    if listed != placed:
+        missing = sorted(set(placed) - set(listed))[:3]
+        wrong = sorted(name for name in listed if placed.get(name) != listed[name])[:3]
+        raise ViewError(f"{len(listed)} spares listed, {len(placed)} in the netlist; "
+                        f"not listed: {' '.join(missing) or 'none'}; not in the netlist as listed: {' '.join(wrong) or 'none'}")
+    width, height = (float(value) for value in (args.work / "figures/outline.tsv").read_text().split()[:2])
+    groups = {}
+    for row in rows:
+        try:
+            x, y = float(row["x_um"]), float(row["y_um"])
+        except ValueError:
+            raise ViewError(f"spare {row['instance']} has no location")
+        if not (0 <= x <= width and 0 <= y <= height):
+            raise ViewError(f"spare {row['instance']} at {x} {y} lies outside the block")
+        if row["domain"] not in ports:
+            raise ViewError(f"spare {row['instance']} has domain {row['domain']}, which is no port")
+        match = re.match(r"(spare_\w+?_\d+)_", row["instance"])
+        if not match:
+            raise ViewError(f"spare {row['instance']} names no group")
+        group = groups.setdefault(match.group(1), {"cells": [], "domains": set()})
+        group["cells"].append(row["cell"])
+        group["domains"].add(row["domain"])
+    kinds = sorted(next(iter(groups.values()))["cells"])
+    uneven = [name for name, group in groups.items() if sorted(group["cells"]) != kinds or len(group["domains"]) != 1]
+    if uneven:
+        raise ViewError(f"spare groups differ in cells or domain: {' '.join(uneven[:3])}")
+    domains = sorted({row["domain"] for row in rows})
+    return f"{len(rows)} cells in {len(groups)} groups of {len(kinds)}, all in the netlist, domains {' '.join(domains)}"
+
+
 def main():
     args = arguments()
     work = args.work / "read_back"
@@ -245,6 +280,8 @@ def main():
         tasks["pg_netlist"] = lambda: check_netlist(args, work, ports_file, f"{args.design}.pg.v")
     if "gds" in args.only:
         tasks["gds"] = lambda: check_gds(args, work)
+    if "spares" in args.only:
+        tasks["spares"] = lambda: check_spares(args, set(port_bits(declared)))
     for mode in args.modes:
         for corner in args.corners:
             if "lib" in args.only:
