@@ -215,6 +215,41 @@ foreach pin [lsort -unique $antenna_pins] {
 # at 32 scan-enable pins of one net. Both are freed while the repairs run, as at
 # placement, and held at 0 again for the timing repair.
 unset_case_analysis [get_ports {scan_en test_mode}]
+
+# Pins within 20% of their slew or load limit. The list must reach below the
+# margin, or some would be missed.
+proc close_pins {} {
+  set pin_count 5000
+  sta::redirect_string_begin
+  report_check_types -max_slew -max_capacitance -max_count $pin_count -digits 5 -no_line_splits
+  set checks [sta::redirect_string_end]
+  set pins {}
+  set count [dict create]
+  foreach line [split $checks "\n"] {
+    if {[regexp {^max (slew|capacitance)} $line -> check]} {
+      dict set count $check 0
+    } elseif {[regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+[-\d.]+\s+\((VIOLATED|MET)\)} $line -> name limit value] &&
+              $value > 0.8 * $limit} {
+      lappend pins $name
+      dict incr count $check
+    }
+  }
+  if {[dict size $count] != 2} {
+    utl::error FLW 985 "the slew and load report of the repair could not be read"
+  }
+  dict for {check number} $count {
+    if {$number >= $pin_count} {
+      utl::error FLW 984 "the $pin_count pins listed for max $check are all within 20% of the limit"
+    }
+  }
+  return $pins
+}
+
+# The first repair's nets lose their extracted parasitics, and the estimate misses
+# their detours: on the SRAM-edge trial a net across snapshot 1 read 0.88 ns before
+# the ECO, was resized on its estimate and still read 0.83 ns routed. So the pins
+# close to a limit before that repair are taken again below, with those after it.
+set close_pins [close_pins]
 # A margin of 10% leaves room for the rerouted nets and the diodes of the antenna rounds.
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 
@@ -229,30 +264,7 @@ repair_design -slew_margin 10 -cap_margin 10 -verbose
 # repeaters and a margin of 40% for the longer routed wire. The 20% reach nets that
 # the antenna rounds lengthen: on release-17 a net of the register file went from
 # 0.65 ns to 0.80 ns when it was rerouted with two diodes.
-# The list of pins must reach below the margin, or some would be missed.
-set pin_count 5000
-sta::redirect_string_begin
-report_check_types -max_slew -max_capacitance -max_count $pin_count -digits 5 -no_line_splits
-set checks [sta::redirect_string_end]
-set close_pins {}
-set close_count [dict create]
-foreach line [split $checks "\n"] {
-  if {[regexp {^max (slew|capacitance)} $line -> check]} {
-    dict set close_count $check 0
-  } elseif {[regexp {^(\S+)\s+([-\d.]+)\s+([-\d.]+)\s+[-\d.]+\s+\((VIOLATED|MET)\)} $line -> name limit value] &&
-            $value > 0.8 * $limit} {
-    lappend close_pins $name
-    dict incr close_count $check
-  }
-}
-if {[dict size $close_count] != 2} {
-  utl::error FLW 985 "the slew and load report of the repair could not be read"
-}
-dict for {check count} $close_count {
-  if {$count >= $pin_count} {
-    utl::error FLW 984 "the $pin_count pins listed for max $check are all within 20% of the limit"
-  }
-}
+set close_pins [concat $close_pins [close_pins]]
 set close_nets [dict create]
 foreach name [lsort -unique $close_pins] {
   set pin [get_pins -quiet $name]
@@ -260,6 +272,9 @@ foreach name [lsort -unique $close_pins] {
     set net [[sta::sta_to_db_pin $pin] getNet]
   } else {
     set net [[sta::sta_to_db_port [get_ports $name]] getNet]
+  }
+  if {$net eq "NULL"} {
+    utl::error FLW 1008 "$name, close to a limit, is on no net"
   }
   if {[$net getSigType] eq "CLOCK"} {
     utl::warn FLW 981 "$name is on the clock net [$net getName], which the ECO leaves to the clock tree stage"
@@ -377,6 +392,7 @@ detailed_placement
 # buf_16, and the changed cells are placed again.
 set strong [[ord::get_db] findMaster sky130_fd_sc_hd__buf_16]
 set swapped 0
+set firm {}
 foreach name [dict keys $repaired_nets] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -396,8 +412,12 @@ foreach name [dict keys $repaired_nets] {
   if {$span <= 300} {
     continue
   }
+  # An SRAM edge cell is FIRM with room for a buf_8 only, so it may move for a buf_16.
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
+  } elseif {[$inst getPlacementStatus] eq "FIRM"} {
+    $inst setPlacementStatus PLACED
+    lappend firm $inst
   }
   $inst swapMaster $strong
   utl::info FLW 987 "$name: [$inst getName] from $master to buf_16 for $span um"
@@ -408,6 +428,9 @@ if {$swapped} {
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+foreach inst $firm {
+  $inst setPlacementStatus FIRM
 }
 check_placement -verbose
 

@@ -42,7 +42,7 @@ latency are those of release 1.1.
 | clk_core insertion, skew at ss | 3.26 ns, 0.500 ns | 3.17 ns, 0.499 ns |
 | lane insertion, skew, data spread (worst lane, ss) | 1.81, 0.30, 0.39 ns | 1.95, 0.34, 0.40 ns (lane 3) |
 | lane window, worst slack | +0.76 ns | +0.63 ns (hold at ss, lane 3) |
-| clock-pin slew at tt | at most 150 ps | 111 ps worst; release-2 had 182 ps on one lane 3 pin | release-18 |
+| clock-pin slew at tt, worst (at most 150 ps) | 122 ps | 111 ps |
 | mutants caught, all and control | 29 of 30, 16 of 20 | 29 of 30, 15 of 20 |
 
 Release 1.1 (run release-10, commit 599a917, runs/release-1.1.rst) was the
