@@ -231,12 +231,13 @@ outputs were worse. The chains are stitched after the port buffering, so each
 ``scan_out`` pin hung on its last flop's ``Q`` net, and ``repair_design`` ended
 that net on a ``buf_16`` 1.8 mm from the pin (``scan_out[6]``, 0.98 ns).
 
-The edge cells are held back in the flow (``SRAM_EDGE = 0`` in ``flow/config.mk``),
-and the routed ECO closes the antenna and electrical classes instead, as in
-release-3. In release-4, the only routed run with them, two lane 3 capture flops
-came onto a late leaf (0.528 ns of lane skew against 0.5), and the ECO's router
-left three trunk nets open beside them (run record release-4). The rest of this
-section describes the cells as they stand when switched on.
+The edge cells are in the flow from release 1.3 on (``SRAM_EDGE = 1`` in
+``flow/config.mk``). Releases 1.0 to 1.2 held them back: in release-4, the only
+routed run with them then, two lane 3 capture flops came onto a late leaf (0.528
+ns of lane skew against 0.5), and the ECO's router left three trunk nets open
+beside them (run record release-4). At the area-recovery floorplan they leave the
+routed ECO less to repair and keep the trunk and lane skews (run record
+sram-edge, section Routed ECO with the edge cells).
 
 ``flow/scripts/sram_edge.tcl`` adds the cells from ``flow/scripts/resize_pre.tcl``,
 after global placement and the scan stitch and before ``repair_design``, which
@@ -297,6 +298,51 @@ but at global route the clk_core setup slack at ss was 0.72 ns with the bound an
 beside it) and fails unless every SRAM signal pin and output port has its buffer
 or tie cell within 20 um. It prints the distances, the nearest rows and the nets'
 length, slew and load at ss with placement parasitics.
+
+Spare cells
+~~~~~~~~~~~
+
+A metal-only ECO needs gates and flops in the base layers. ``flow/scripts/spares.tcl``
+adds 84 groups of eleven cells after global placement, from the placement hook,
+once the lane fences exist and before the scan stitch.
+
+===========================  ========================================  ======
+cell                         use                                       count
+===========================  ========================================  ======
+``conb_1``                   ties every input of the group             1
+``inv_2``                    inverter                                  1
+``nand2_1``, ``nor2_1``      two-input gates                           1 each
+``a21oi_1``, ``o21ai_1``     AND-OR and OR-AND inverting gates         1 each
+``xor2_1``                   parity, comparators                       1
+``mux2_1``                   selects                                   1
+``buf_4``                    drive for a longer patch wire             1
+``dfrtp_1``                  flop with asynchronous reset              2
+===========================  ========================================  ======
+
+A group takes 102.6 um2, and the 84 groups take 8,618 um2, 1.4% of the other
+standard cells. Each lane fence gets one group inside its region. The other
+groups go to the units in proportion to their cell area after global placement,
+at least one each: correlator 19, FFT 18, power spectrum 17, gain controller 6,
+snapshot store 5, register file 2, APB bridge 1 and each lane receiver 3. A unit's
+cells are cut into parts of equal area along the longer side, and each group
+starts at the cell nearest the centre of its part, where the detailed placer
+legalizes it.
+
+Every input is tied low by the group's tie cell, and each flop's ``RESET_B`` is tied
+high. Outputs are left open. The gates, the tie cell and its two nets are
+``dont_touch``, so no repair uses or removes them. The flops are not, because the
+tree builder stops on a ``dont_touch`` sink (ODB-0370). Their clock pins are on the
+clock of the unit's flops (``clk_core``, ``pclk`` or the lane clock), so the tree
+already reaches them and a patch needs no clock wire. They are plain flops and
+stay out of the scan chains. Note that ``global_connect`` skips ``dont_touch``
+cells, so the supplies are connected before the flag is set.
+
+The instances are named ``spare_<region>_<group>_<cell>``. The floorplan check
+(``tests/check_floorplan.py``) counts the groups of every region, their share of
+the area, their cells, ties, open outputs and flags, and it leaves them out of the
+utilization and of the scan checks. The hand-off view ``feedback_controller.spares.tsv``
+lists each spare with its cell, clock domain, region and place (integration notes,
+section Spare cells).
 
 Power grid
 ----------

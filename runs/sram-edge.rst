@@ -227,3 +227,47 @@ release-17 at twelve threads), so the ECO fix could be judged on that database
 before the run. With edge cells the router's database would be new and untried.
 The edge cells stay held back (``SRAM_EDGE = 0``) as the first change after
 release 1.2.
+
+Routed ECO with the edge cells
+------------------------------
+
+For release 1.3 the reworked ECO of release 1.2 (commit 92bf743) ran on the same
+router database with edge cells, at six threads in a scratch folder. It stopped
+on a ``buf_16`` swap: an SRAM output buffer is fixed with room for a ``buf_8``
+only, and the legalizer may not move a fixed cell::
+
+   [WARNING DPL-0005] Overlap check failed (1).
+    sram_edge_out_268 (sky130_fd_sc_hd__buf_16) overlaps TAP_TAPCELL_ROW_621_33120 (sky130_fd_sc_hd__tapvpwrvgnd_1)
+   [ERROR DPL-0033] detailed placement checks failed.
+
+With such a cell set free for that placement, the ECO routed, but two pins of one
+net across snapshot 1 stayed over the slew limit (0.83 ns at ss). The net read
+0.88 ns on the extracted parasitics before the ECO. The ECO's first repair resized
+its driver on the placement estimate, which does not see the detour, and the
+close-net list, taken after that repair, then missed it. The ECO now takes the pins
+close to a limit both before and after the first repair (commit 63911a2). Against
+release-18, built from the same netlist without edge cells:
+
+==========================  =====================  =====================
+figure                      release-18             with edge cells
+==========================  =====================  =====================
+router's database           39 slew pins, 1 load   4 slew pins, 0 load
+                            pin, 2 antenna nets    pins, 0 antenna nets
+nets repaired again         128                    99
+cells new, resized or       353                    240
+moved by the ECO
+nets changed by the ECO     633                    462
+router sessions             2 (DRT-1231)           1
+after the ECO               0 slew, 0 load,        0 slew, 0 load,
+                            0 antenna              0 antenna
+clk_core at ss after ECO    2.671 to 3.169 ns,     2.703 to 3.199 ns,
+                            skew 0.499 ns          skew 0.496 ns
+lane 3 after the ECO's      1.606 to 1.932 ns,     1.606 to 1.927 ns,
+skew step (estimate)        skew 0.326 ns          skew 0.321 ns
+setup at ss, hold at ff     +0.456 ns, +0.093 ns   +0.557 ns, +0.100 ns
+==========================  =====================  =====================
+
+The figures after the ECO are the ECO's own extraction. The edge cells leave the
+ECO a third less to repair, and the clk_core and lane skews hold, so they are in
+the flow from release 1.3 on (``SRAM_EDGE = 1``). Release 1.3's own figures, with
+the spare cells as well, are in its run record.
