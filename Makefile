@@ -48,7 +48,7 @@ CTS_DEPENDENCIES := $(call stamp,cts,CLOCK TREE,flow/scripts/cts_pre.tcl flow/sc
 ROUTE_DEPENDENCIES := $(call stamp,route,ROUTING,flow/scripts/route_pre.tcl flow/scripts/route_post.tcl \
 	flow/scripts/padding.tcl flow/scripts/eco_extract.tcl flow/scripts/eco.tcl flow/scripts/wire_pieces.py)
 
-.PHONY: synth floorplan place cts route final image check-floorplan check-floorplan-fault wire-pieces wire-pieces-fault edge-report ci ci-layout ci-function ci-early four-state scan-shift views views-fault integration-figures signoff worst-paths clean
+.PHONY: synth floorplan place cts route final image check-floorplan check-floorplan-fault wire-pieces wire-pieces-fault edge-report ci ci-layout ci-function ci-early four-state scan-shift bench-mac formal-counters views views-fault integration-figures signoff worst-paths clean
 
 synth: $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -57,14 +57,14 @@ cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 
-# CI: the function checks beside the flow through global placement, then the early
-# sign-off and the floorplan check on the placed database. Side by side they take
-# the time of the longer of the two.
+# CI: the function checks and the counter proofs beside the flow through global
+# placement, then the early sign-off and the floorplan check on the placed database.
+# Side by side they take the time of the longest.
 SIGNOFF_CONFIG := signoff/feedback_controller.toml
 SIGNOFF_OUT := $(PROJECT_DIR)/build/signoff
 
 ci:
-	$(MAKE) -j 2 ci-function ci-layout
+	$(MAKE) -j 3 ci-function ci-layout formal-counters
 
 ci-layout: place
 	$(MAKE) ci-early
@@ -210,6 +210,30 @@ four-state: synth
 
 scan-shift:
 	OPENROAD=$(OPENROAD) $(PYTHON) tests/scan_shift/run_scan_shift.py --odb $(SCAN_ODB)
+
+# The bench at MAC_COUNT 4 and 8, each on a copy of the RTL with its package changed
+# and with cases generated for it, since the sign-off bench may not override parameters.
+bench-mac:
+	$(PYTHON) tests/mac_count/run_mac_count.py --out $(PROJECT_DIR)/build/mac_count
+
+# The proofs of UPDATE_COUNT and UPDATE_INTERVAL on the update sequencer. Every task
+# must end in PASS, so an undecided proof, an unreached cover or a missing tool fails.
+FORMAL_OUT := $(PROJECT_DIR)/build/formal
+FORMAL_TASKS := count_prove count_cover interval_prove interval_bmc interval_cover
+
+formal-counters:
+	rm -rf $(FORMAL_OUT)/update_counters_*
+	mkdir -p $(FORMAL_OUT)
+	cd tests/formal && sby -f -j 3 --prefix $(FORMAL_OUT)/update_counters update_counters.sby \
+		> $(FORMAL_OUT)/update_counters.log 2>&1; \
+	status=$$?; \
+	for task in $(FORMAL_TASKS); do \
+		result=$$(cut -d ' ' -f 1 $(FORMAL_OUT)/update_counters_$$task/status 2>/dev/null); \
+		echo "$$task: $${result:-no result}"; \
+		[ "$$result" = PASS ] || status=1; \
+	done; \
+	[ $$status = 0 ] || tail -n 20 $(FORMAL_OUT)/update_counters.log; \
+	exit $$status
 
 # The clock reports on a clock-tree or routed database.
 include tests/clock_reports/targets.mk

@@ -9,7 +9,8 @@ plays each case on the four lanes, then checks the registers, the windows and
 the gain port against it. Assertions in the RTL watch the internal pipeline
 rules and the clock-domain crossings, which the ports can't show. The sign-off tool runs the testbench, measures
 its coverage and draws mutants against it. Our own checks add a four-state run,
-a scan shift simulation and the floorplan check.
+a scan shift simulation, the floorplan check, bench runs at the other
+``MAC_COUNT`` sizes and proofs of the two update counters.
 
 Every figure below names the run that made it. The runs are listed at the end.
 
@@ -510,6 +511,15 @@ Own checks
      - insertion delay and skew of the core tree over every register and SRAM
        clock pin at ss
      - passes, skew 0.499 ns, insertion 3.170 ns (release-18)
+   * - other sizes (``make bench-mac``)
+     - the ``workload``, ``noise_tone`` and ``overrun`` runs at ``MAC_COUNT``
+       4 and 8, on copies of the RTL with cases generated for each size
+     - fails: the testbench falls behind on the window reads at both sizes
+       (section Other MAC_COUNT sizes)
+   * - counter proofs (``make formal-counters``)
+     - SymbiYosys proofs of ``UPDATE_COUNT`` and ``UPDATE_INTERVAL`` on the
+       update sequencer
+     - all five tasks pass
 
 The SDC sets no slew limit on the clock paths, so there is no own clock-slew
 check. The sign-off clock check holds every clock pin to 150 ps at tt (111 ps
@@ -521,6 +531,134 @@ eight core chains. The four-state run reads ``ID`` 0x46430102 on the RTL and
 the synthesized netlist with no unknown control output. The floorplan check and
 the clock reports fail on damaged copies of their inputs (``make
 check-floorplan-fault``, ``make clock-reports-fault``).
+
+Other MAC_COUNT sizes
+---------------------
+
+The sign-off bench may not override parameters, so it runs only the
+``MAC_COUNT`` of ``fc_pkg`` (2). ``make bench-mac`` runs
+``tests/mac_count/run_mac_count.py``, which copies the RTL files of
+``design.json`` to ``build/mac_count/mac4/`` and ``mac8/`` with ``MAC_COUNT``
+changed in the package, and builds the testbench on each copy with the Verilator
+options of the sign-off bench build. The committed cases program
+``UPDATE_PERIOD`` for ``MAC_COUNT`` = 2, and the ``workload`` run requires the
+reset value, so each copy gets its own cases from ``model/make_cases.py``, which
+reads the copied package. Only ``setup.hex`` differs from the committed cases.
+The windows and the expected values are the same at every size.
+
+Each copy plays the ``workload``, ``noise_tone`` and ``overrun`` runs. A run
+passes when the bench exits normally and its last line before the simulator's
+report is ``BENCH PASS``. The ``workload`` run must also print ``FIGURE
+mac_count`` equal to the size and ``FIGURE update_cycles`` of at most
+28,800/``MAC_COUNT`` + 3,200 (10,400 and 6,800 core cycles). A failed case
+generation or build, a run that does not end within 300 s, and a missing figure
+all fail the check. Both sizes take about 55 s with three threads, most of it in
+the two Verilator builds.
+
+Every run at both sizes fails in update 0 with the same error, for example
+``update 0 band 2: SPECTRUM word 31 read after the next write-back could start,
+the bench fell behind`` (``MAC_COUNT`` = 4, ``workload``). The bench reads all
+192 window words of four bands in the first two updates after each reset and of
+two bands in later updates. At about 280 ns per read that is close to 16,000
+core cycles per update, which fits the period of 17,600 at ``MAC_COUNT`` = 2
+only. The window plan must shrink with the period before these runs can pass.
+
+On a scratch copy of the bench that reads one band per update at
+``MAC_COUNT`` = 4, the three runs pass with an interval of 10,400 cycles. At
+``MAC_COUNT`` = 8 it reads one band in every second update, and then the
+``workload`` (6,800 cycles) and ``overrun`` runs pass, while ``noise_tone`` and
+``full_scale`` still fall behind on the last 10 to 18 spectrum words of a band.
+With that bench, the surviving ``fft_free`` mutant (``~fft_busy`` stuck at 1)
+fails all three runs at ``MAC_COUNT`` = 8, first with ``update 0 band 3:
+attenuation 32 after evaluation, expected 33`` in ``workload``, and passes all
+three at ``MAC_COUNT`` = 4. A reset period of 28,800/``MAC_COUNT`` + 3,300 in
+both the package and the model fails the interval limit (``update interval
+10500 above 10400``).
+
+Proofs of the update counters
+-----------------------------
+
+``UPDATE_COUNT`` and ``UPDATE_INTERVAL`` are registers of ``update_sequencer``.
+No bench run reaches 2^32 updates or an interval near 2^20 cycles, so both
+behaviours are proved with SymbiYosys on the update sequencer alone (``make
+formal-counters``, ``tests/formal/``). Yosys reads the RTL with ``read_slang``,
+and a property module is bound into the sequencer. Its ports are free inputs,
+apart from the assumptions below. The sequencer's own assertion is left out of
+these proofs, because it holds only with the rest of the engine. Every task
+must end in PASS, so an undecided proof, an unreached cover or a missing tool
+fails the target. The five tasks take about 2 minutes, nearly all of it in
+``interval_prove``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 24 60
+
+   * - task
+     - method
+     - content
+   * - ``count_prove``
+     - k-induction, depth 2, no reset assumed
+     - ``UPDATE_COUNT`` is 0 during ``rst_n`` and in the first cycle after it.
+       Otherwise it steps from 0xFFFFFFFF to 0 at an update start, by exactly
+       one at every other start, and holds between starts
+   * - ``count_cover``
+     - cover, 4 cycles
+     - a start with the count at 0xFFFFFFFF
+   * - ``interval_prove``
+     - k-induction, depth 2, reset in the first cycle
+     - ``UPDATE_INTERVAL`` is 0 during and just after ``rst_n``. At each start
+       it takes the core cycles since the previous start or the reset,
+       saturated at 0xFFFFF, and it holds between starts. The engine is idle
+       within 98,304 cycles (2^16 + 2^15) of a start
+   * - ``interval_bmc``
+     - BMC, 16 cycles
+     - the ``interval_prove`` properties from reset, which gives a trace for a
+       short fault
+   * - ``interval_cover``
+     - cover, 24 cycles
+     - a second start with an interval of 3 or more, a capture timeout with
+       one band captured and one skipped, an FFT that ends after two cycles or
+       more
+
+No reset is assumed for the count, so it starts from any value and the wrap is
+reachable in two cycles. The interval proof rests on these assumptions about
+the rest of the engine:
+
+* every band that is still open is captured or skipped in the cycle after
+  ``capture_timeout_hit``, as in ``capture_writer``,
+* ``corr_done`` and ``fft_done`` come only while the correlator or the FFT is
+  busy,
+* one band's correlation ends within 6,000 core cycles and its FFT within
+  2,000. The longest seen in the ``workload`` and ``overrun`` runs at
+  ``MAC_COUNT`` = 2 were 3,661 and 1,140 cycles, with a probe in a scratch copy
+  of the sequencer.
+
+The RTL has no saturation logic. ``UPDATE_INTERVAL`` is the 17-bit ``elapsed``
+counter plus one, and the proof shows that ``elapsed`` stays at or below 97,553
+under these assumptions, so 0xFFFFF is never reached. A capture ends within 65,537 cycles
+of the start, and the four bands add at most 8,004 cycles each. If the
+correlator or the FFT hung past its limit, ``elapsed`` would wrap at 2^17 and
+the register would read short instead of saturating. The induction uses helper
+assertions, the main one an upper bound on the busy cycles left, which falls by
+at least one in every busy cycle after the capture.
+
+Each proof fails on a faulty scratch copy of ``update_sequencer.sv``:
+
+=====================================  ==============================================
+fault                                  result
+=====================================  ==============================================
+the count held at 0xFFFFFFFF           ``count_prove`` FAIL in the base case, step 1,
+                                       on the wrap assertion
+the interval set from ``elapsed``      ``interval_bmc`` FAIL at step 2 on the
+instead of ``elapsed + 1``             interval assertion, ``interval_prove``
+                                       UNKNOWN (induction fails on the same one)
+``ELAPSED_W`` 16 instead of 17         ``interval_prove`` UNKNOWN: a capture ends at
+                                       ``elapsed`` 65,535 with the engine busy, and
+                                       ``elapsed`` wraps to 0 at 65,536 cycles
+=====================================  ==============================================
+
+The third fault needs more than 65,536 cycles from reset, which no bounded
+check reaches, so only the induction shows it.
 
 Known gaps and weaknesses
 -------------------------
@@ -539,7 +677,9 @@ seen at the ports:
 * the test pin of the FFT store clock gate: every store flop has its own
   write enable, so a clock that always runs changes only power,
 * ``update_sequencer``: ``fft_free``, which only ``MAC_COUNT`` = 8 can reach,
-  since at 2 a band's correlation outlasts the FFT of the band before it,
+  since at 2 a band's correlation outlasts the FFT of the band before it. The
+  runs of ``make bench-mac`` at 8 catch it once the bench keeps up (section
+  Other MAC_COUNT sizes),
 * a snapshot SRAM's port-0 chip select stuck active: the extra idle reads are
   never captured,
 * a snapshot read register's enable stuck at 1: it reloads the same word,
@@ -548,8 +688,9 @@ seen at the ports:
 
 Not checked at all:
 
-* ``MAC_COUNT`` = 4 and 8. The bench may not override parameters, and every
-  run uses the value in ``fc_pkg`` (2).
+* ``MAC_COUNT`` = 4 and 8 in sign-off. ``make bench-mac`` runs three cases at
+  each size on copies of the RTL, and it fails until the bench reads fewer
+  window words per update.
 * The recovery from random or all-ones SRAM contents after power-up beyond the
   gate-level runs. Those start from three random and one all-ones state of the
   netlists, but the bench checks no word that depends on the old SRAM contents.
@@ -563,8 +704,9 @@ Not checked at all:
   the engine sets the bit, and a window read in the exact cycle of its write.
   The race in the ``apb`` run shows old, then new values, but does not aim at
   the collision cycle.
-* Threshold writes during an update, ``UPDATE_COUNT`` wrap and
-  ``UPDATE_INTERVAL`` saturation.
+* Threshold writes during an update. The ``UPDATE_COUNT`` wrap and the bound
+  on ``UPDATE_INTERVAL`` are proved on the update sequencer only, under
+  assumed limits on the correlator and the FFT.
 * A full lane FIFO (at most 3 of 8 words in flight in the crossing-assertions
   run), lane clocks off their nominal frequency, jitter and data skew at the
   pins. The lane window is a timing check.
@@ -641,4 +783,9 @@ two-bank detector          ``signoff run signoff/feedback_controller.toml --only
                            lock,design,bench,coverage,mutants``, the four-state run on the RTL, and
                            single ``workload`` runs on faulty scratch copies, on the RTL with the
                            two-bank store and one squarer pair
+other sizes                ``make bench-mac`` on commit 9df2f0e with the check added, and
+                           ``tests/mac_count/run_mac_count.py --rtl`` on scratch copies of the bench and
+                           the RTL
+counter proofs             ``make formal-counters`` on commit 9df2f0e with the proofs added, and on
+                           scratch copies with one fault each
 =========================  ==================================================================================

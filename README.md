@@ -88,7 +88,7 @@ Liberty, so every figure on a path through them is an estimate.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the counter proofs (`make formal-counters`), the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `python3 model/make_cases.py` | regenerates the bench cases under `tests/cases/` from the reference model |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage, into `build/feedback_controller/` |
 | `make cts`, `make route`, `make final` | clock trees, routing and the routed ECO, fill and GDS |
@@ -97,6 +97,8 @@ Liberty, so every figure on a path through them is an estimate.
 | `make views-fault`, `make integration-figures` | the read-back on copies with one view cut in half, which must fail; the figures of the integration notes printed from the views |
 | `make edge-report`, `make worst-paths RUN=name` | SRAM edge cells within 20 um of their pins; the worst paths of each clock group from a sign-off run |
 | `make four-state`, `make scan-shift` | the four-state Icarus run and the scan shift simulation |
+| `make bench-mac` | the `workload`, `noise_tone` and `overrun` bench runs at `MAC_COUNT` 4 and 8, each on a copy of the RTL with its own generated cases, under `build/mac_count/` |
+| `make formal-counters` | SymbiYosys proofs of `UPDATE_COUNT` and `UPDATE_INTERVAL` on the update sequencer, under `build/formal/` |
 | `make lane-report`, `make clock-tree-report` | per-lane data spread, capture-flop skew and insertion at ss and ff, and the clk_core tree over every register and SRAM clock pin |
 | `make check-floorplan-fault`, `make clock-reports-fault` | each own check on a damaged copy, which must fail |
 | `make wire-pieces`, `make wire-pieces-fault` | the routed ECO's check for nets left in pieces, on the ECO's DEFs; and on a copy with a trunk wire cut out, which it must flag |
@@ -112,8 +114,9 @@ checkout reuses a build folder whose results match.
 The project needs the machine's `signoff` command (version 1.6d), which is the
 project's sign-off: only its SIGNOFF PASS counts as signed off. It also needs
 OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`,
-Verilator, Icarus Verilog, Python 3.11 (standard library only), and the sky130A
-kit in `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`.
+SymbiYosys with Yices, Verilator, Icarus Verilog, Python 3.11 (standard library
+only), and the sky130A kit in `$PDK_ROOT` with `sky130_fd_sc_hd` and
+`sky130_sram_macros`.
 
 ## Layout of the repository
 
@@ -123,7 +126,7 @@ kit in `$PDK_ROOT` with `sky130_fd_sc_hd` and `sky130_sram_macros`.
 | `tb/` | the self-checking top-level testbench |
 | `model/` | the bit-exact Python reference model and the case generator |
 | `tests/cases/` | cases written by `model/make_cases.py` (generated, committed with their generator) |
-| `tests/` | the project's own checks: floorplan and scan check, four-state run, scan shift run |
+| `tests/` | the project's own checks: floorplan and scan check, four-state run, scan shift run, bench runs at other `MAC_COUNT` sizes, proofs of the update counters |
 | `flow/` | ORFS settings by stage, constraints by mode, floorplan, pin, macro, power-grid and scan scripts |
 | `signoff/` | the sign-off configuration, the specification's locked limits, and the list of open items (`pending`) |
 | `doc/` | specification, interface, physical design, constraints, verification, design review, integration notes |
