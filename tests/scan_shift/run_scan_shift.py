@@ -19,6 +19,7 @@ INVERTER = re.compile(r"__(inv|clkinv|clkinvlp|bufinv)_\d+$")
 CLOCK_GATE = re.compile(r"__s?dlclkp_\d+$")
 LATCH = re.compile(r"__dlx(tn|tp|bn)_\d+$")
 PLAIN_FLOP = re.compile(r"__e?df\w+$")
+SPARE_FLOP = re.compile(r"spare_\w+_flop_\d+$")
 OUTPUT_PINS = {"X", "Y", "Q", "Q_N", "GCLK", "HI", "LO", "COUT", "SUM"}
 
 
@@ -170,7 +171,9 @@ def connections(body):
 def trace_chains(netlist):
     ends = {netlist.find(f"scan_out[{chain}]"): chain for chain in range(CHAINS)}
     scan_flops = {name for name, pins in netlist.pins.items() if "SCD" in pins}
-    plain_flops = [name for name, cell in netlist.cells.items() if PLAIN_FLOP.search(cell) and name not in scan_flops]
+    # Spare flops for metal-only ECOs stay out of the chains.
+    plain_flops = [name for name, cell in netlist.cells.items()
+                   if PLAIN_FLOP.search(cell) and name not in scan_flops and not SPARE_FLOP.match(name)]
     chains = []
     problems = []
     on_chain = set()
