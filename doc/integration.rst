@@ -55,6 +55,8 @@ file                                             content
 ``sdc/<mode>_<corner>.sdc``                      constraints of ``func`` and ``shift``, standing
                                                  alone
 ``lib/feedback_controller_<mode>_<corner>.lib``  timing model for each mode and corner
+``feedback_controller.spares.tsv``               spare cells for metal-only ECOs: instance, cell,
+                                                 clock domain, region and place
 ===============================================  ==================================================
 
 The corners are ``ss_100C_1v60``, ``tt_025C_1v80`` and ``ff_n40C_1v95``, the
@@ -407,6 +409,47 @@ shift cycles (30.6 us at 25 MHz). Since a lane chain starts with falling-edge
 flops, ``scan_in[0]`` to ``scan_in[3]`` are timed against the falling edge of
 their lane clock. The chains are stitched after placement, so only the final
 netlist carries them, and ``scan_out`` is 0 in the RTL.
+
+Spare cells
+-----------
+
+The block holds 84 groups of spare cells in its base layers for a metal-only ECO,
+spread over every unit in proportion to its logic and one in each lane's capture
+fence. A group has a ``conb_1`` tie cell, an ``inv_2``, a ``nand2_1``, a
+``nor2_1``, an ``a21oi_1``, an ``o21ai_1``, an ``xor2_1``, a ``mux2_1``, a
+``buf_4`` and two ``dfrtp_1`` flops. Every input is tied low by the group's tie
+cell (``RESET_B`` high), and every output is open. The gates and tie cells are
+``dont_touch``. The flops are clocked from the clock of their region, so a patch
+that takes one needs no clock wire, and they are not on a scan chain.
+
+``feedback_controller.spares.tsv`` lists every spare cell, one line each:
+
+=============  ==============================================================
+column         content
+=============  ==============================================================
+instance       ``spare_<region>_<group>_<cell>``, as in the netlists and the GDS
+cell           the library cell
+domain         the clock port of the group's flops (``clk_core``, ``pclk`` or
+               ``lane_clk[n]``)
+region         the unit or lane fence that the group serves
+x_um, y_um     the cell's origin in the block, in um from its south-west corner
+orientation    the cell's orientation
+=============  ==============================================================
+
+To find the nearest free ``nand2_1`` of ``clk_core`` to a point (x, y), sort
+the lines of that cell and domain by distance. For example, for (1200, 900)::
+
+   awk -F'\t' -v x=1200 -v y=900 '$2 ~ /nand2_1$/ && $3 == "clk_core" \
+       {d = ($5 - x) ^ 2 + ($6 - y) ^ 2; print d, $1}' feedback_controller.spares.tsv | sort -g | head -3
+
+A patch then disconnects the spare's inputs from its tie net, connects them to
+the new logic, and routes only the changed nets. The list is written from the
+final database by ``flow/views/spares.tcl`` and is read back against the
+netlist view: every listed spare must be in the netlist as the listed cell and
+every spare in the netlist must be listed, each group must have the same cells
+and one domain, and every place must lie inside the block. The list does not
+track spares that a later ECO uses. Such an ECO writes a new list from its own
+database.
 
 How the views are made
 ----------------------
