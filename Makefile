@@ -57,14 +57,14 @@ cts: $(RESULTS)/4_cts.odb
 route: $(RESULTS)/5_route.odb
 final: $(RESULTS)/6_final.gds
 
-# CI: the function checks and the counter proofs beside the flow through global
-# placement, then the early sign-off and the floorplan check on the placed database.
+# CI: the function checks, the counter proofs and the bench at the other MAC_COUNT
+# sizes beside the flow through global placement, then the early sign-off and the floorplan check on the placed database.
 # Side by side they take the time of the longest.
 SIGNOFF_CONFIG := signoff/feedback_controller.toml
 SIGNOFF_OUT := $(PROJECT_DIR)/build/signoff
 
 ci:
-	$(MAKE) -j 3 ci-function ci-layout formal-counters
+	$(MAKE) -j 4 ci-function ci-layout formal-counters bench-mac
 
 ci-layout: place
 	$(MAKE) ci-early

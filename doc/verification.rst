@@ -514,8 +514,7 @@ Own checks
    * - other sizes (``make bench-mac``)
      - the ``workload``, ``noise_tone`` and ``overrun`` runs at ``MAC_COUNT``
        4 and 8, on copies of the RTL with cases generated for each size
-     - fails: the testbench falls behind on the window reads at both sizes
-       (section Other MAC_COUNT sizes)
+     - passes at both sizes, in CI (section Other MAC_COUNT sizes)
    * - counter proofs (``make formal-counters``)
      - SymbiYosys proofs of ``UPDATE_COUNT`` and ``UPDATE_INTERVAL`` on the
        update sequencer
@@ -555,25 +554,42 @@ generation or build, a run that does not end within 300 s, and a missing figure
 all fail the check. Both sizes take about 55 s with three threads, most of it in
 the two Verilator builds.
 
-Every run at both sizes fails in update 0 with the same error, for example
-``update 0 band 2: SPECTRUM word 31 read after the next write-back could start,
-the bench fell behind`` (``MAC_COUNT`` = 4, ``workload``). The bench reads all
-192 window words of four bands in the first two updates after each reset and of
-two bands in later updates. At about 280 ns per read that is close to 16,000
-core cycles per update, which fits the period of 17,600 at ``MAC_COUNT`` = 2
-only. The window plan must shrink with the period before these runs can pass.
+The bench reads all 192 window words of four bands in the first two updates
+after each reset and of two bands in later updates. At about 280 ns per read
+that is close to 16,000 core cycles per update, which fits only the period of
+17,600 at ``MAC_COUNT`` = 2. With that plan every run at 4 and 8 failed in
+update 0 (``update 0 band 2: SPECTRUM word 31 read after the next write-back
+could start, the bench fell behind``). The plan now follows ``MAC_COUNT``, and
+at 2 it is the one above, with logs equal line for line to those before the
+change.
 
-On a scratch copy of the bench that reads one band per update at
-``MAC_COUNT`` = 4, the three runs pass with an interval of 10,400 cycles. At
-``MAC_COUNT`` = 8 it reads one band in every second update, and then the
-``workload`` (6,800 cycles) and ``overrun`` runs pass, while ``noise_tone`` and
-``full_scale`` still fall behind on the last 10 to 18 spectrum words of a band.
-With that bench, the surviving ``fft_free`` mutant (``~fft_busy`` stuck at 1)
-fails all three runs at ``MAC_COUNT`` = 8, first with ``update 0 band 3:
-attenuation 32 after evaluation, expected 33`` in ``workload``, and passes all
-three at ``MAC_COUNT`` = 4. A reset period of 28,800/``MAC_COUNT`` + 3,300 in
-both the package and the model fails the interval limit (``update interval
-10500 above 10400``).
+=========  ===================================  ==================  ==============
+size       bands checked per update             words per band      least margin
+=========  ===================================  ==================  ==============
+4          one, in turn                         192                 3,091 cycles
+8          one, in turn, then one update        160: every history  181 cycles
+           with none                            word and half the   (``full_scale``)
+                                                spectrum bins
+=========  ===================================  ==================  ==============
+
+At 8 the reads of band 3 would run past the first read of band 0 in the next
+update, hence the empty fifth update. A band's spectrum half (bins 0 to 15 or 16
+to 31) alternates between bands and from one round to the next. The margin is
+the least time between a read and its word's next write-back. It was measured
+with temporary instrumentation in a scratch copy, so a slower APB read could
+bring back the error. Both sizes pass the three runs (``update interval 10400 of
+10400`` and ``6800 of 6800``), and ``full_scale`` passes at both as well. Of the
+other runs, all pass at 4. At 8, ``lane_faults`` still falls behind, and
+``apb_reset`` and ``resets`` fail because their reset sweeps do not fit the
+shorter period (``update N started before the bench could reset the core ahead
+of it``), so those three runs are not part of the target.
+
+The surviving ``fft_free`` mutant (``~fft_busy`` stuck at 1) fails all three
+runs at ``MAC_COUNT`` = 8, first with ``update 0 band 3: attenuation 32 after
+evaluation, expected 33 (flags 0x0a1)`` in ``workload``, and it passes all three
+at 4, whose logs equal those without it. A reset period of 28,800/``MAC_COUNT``
++ 3,300 in both the package and the model fails the interval limit (``update
+interval 10500 above 10400``).
 
 Proofs of the update counters
 -----------------------------
@@ -678,8 +694,7 @@ seen at the ports:
   write enable, so a clock that always runs changes only power,
 * ``update_sequencer``: ``fft_free``, which only ``MAC_COUNT`` = 8 can reach,
   since at 2 a band's correlation outlasts the FFT of the band before it. The
-  runs of ``make bench-mac`` at 8 catch it once the bench keeps up (section
-  Other MAC_COUNT sizes),
+  runs of ``make bench-mac`` at 8 catch it (section Other MAC_COUNT sizes),
 * a snapshot SRAM's port-0 chip select stuck active: the extra idle reads are
   never captured,
 * a snapshot read register's enable stuck at 1: it reloads the same word,
@@ -688,9 +703,10 @@ seen at the ports:
 
 Not checked at all:
 
-* ``MAC_COUNT`` = 4 and 8 in sign-off. ``make bench-mac`` runs three cases at
-  each size on copies of the RTL, and it fails until the bench reads fewer
-  window words per update.
+* ``MAC_COUNT`` = 4 and 8 in sign-off, where the bench may not override
+  parameters. ``make bench-mac`` runs three cases at each size on copies of the
+  RTL, with one band checked per update and, at 8, half the spectrum words
+  unread. ``lane_faults``, ``apb_reset`` and ``resets`` are not run at 8.
 * The recovery from random or all-ones SRAM contents after power-up beyond the
   gate-level runs. Those start from three random and one all-ones state of the
   netlists, but the bench checks no word that depends on the old SRAM contents.
@@ -783,9 +799,9 @@ two-bank detector          ``signoff run signoff/feedback_controller.toml --only
                            lock,design,bench,coverage,mutants``, the four-state run on the RTL, and
                            single ``workload`` runs on faulty scratch copies, on the RTL with the
                            two-bank store and one squarer pair
-other sizes                ``make bench-mac`` on commit 9df2f0e with the check added, and
-                           ``tests/mac_count/run_mac_count.py --rtl`` on scratch copies of the bench and
-                           the RTL
+other sizes                ``make bench-mac`` on commit 462616c with the window plan of the bench
+                           changed, and ``tests/mac_count/run_mac_count.py --rtl`` on scratch copies of
+                           the RTL; the bench at ``MAC_COUNT`` = 2 before and after the change
 counter proofs             ``make formal-counters`` on commit 9df2f0e with the proofs added, and on
                            scratch copies with one fault each
 =========================  ==================================================================================

@@ -364,8 +364,12 @@
   endtask
 
   // WINDOW CHECK
-  // The bench can't read four bands' 192 words in every update. The first two
-  // updates after each reset check all four bands, later ones two in turn.
+  // The bench can't read four bands' 192 words in every update. At MAC_COUNT 2
+  // the first two updates after each reset check all four bands, later ones two
+  // in turn. The update is shorter at larger MAC_COUNT values, so there one band
+  // is checked per update, in turn. At MAC_COUNT 8 the reads of band 3 go on
+  // past the point where those of band 0 in the next update must start, so
+  // every fifth update checks no band.
   function automatic int updates_since_reset(int update);
     for (int earlier = update; earlier > 0; earlier--)
       if (reset_before(earlier) || reset_inside(earlier - 1))
@@ -374,7 +378,24 @@
   endfunction
 
   function automatic bit window_planned(int update, int band);
+    if (MAC_COUNT > 2)
+      return window_plan_override(update, band, band == update % window_round());
     return window_plan_override(update, band, updates_since_reset(update) < 2 || band % 2 == update % 2);
+  endfunction
+
+  function automatic int window_round();
+    return MAC_COUNT < 8 ? BANDS : BANDS + 1;
+  endfunction
+
+  // At MAC_COUNT 8 the band's next FFT write-back comes before all 192 words
+  // can be read. Every history word is read, but only half of the bins of
+  // SPECTRUM, in both its last and averaged words (bins 0 to 15 or 16 to 31).
+  // The half alternates between bands and from one round of bands to the next.
+  // Words that are not read are not checked.
+  function automatic bit window_word_planned(int update, int band, int word);
+    if (MAC_COUNT < 8 || word < 128)
+      return 1'b1;
+    return (word % 32) / 16 == (update / window_round() + band) % 2;
   endfunction
 
   // A window word is valid until the band's next correlation or spectrum write-back.
@@ -427,6 +448,8 @@
     end
     window_read_values[word] = value;
     window_word++;
+    while (window_word < 192 && !window_word_planned(update, band, window_order(window_word)))
+      window_word++;
     if (window_word == 192) begin
       window_word = 0;
       window_checks_done++;

@@ -88,7 +88,7 @@ Liberty, so every figure on a path through them is an estimate.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the counter proofs (`make formal-counters`), the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
+| `make ci` | the test command: `signoff run --only lock,design,bench,coverage,mutants`, the counter proofs (`make formal-counters`), the bench at `MAC_COUNT` 4 and 8 (`make bench-mac`), the flow through global placement, `signoff run --early` on the placed database, and the floorplan and scan check |
 | `python3 model/make_cases.py` | regenerates the bench cases under `tests/cases/` from the reference model |
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage, into `build/feedback_controller/` |
 | `make cts`, `make route`, `make final` | clock trees, routing and the routed ECO, fill and GDS |
