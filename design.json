@@ -92,7 +92,8 @@
       "+test=apb_reset",
       "+test=resets",
       "+test=lane_faults",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=collisions"
     ]
   },
   "spec": "doc/specification.rst",

@@ -6,8 +6,11 @@ model takes the 256-sample windows of each band and the register values, and
 computes every figure that software or the gain port can see after an update.
 A generator turns it into eleven committed cases, and one top-level testbench
 plays each case on the four lanes, then checks the registers, the windows and
-the gain port against it. Assertions in the RTL watch the internal pipeline
-rules and the clock-domain crossings, which the ports can't show. The sign-off tool runs the testbench, measures
+the gain port against it. A twelfth run of the same testbench plays no case.
+It aims APB transfers at single engine cycles, to check the meetings of
+software and engine that the interface defines. Assertions in the RTL watch the
+internal pipeline rules and the clock-domain crossings, which the ports can't
+show. The sign-off tool runs the testbench, measures
 its coverage and draws mutants against it. Our own checks add a four-state run,
 a scan shift simulation, the floorplan check, bench runs at the other
 ``MAC_COUNT`` sizes and proofs of the two update counters.
@@ -209,6 +212,10 @@ Infrastructure
   write or a reset, in every core cycle.
 * Random numbers come from a private generator, so that a run repeats exactly.
   Every run uses seed 1. A watchdog ends a run that stalls.
+* A test can lengthen one low phase of ``pclk``. Every later edge moves with
+  it, so the edge that takes a setup phase can be put in the middle of any
+  core cycle. A lane can also play filler with a frame mark on every 32nd
+  pair, so that its band captures in every update without a window request.
 
 Checks common to every run
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -356,13 +363,213 @@ load of the machine.
      - 16
      - 12
      - 1.54
+   * - ``collisions``
+     - 18
+     - no case, so of the common checks only those of the gain port and the
+       bus apply. Marked filler on lanes 0 and 1, none on lanes 2 and 3, so
+       every update evaluates bands 0 and 1. ``ATTENb`` writes, a window read
+       and a ``STATUS`` clear aimed at the cycle of the engine's own step or
+       write, threshold writes during an update, and ``test_mode`` over a
+       capture phase and at an ``rst_n`` release (section Meetings of software
+       and engine)
+     - 36
+     - 0
+     - 2.53
 
-Together the runs made 224 band checks and read 161 full sets of window words
-with no mismatch, in 22.5 s of simulation. The longest ``pready`` wait was 5
-cycles in every run. The overrun run also bounds the engine time at
+Together the eleven case runs made 224 band checks and read 161 full sets of
+window words with no mismatch, in 22.5 s of simulation. The ``collisions`` row
+comes from the collisions run, in which the twelve runs took 19.9 s together.
+Its band checks are the 36 evaluations that it judges by their strobes. The
+longest ``pready`` wait was 5 cycles in every run. The overrun run also bounds the engine time at
 ``MAC_COUNT`` = 2. With a period of 10,560 the interval is 16,590 cycles,
 which includes the bench's delay in starting the lane windows after it sees
 the start, against the reset period of 17,600.
+
+Meetings of software and engine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``collisions`` run checks each meeting on one register or word for which
+the interface gives an outcome, in the exact core cycle of the meeting. Bands 2
+and 3 never see a frame mark, so every capture phase ends at
+``CAPTURE_TIMEOUT`` (900 cycles) and the engine keeps one schedule from the
+update start. With ``UPDATE_PERIOD`` 9,700 the engine (about 9,470 cycles) is
+idle before each start, so band 0's evaluation end moves by exactly the period
+from one update to the next, and band 1's comes 3,661 cycles after it. Every
+strobe of the run is judged in its predicted cycle, and ``UPDATE_INTERVAL`` must
+equal the distance of band 0's evaluation ends. A missed aim therefore fails the
+run, and so does an outcome that differs from the interface.
+
+Cycles are counted in rising ``clk_core`` edges. The bench places the ``pclk``
+edge that takes a setup phase half a core cycle before edge N, and measures at
+the ports what that launch reaches:
+
+* an ``ATTEN3`` write strobes in cycle N + 3 (band 3 is never evaluated here),
+* a read sees the state of cycle N + 2. Three ``ATTENb`` reads at chosen
+  distances before a release, which moves the attenuation, find this figure.
+
+A read returns the state of its cycle, with the engine's writes of that cycle.
+The bench therefore takes N + 2 as the cycle of every access but an ``ATTENb``
+write, whose cycle is its strobe, and the cycle of an engine write or set as
+the first cycle in which a read returns it.
+
+The run prints one line per meeting, for example ``COLLISION
+atten0_write cycle=44538 engine_step=44538``. The engine's step is predicted
+from the update before, and the strobes of the other band in the same update
+confirm the schedule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 8 52
+
+   * - meeting
+     - update
+     - outcome checked
+   * - ``ATTEN0`` write on band 0's release
+     - 3
+     - one strobe, with the written 20, and a release from 20 in update 4
+   * - ``ATTEN1`` write on band 1's margin back-off (``MARGIN`` 0)
+     - 5
+     - one strobe, with the written 30, and no strobe at the evaluation end
+   * - ``ATTEN1`` write on band 1's hold (``RELEASE_COUNT`` 2)
+     - 7
+     - one strobe, with the written 25. Band 1 holds again in update 8, so the
+       write cleared its count
+   * - read of ``SPECTRUM`` word 127 in the cycle of its write (band 1)
+     - 3
+     - the new word, not the word of update 2
+   * - read of word 63 one cycle before its write (band 0)
+     - 4
+     - the old word
+   * - read of word 127 one cycle after its write
+     - 6
+     - the new word
+   * - write of 1 to the skip bits of bands 2 and 3 in the cycle in which they
+       are set
+     - 6
+     - both bits stay set
+   * - the same write one cycle later
+     - 7
+     - both bits clear
+
+Word 64b + 63 of ``SPECTRUM`` (the average of bin 31) is the last word of the
+spectrum write-back. The specification places the evaluation end, and so the
+release, where that write-back is complete, and a read in the strobe cycle is
+the first to see the new word. The cycle of the skip bits is found by the reads
+themselves. Update 0 brackets it with back-to-back reads of ``STATUS`` across
+the timeout, and updates 1 to 5 halve the bracket down to one cycle.
+
+The interface also delays a window read that meets the engine's write by one
+cycle. The delay can't be seen at ``pready``. At the launch phase of the run
+the acknowledge of a window read reaches the ``pclk`` synchronizer 20 ns before
+the edge that samples it, so one core cycle more moves no ``pclk`` edge. The
+read's value is what the run checks. Without the hold, the memory model returns
+the old word in that cycle, and the run fails on it.
+
+Threshold writes during an update:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - register, value
+     - written
+     - outcome checked
+   * - ``MARGIN`` 0
+     - after band 0's evaluation end (update 4)
+     - band 0 released, band 1 backs off 1,070 cycles before its evaluation
+       end, both back off in update 5
+   * - ``ALARM_RATIO`` 0
+     - during band 1's FFT, 400 cycles before its evaluation end (update 10)
+     - band 1 backs off 131 cycles before its evaluation end, on the alarm of
+       segment 7
+   * - ``AVG_SHIFT`` 0
+     - after band 0's evaluation end (update 7)
+     - band 1's lag 31 and bins 28 to 31 equal their last values, its lag 0
+       (written before) and band 0's bins 28 to 31 don't
+   * - ``RELEASE_COUNT`` 3
+     - after band 0's evaluation end (update 9)
+     - band 1, with a count of 1, holds where 2 would release
+   * - ``CAPTURE_TIMEOUT`` 1
+     - 120 cycles before the timeout (update 11)
+     - bands 2 and 3 skipped at once, bands 0 and 1 still captured, both
+       evaluation ends 118 cycles early
+   * - ``UPDATE_PERIOD`` 4,000
+     - while band 1 is evaluated (update 12)
+     - ``STATUS.overrun``, next start at the engine end (interval 9,366)
+   * - ``UPDATE_PERIOD`` 4,000
+     - 100 and 400 cycles after the engine end, with a period of 10,700
+       (updates 13 and 14)
+     - next starts 102 and 402 cycles after the engine end (intervals 9,468 and
+       9,768), no overrun
+
+Two checks of ``test_mode`` close the run. It is high from update 15's engine
+end until update 16's captures are over, so that the snapshot memories are
+deselected while they would be written. Bands 0 and 1 then correlate their
+snapshots of update 15 again, and 8 ``HISTORY_LAST`` words of each band must
+equal those of update 15. In update 17 band 0's words differ again. After the
+last update, ``rst_n`` is released a quarter of a core cycle after an edge,
+and a read of ``ID`` is launched at each distance from 0 to 16 cycles after
+it. The first read that the core carries out comes 6 cycles after the release,
+and 4 with ``test_mode`` high, which bypasses the two flops of the core's reset
+synchronizer.
+
+Each check of the run was seen to fail on a faulty scratch copy of the RTL,
+running the ``collisions`` run alone:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - check
+     - fault
+     - first failing line
+   * - ``ATTEN`` write on a release
+     - ``gain_controller.sv`` line 239, the write loses to a release in the
+       same cycle
+     - ``ATTEN0 write of 20: gain_atten shows 59 at its strobe``
+   * - ``ATTEN`` write on a back-off
+     - the same line, the write loses to a back-off
+     - ``ATTEN1 write of 30: gain_atten shows 61 at its strobe``
+   * - count cleared by the write
+     - line 246, a clean update counts ahead of the write's clear
+     - ``update 8 band 1: attenuation 24 at its strobe, expected 25 (HOLD)``
+   * - window read in the write cycle
+     - ``register_file.sv`` line 184, no hold (conflict tied to 0)
+     - ``update 3: band 1 last spectrum word read in the cycle of its write
+       gave 0x01de2be9, new 0x0226a75a, old 0x01de2be9``
+   * - ``STATUS`` clear in the set cycle
+     - line 158, the clear wins over the set
+     - ``update 6: write of 1 to the skip bits in the cycle in which the engine
+       sets them: STATUS 0x000, expected 0x00c``
+   * - ``MARGIN`` when used
+     - ``gain_controller.sv`` line 166, ``MARGIN`` taken at the update start
+     - ``update 4 band 1: attenuation 58 at its strobe, expected 60 (BACKOFF)``
+   * - ``ALARM_RATIO`` when used
+     - ``power_spectrum.sv`` line 124, the ratio taken at the FFT start
+     - ``update 10 band 1: attenuation 24 at its strobe, expected 26
+       (BACKOFF)``
+   * - ``AVG_SHIFT`` when used
+     - ``correlator.sv`` line 288, the shift taken at the correlation start
+     - ``update 7, lag 31 after AVG_SHIFT 0: band 1 R[31] real average
+       0xff4df04f, latest 0xfa6f767f, expected equal``
+   * - ``RELEASE_COUNT`` when used
+     - ``gain_controller.sv`` line 208, the count taken at the update start
+     - ``update 9 band 1: attenuation 24 at its strobe, expected 25 (HOLD)``
+   * - ``CAPTURE_TIMEOUT`` when used
+     - ``update_sequencer.sv`` line 72, the timeout taken at the update start
+     - ``CAPTURE_TIMEOUT written 120 cycles before the timeout: evaluation end
+       0 cycles early, expected 112 to 120``
+   * - ``UPDATE_PERIOD`` in every cycle
+     - line 47, the period taken at the update start
+     - ``update 12: STATUS 0x00c after the engine, expected 0x10c``
+   * - memories deselected in ``test_mode``
+     - ``sram_512x32.sv`` line 23, chip select without ``test_mode``
+     - ``update 16: band 0 HISTORY_LAST changed in 8 of 8 words, the snapshot
+       must be the one before test_mode``
+   * - reset bypass in ``test_mode``
+     - ``reset_sync.sv`` line 23, the output always from the synchronizer
+     - ``test_mode must bypass the core's two-flop reset synchronizer: first
+       read 6 cycles after rst_n, 6 in test_mode``
 
 Assertions
 ----------
@@ -370,8 +577,8 @@ Assertions
 The RTL holds twenty concurrent assertions. Each is disabled while the reset
 of its own clock domain is asserted, which is ``rst_n`` through its synchronizer
 for the core and the lanes and ``presetn`` for the ``pclk`` side of the APB
-bridge. Every bench run passes with them enabled (crossing-assertions and
-two-bank detector runs).
+bridge. Every bench run passes with them enabled (crossing-assertions,
+two-bank detector and collisions runs).
 
 ======================  ===============================================================
 module                  rule
@@ -460,24 +667,29 @@ Sign-off checks of the function
    * - design
      - ``design.json``, its files, clocks and resets, and the bench rules (runs,
        no parameter overrides, no reach into the design, no DPI, no file writes)
-     - passed, 14 of 14 items (release-18)
+     - passed, 14 of 14 items (collisions run and release-18)
    * - bench
      - every run ends with ``BENCH PASS``, every clock and reset applied as
        ``design.json`` states
-     - passed, 19 of 19 items, 11 runs (release-18)
+     - passed, 20 of 20 items, 12 runs (collisions run); release-18: 19 of 19
+       items, 11 runs
    * - coverage
      - 90% of lines and branches over all runs
-     - passed, 3 of 3 items, 99.9% of lines (921 of 922) and 99.5% of branches
-       (392 of 394) (release-18); release-10: 888 of 889 and 362 of 364
+     - passed, 3 of 3 items, 99.9% of lines (921 of 922) and 99.7% of branches
+       (393 of 394) (collisions run); release-18: 921 of 922 and 392 of 394;
+       release-10: 888 of 889 and 362 of 364
    * - mutants
      - 26 of 30 mutants caught, and 14 of 20 in control logic
-     - passed, 29 of 30 and 15 of 20 (release-18); release-10: 29 of 30 and 16
-       of 20
+     - passed, 29 of 30 and 16 of 20 (collisions run); release-18: 29 of 30 and
+       15 of 20; release-10: 29 of 30 and 16 of 20
    * - gatesim
      - every run on the synthesized and on the final netlist, from random and
        all-ones starts
      - passed, 22 of 22 items: all 11 runs on both netlists, each from three
-       random starts and all ones (release-18)
+       random starts and all ones (release-18). The ``collisions`` run, not yet
+       in a sign-off run, passed on release-18's two netlists from all ones and
+       one random start, built with the gate-level commands of release-18
+       (collisions run)
 
 Own checks
 ----------
@@ -679,27 +891,38 @@ check reaches, so only the induction shows it.
 Known gaps and weaknesses
 -------------------------
 
-Mutant survivors of the two-bank detector run (29 of 30 caught overall, 15 of
-20 in control logic, against 16 of 20 in release-10). None of the six can be
-seen at the ports:
+Mutant survivors of the collisions run (29 of 30 caught overall, 16 of 20 in
+control logic). The draw is the one of release-18. Its survivor on the chip
+select of snapshot 0, stuck active so that ``test_mode`` no longer deselects
+port 0, is now caught by the ``collisions`` run, whose captures in
+``test_mode`` must leave the snapshot as it was. None of the five that remain
+can be seen at the ports of the RTL:
 
 * ``fft32``: the write flag of the operand register stuck on for stage 4
   (``!fourth`` stuck at 0), so the stage-4 butterflies are written back into
-  the store. Every word is loaded again before it is read, so only the power
-  changes. The assertion that stage 4 is not written back fails on it in a
-  bench run, but the mutant runs simulate a netlist without assertions. This
-  survivor is the one by which the control score fell.
-
-* the test pin of the FFT store clock gate: every store flop has its own
-  write enable, so a clock that always runs changes only power,
-* ``update_sequencer``: ``fft_free``, which only ``MAC_COUNT`` = 8 can reach,
-  since at 2 a band's correlation outlasts the FFT of the band before it. The
-  runs of ``make bench-mac`` at 8 catch it (section Other MAC_COUNT sizes),
-* a snapshot SRAM's port-0 chip select stuck active: the extra idle reads are
-  never captured,
-* a snapshot read register's enable stuck at 1: it reloads the same word,
-* a lane FIFO read-pointer synchronizer that is never reset: the two lane edges
-  that release the lane reset also flush it while the read pointer is still 0.
+  the store. Every word is loaded again before it is read, and the last
+  write-back ends before the next segment's first load is written, so only the
+  power changes. The assertion that stage 4 is not written back fails on it in
+  a bench run, but the mutant runs simulate a netlist without assertions.
+* the test pin of the FFT store clock gate, inverted. Every store flop has its
+  own write enable, so a clock that always runs in functional mode, or one that
+  follows its enable while ``scan_en`` is high, gives the same store. Only a
+  scan shift through the stitched chains would show it, and the RTL has no
+  chains.
+* ``update_sequencer``: ``fft_free`` with ``~fft_busy`` stuck at 1. The FFT of
+  a band can only be asked for while the FFT of the band before still runs at
+  ``MAC_COUNT`` = 4 or 8. At 2 a band's correlation (3,661 cycles) outlasts the
+  FFT of the band before it (1,139 cycles). The runs of ``make bench-mac`` at 8
+  catch it (section Other MAC_COUNT sizes).
+* a snapshot read register's enable stuck at 1 (port 1 of snapshot 2). The
+  register then also loads in cycles without a read, but the band multiplexer
+  takes every word in exactly the cycle after its read, and neither the
+  correlator nor the FFT leaves a gap in which a held word would be used.
+* a lane FIFO read-pointer synchronizer that is never reset (bit 0 in lane 1).
+  The lane edges during ``rst_n`` and the two that release the lane reset
+  flush it while the core's read pointer is still 0. Even a stale bit, with the
+  lane clock stopped through a reset in ``test_mode``, could only make the FIFO
+  look less full right after the reset, and the lane never fills it.
 
 Not checked at all:
 
@@ -715,25 +938,34 @@ Not checked at all:
 * E, Px, Py, Q and the 37-bit bin sums, which no register shows. They are
   checked only through the margin and alarm decisions and the saturated
   spectrum words.
-* Same-cycle meetings that the interface defines: an ``ATTENb`` write in the
-  cycle of an engine step, a ``STATUS`` write-1-to-clear in the cycle in which
-  the engine sets the bit, and a window read in the exact cycle of its write.
-  The race in the ``apb`` run shows old, then new values, but does not aim at
-  the collision cycle.
-* Threshold writes during an update. The ``UPDATE_COUNT`` wrap and the bound
-  on ``UPDATE_INTERVAL`` are proved on the update sequencer only, under
-  assumed limits on the correlator and the FFT.
+* ``UPDATE_COUNT`` wrap and ``UPDATE_INTERVAL`` saturation in simulation. The
+  wrap needs 2^32 update starts, beyond 10^10 core cycles. The saturation can't
+  be reached from the ports at all, since an update lasts at most
+  ``CAPTURE_TIMEOUT`` plus the engine time, below 2^17 cycles, against 2^20 - 1.
+  Both are proved on the update sequencer alone, the interval bound under
+  assumed limits on the correlator and the FFT (section Proofs of the update
+  counters).
+* ``AVG_SHIFT`` in the averages of the tap powers during an update, because
+  ``PX_AVGb`` and ``PY_AVGb`` can't be judged without the model. The
+  ``collisions`` run checks the history and spectrum averages only.
+* The meetings on words that no port event marks: the history words, and
+  spectrum words other than the last of a band, are read only as they stand.
+  The ``STATUS`` meeting is checked on the skip bits, not on the overrun or
+  alignment bits.
 * A full lane FIFO (at most 3 of 8 words in flight in the crossing-assertions
   run), lane clocks off their nominal frequency, jitter and data skew at the
   pins. The lane window is a timing check.
-* Test mode beyond shifting: no capture cycle, and neither the reset bypass
-  nor the deselected memories are checked in ``test_mode``.
+* Test mode beyond shifting: no capture cycle. The ``collisions`` run checks
+  the deselected snapshot memories and the bypass of the core's reset
+  synchronizer. The bypass of the lane and ``pclk`` synchronizers and the
+  deselected history and spectrum memories are not checked.
 * Every timing item (lane window, ``scan_in`` in ``shift``, SRAM paths) is left
   to sign-off timing, and the SRAM paths rest on their typical Liberty.
 
 Weaknesses of what runs:
 
-* One seed per run, so the lane phases and reset lengths never vary.
+* One seed per run, so the lane phases and reset lengths never vary. The
+  ``collisions`` run aims each meeting once, at one phase of ``pclk``.
 * The four-state run ends 2,000 cycles after reset, before the first update
   starts (17,600 cycles), so the engine never reads the unknown SRAM contents
   in it.
@@ -772,12 +1004,23 @@ Where the specification left freedom, the bench takes these readings:
   next evaluation rewrites it.
 * A window held back by the lanes must lengthen the interval by the same number
   of cycles within 300.
+* An ``ATTENb`` write takes effect in the cycle of its strobe. Every other
+  access takes effect in the cycle whose state a read returns, which the
+  ``collisions`` run finds from ``ATTENb`` reads across a release. An engine
+  write or set belongs to the first cycle in which a read returns it.
+* The last spectrum word of a band is written in the cycle of the band's
+  evaluation end, which the specification places where the spectrum write-back
+  is complete.
+* The cycles of a threshold write that the engine uses are not given. The
+  ``collisions`` run checks that a write takes part in the next use, and a
+  ``CAPTURE_TIMEOUT`` below the elapsed cycles ends the capture within 8 cycles
+  of the write.
 
 Runs behind the figures
 -----------------------
 
 All on 2026-12-24, except the crossing-assertions run on 2026-12-25 and the
-two-bank detector run on 2026-12-26.
+two-bank detector and collisions runs on 2026-12-26.
 
 =========================  ==================================================================================
 run                        command and source
@@ -804,4 +1047,8 @@ other sizes                ``make bench-mac`` on commit 462616c with the window 
                            the RTL; the bench at ``MAC_COUNT`` = 2 before and after the change
 counter proofs             ``make formal-counters`` on commit 9df2f0e with the proofs added, and on
                            scratch copies with one fault each
+collisions                 ``signoff run signoff/feedback_controller.toml --only
+                           lock,design,bench,coverage,mutants -j 4`` on commit 9df2f0e with the
+                           ``collisions`` run added, single ``collisions`` runs on faulty scratch
+                           copies of the RTL, and the ``collisions`` run on release-18's netlists
 =========================  ==================================================================================

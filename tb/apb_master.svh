@@ -5,6 +5,7 @@
   localparam int APB_HANG_LIMIT = 400;
 
   realtime apb_idle_since = -1.0;               // end of the last transfer, for back-to-back starts
+  realtime apb_launch_time = 0.0;               // pclk edge that took the last setup phase
   realtime reset_edge_time = -1.0e9;            // last assertion or release of either reset
   int      apb_reads = 0;
   realtime apb_read_time = 0.0;
@@ -88,6 +89,7 @@
     pwdata = write ? data : 32'hDEAD_0000 | 32'(address);
     @(posedge pclk or negedge presetn);
     if (presetn) begin
+      apb_launch_time = $realtime;
       #1;
       penable = 1'b1;
       forever begin

@@ -91,11 +91,19 @@
     end
   endtask
 
+  // A stretch lengthens the next low phase once and shifts every later edge,
+  // so that a test can place an APB launch edge anywhere in a core cycle.
+  realtime pclk_stretch = 0.0;
+
   task automatic run_pclk();
     realtime next_edge = 7.0;
     #7.0;
     forever begin
       next_edge += PCLK_PERIOD / 2.0;
+      if (!pclk) begin
+        next_edge += pclk_stretch;
+        pclk_stretch = 0.0;
+      end
       #(next_edge - $realtime);
       pclk = ~pclk;
     end

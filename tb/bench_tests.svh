@@ -2,7 +2,8 @@
   // Every test plays its case once, with its own steps before and after.
   task automatic run_test();
     initial_reset();
-    load_case();
+    if (test_name != "collisions")
+      load_case();
     case (test_name)
       "workload", "lanes", "feedback", "noise_tone", "level_step", "full_scale", "lane_faults":
         ;
@@ -10,12 +11,17 @@
       "apb_reset": apb_reset_before_case();
       "resets":    resets_before_case();
       "overrun":   overrun_before_case();
+      "collisions": begin
+        collisions_requested = 1'b1;
+        wait (collisions_finished);
+      end
       default: begin
         report_error($sformatf("unknown test %s", test_name));
         finish_bench();
       end
     endcase
-    play_case();
+    if (test_name != "collisions")
+      play_case();
     case (test_name)
       "workload":    workload_after_case();
       "lanes":       lanes_after_case();

@@ -57,6 +57,7 @@ module feedback_controller_tb;
   `include "update_player.svh"
   `include "directed_apb.svh"
   `include "directed_resets.svh"
+  `include "directed_collisions.svh"
   `include "bench_tests.svh"
 
   // MAIN

@@ -19,6 +19,8 @@
   real request_stop [BANDS];
 
   int      windows_played [BANDS];
+  bit      filler_marks [BANDS];                // filler with a frame mark on every 32nd pair
+  int      filler_count [BANDS];
 
   function automatic void clear_request(int lane);
     request_delay[lane] = 0.0;
@@ -104,8 +106,11 @@
     int          n;
     hold = 0.0;
     if (lane_step[lane] == LANE_FILLER) begin
-      if (!(request_pending[lane] && $realtime >= request_time[lane] + request_delay[lane]))
-        return filler_pair(lane, 1'b0, 1'b0);
+      if (!(request_pending[lane] && $realtime >= request_time[lane] + request_delay[lane])) begin
+        frame_in = filler_marks[lane] && filler_count[lane] % 32 == 0;
+        filler_count[lane]++;
+        return filler_pair(lane, frame_in, frame_in);
+      end
       take_request(lane);
     end
     n = lane_sample[lane];
@@ -175,6 +180,8 @@
       lane_step[lane] = LANE_FILLER;
       request_pending[lane] = 1'b0;
       windows_played[lane] = 0;
+      filler_marks[lane] = 1'b0;
+      filler_count[lane] = 0;
       clear_request(lane);
     end
     note($sformatf("lane clock phases %.3f %.3f %.3f %.3f ns",
