@@ -138,25 +138,31 @@ What is not met yet stands in `signoff/pending`, one row each with its figure;
 it has no row now. The SDC sets no clock-path slew limit, so no own clock-slew
 script is needed; signoff's clock check holds the clock pins to 150 ps at tt.
 
-- The control-mutant score of the restructured RTL is 15 of 20 (release 1.1: 16
-  of 20; the bar is 14). The new survivor writes the FFT's last stage back into
-  its store, which every next segment reloads before reading, so no port shows
-  it; an RTL assertion catches it in the bench, but the mutant runs simulate a
-  netlist without assertions (doc/verification.rst).
-- Release 1.2 has 57,284 cells against the requirements' estimate of about
-  38,000. The flops take half of the cell area (runs/area-recovery.rst). Power
-  falls only from 128.6 to 124.5 mW at tt, since the SRAMs take 72.3 mW of it.
-- The routed ECO's first router session stops on a pin without an access point
-  (DRT-1231, ``u_gain_controller/px_avg[69]`` RESET_B) that the ECO did not
-  touch. The Makefile then runs the ECO again with that pin's net unrouted
-  first, which routed clean in release-16, release-17 and release-18. The cause
-  inside the router is not known (runs/release-15.rst).
+- Four control mutants and one of all survive (16 of 20 and 29 of 30; the bars
+  are 14 and 26), and no port of the RTL shows any of them (doc/verification.rst,
+  section Known gaps and weaknesses). One writes the FFT's last stage back into
+  its store, which every next segment reloads before reading. One frees the FFT
+  early, which only `MAC_COUNT` 8 reaches: `make bench-mac` catches it there,
+  but the mutant runs use the sign-off bench at `MAC_COUNT` 2.
+- The cells number 57,284 after synthesis against the requirements' estimate of
+  about 38,000. The flops take half of the cell area (runs/area-recovery.rst),
+  and the SRAMs take 72.3 mW of the power at tt.
+- `UPDATE_INTERVAL` has no saturating logic. A proof shows that it cannot
+  exceed 97,553 cycles, but only under assumed limits on the correlator's and
+  the FFT's run time (6,000 and 2,000 cycles a band, against 3,661 and 1,140
+  measured), which are not proved (doc/verification.rst, section Proofs of the
+  update counters).
+- The bench at `MAC_COUNT` 4 and 8 (`make bench-mac`) checks one band per update,
+  and half the spectrum words at 8. Its `lane_faults`, `apb_reset` and `resets`
+  runs don't fit the shorter period at 8.
+- The routed ECO's first router session can stop on a pin without an access
+  point (DRT-1231) and is then run again with that pin's net unrouted first.
+  In release-15 to release-18 it stopped on a net whose own met1 wire was split
+  on a line of the router's worker grid inside the pin (runs/drt-1231.rst).
+  The cause lies in the routed wire, so no placement change removes it. A step
+  that joins or unroutes such wires before the first session is not written.
 - The routed ECO's router can leave a net that the ECO did not change in pieces
   without reporting it (three trunk nets in release-4). The ECO finds such nets,
   now through the pins' own metal too, and routes them again, but the rerouted
   trunk was slower (runs/release-4.rst). The cause inside the router is not
   known.
-- The SRAM edge cells are held back (runs/sram-edge.rst). A routed run at the
-  area-recovery floorplan kept the trunk and lane skew with them, but release 1.2
-  was built without them, so that its ECO could be tested on a router database
-  that the release run repeats. They are the first change after release 1.2.
