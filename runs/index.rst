@@ -29,9 +29,12 @@ release-15             routed ECO  +0.462     0           +0.068    0         24
 release-17             sign-off    +0.466     0           +0.090    0         0        66,632      :doc:`release-17`
 release-18             sign-off    +0.455     0           +0.091    0         0        66,775      :doc:`release-18`
 release-1.2            release     +0.455     0           +0.091    0         0        66,775      :doc:`release-1.2`
+trial-1.3              sign-off    +0.526     0           +0.100    0         0        67,979      :doc:`release-19`
+release-19             sign-off    +0.526     0           +0.100    0         0        67,979      :doc:`release-19`
+release-1.3            release     +0.526     0           +0.100    0         0        67,979      :doc:`release-1.3`
 =====================  ==========  =========  ==========  ========  ========  =======  ==========  =============================
 
-The routed-eco row is sign-off's timing group on release-2's routed database after the routed ECO, with the SDC of a later commit, whose shift lane window gives the negative slack (release-2's own database gives -0.065 ns under it). Its antenna and electrical groups passed, and DRC was not run. The clock-skew row is the ECO's own extraction of release-3's routed database after the core skew step (its attempts at the clock tree stage were judged at global route and dropped). The RTL is frozen at commit e2a06bf (:doc:`rtl-freeze`), apart from six assertions on the clock-domain crossings, which leave the synthesized netlist unchanged (:doc:`crossing-assertions`), and the ringing detector's restructure for area (:doc:`area-recovery`). The release-11 and release-15 rows are the router's database before the routed ECO, whose detailed route then left 418 and 245 violations. Release-17 failed sign-off on one antenna net and eleven slew pins that its routed ECO left, and release-18, with the ECO reworked, is release 1.2. ``runs/signoff.csv`` is generated: ``make signoff SIGNOFF_ARGS=--record`` wrote it in release-18 and renews it.
+The routed-eco row is sign-off's timing group on release-2's routed database after the routed ECO, with the SDC of a later commit, whose shift lane window gives the negative slack (release-2's own database gives -0.065 ns under it). Its antenna and electrical groups passed, and DRC was not run. The clock-skew row is the ECO's own extraction of release-3's routed database after the core skew step (its attempts at the clock tree stage were judged at global route and dropped). The RTL is frozen at commit e2a06bf (:doc:`rtl-freeze`), apart from six assertions on the clock-domain crossings, which leave the synthesized netlist unchanged (:doc:`crossing-assertions`), and the ringing detector's restructure for area (:doc:`area-recovery`). The release-11 and release-15 rows are the router's database before the routed ECO, whose detailed route then left 418 and 245 violations. Release-17 failed sign-off on one antenna net and eleven slew pins that its routed ECO left, and release-18, with the ECO reworked, is release 1.2. The trial-1.3 row is a build of release 1.3's flow inputs with release 1.2's bench in a scratch folder, whose databases release-19 repeated exactly. It failed the scan shift trace on the spare flops and the record check, which it ran without ``--record``. Release-19 is release 1.3, with the spare cells and the SRAM edge cells. The record drt-1231 reads the routed ECO's router stop. ``runs/signoff.csv`` is generated: ``make signoff SIGNOFF_ARGS=--record`` wrote it in release-18 and renews it.
 
 .. toctree::
    :hidden:
@@ -61,6 +64,9 @@ The routed-eco row is sign-off's timing group on release-2's routed database aft
    release-17
    release-18
    release-1.2
+   drt-1231
+   release-19
+   release-1.3
 
 The test command (``.ci/run``, which runs ``make ci``) passed on clean clones
 of commit 92bf743 (15.3 minutes, beside a flow run) and of commit 1d52f00 (14.4

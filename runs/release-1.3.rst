@@ -1,0 +1,67 @@
+Release 1.3
+===========
+
+Release 1.3 is the block built by the closing run release-19: one ``make
+signoff SIGNOFF_ARGS=--record`` from a clean clone of commit 33dc9a7 with an
+empty build folder and an empty HOME, at twelve threads, in 93 minutes
+(runs/release-19.rst). It is release 1.2 with the spare cells, the SRAM edge
+cells, the routed ECO's wider choice of nets to repair again, and the
+``collisions`` bench run. No RTL, constraint or flow change went into the release
+after that commit. The later commits add run records, the figures of the
+integration notes and the README.
+
+Verdict
+-------
+
+The sign-off run inside that ``make``::
+
+    PASS  bench        20 of 20 items passed, 32 s
+    PASS  gatesim      24 of 24 items passed, 243 s
+    PASS  mutants      2 of 2 items passed, 324 s
+    PASS  antenna      1 of 1 items passed
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        48 of 48 items passed
+    PASS  lvs          11 of 11 items passed, 712 s
+    PASS  drc          3 of 3 items passed, 1288 s
+    figures: bench_update_cycles=17600 bench_mac_count=2 synth_cells=57284
+    die_area_um2=5.2352e+06 core_area_um2=5.1361e+06 cell_area_um2=6.2212e+05
+    wire_length_um=2.7294e+06 power_mw=125.28 period_ns=13.333
+    setup_slack_ns=0.52557 hold_slack_ns=0.10022 ...
+    SIGNOFF PASS feedback_controller: 28 passed; not applicable: lock, frozen,
+    rebuilt, levels, faults, record
+
+``make`` exited with status 0, so the project's own checks and the views
+passed too. The figures against release 1.2 are in the README and in
+runs/release-19.rst.
+
+Views
+-----
+
+The views were written and read back by the ``make`` of release-19 (17 passed, 0 failed,
+the spare list among them). ``make views-fault`` then ran on release-19's final
+database, in the clone that built it, and the read-back refused each of the six
+cut copies::
+
+    FAIL lef: openroad ended with code 1: Error: read_layout.tcl, 110 ODB-0292
+    FAIL netlist: openroad ended with code 1: Error: read_layout.tcl, 133 STA-0171
+    FAIL gds: KLayout cannot read .../fault-gds/views/feedback_controller.gds:
+        Unexpected end-of-file (position=69227906, ...)
+    FAIL lib func ss_100C_1v60: sta ended with code 1: ... line 3939, syntax error
+    FAIL sdc func ss_100C_1v60: sta ended with code 1: Error 341:
+        func_ss_100C_1v60.sdc line 508, incomplete command at end of file.
+    FAIL spares: feedback_controller.spares.tsv line 462 cannot be read
+
+The integration notes take their tables from ``make integration-figures
+RUN=release-19``, run in the same clone.
+
+Release run
+-----------
+
+@RELEASE@
+
+Known defects of release 1.2
+----------------------------
+
+The tests added for release 1.3 found no defect in the RTL: every meeting that
+the ``collisions`` run aims at gave the interface's outcome, and the proofs of
+the update counters passed. Release 1.2 therefore has no known defect from them.

@@ -12,50 +12,64 @@ OpenRAM SRAMs.
 
 ![Routed layout](runs/layout.png)
 
-**Release 1.2 is the hand-off, and it is signed off: SIGNOFF PASS.** It is the
-block of the closing run release-18 (runs/release-18.rst, runs/release-1.2.rst):
-one `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 92bf743
+**Release 1.3 is the hand-off, and it is signed off: SIGNOFF PASS.** It is the
+block of the closing run release-19 (runs/release-19.rst, runs/release-1.3.rst):
+one `make signoff SIGNOFF_ARGS=--record` from a clean clone of commit 33dc9a7
 with an empty build folder and an empty HOME, every stage built by that make, in
-101 minutes. Sign-off passed all 28 of its checks in both modes at every corner,
-and every own check passed: floorplan and scan check, four-state, scan shift,
-lane report and clock tree report (clk_core skew 0.499 ns against 0.6, insertion
-3.17 ns against 3.5, on sign-off's parasitics). The hand-off views were written
-and read back, and each cut view was refused (`make views`, `make views-fault`).
-Their figures are in the integration notes (doc/integration.rst). To rebuild
-release 1.2, check out commit 92bf743 and run `make signoff` with an empty
-`build/` folder. The flow runs at a pinned twelve threads, and release-16,
-release-17 and release-18 wrote the same routed database.
+93 minutes. Sign-off passed all 28 of its checks in both modes at every
+corner, and every own check passed: floorplan and scan check, four-state, scan
+shift, lane report and clock tree report (clk_core skew 0.498 ns against 0.6,
+insertion 3.15 ns against 3.5, on sign-off's parasitics). The hand-off views,
+the spare list among them, were written and read back, and each cut view was
+refused (`make views`, `make views-fault`). Their figures are in the integration
+notes (doc/integration.rst). To rebuild release 1.3, check out commit 33dc9a7
+and run `make signoff` with an empty `build/` folder. The flow runs at a pinned
+twelve threads, and a trial build of the same flow inputs wrote the same
+databases.
 
-Release 1.2 is the area recovery of release 1.1 (runs/area-recovery.rst): ABC
-maps against a required time in place of the least delay, and the ringing
-detector's working store, squarers and bin sums are restructured (design review
-section Area restructure). The function, registers, update interval and alarm
-latency are those of release 1.1.
+Release 1.3 is release 1.2 with what a block needs for metal-only ECOs and the
+interface's same-cycle cases under test:
 
-| figure | release 1.1 (release-10, 599a917) | release 1.2 (release-18, 92bf743) |
+- 84 groups of spare cells (924 cells, 8,618 um2, 1.4% of the other cells) over
+  every unit and lane fence, inputs tied, gates `dont_touch`, flops on their
+  region's clock, listed with cell, clock domain, region and place in the
+  hand-off view `feedback_controller.spares.tsv` (doc/physical.rst and
+  doc/integration.rst, sections Spare cells);
+- the SRAM edge cells, which leave the routed ECO a third less to repair
+  (runs/sram-edge.rst);
+- the `collisions` bench run, which aims every meeting that the interface gives
+  an outcome for at its exact core cycle, the proofs of the update counters and
+  the bench at `MAC_COUNT` 4 and 8 (doc/verification.rst).
+
+The RTL, registers, update interval and alarm latency are those of release 1.2.
+
+| figure | release 1.2 (release-18, 92bf743) | release 1.3 (release-19, 33dc9a7) |
 |---|---|---|
-| cells after synthesis | 76,954 | 57,284 |
-| placed cells, cell area | 87,672, 706,405 um2 | 66,775, 607,892 um2 |
-| die, utilization | 2,963.78 x 1,852.32 um (5,489,869 um2), 45.92% | 2,894.32 x 1,808.80 um (5,235,246 um2), 46.18% |
-| power at tt on the workload | 128.6 mW (72.3 mW in the SRAMs) | 124.5 mW (72.3 mW in the SRAMs) |
-| setup at ss, hold at ff | +0.522 ns, +0.101 ns | +0.455 ns, +0.091 ns |
-| clk_core insertion, skew at ss | 3.26 ns, 0.500 ns | 3.17 ns, 0.499 ns |
-| lane insertion, skew, data spread (worst lane, ss) | 1.81, 0.30, 0.39 ns | 1.95, 0.34, 0.40 ns (lane 3) |
-| lane window, worst slack | +0.76 ns | +0.63 ns (hold at ss, lane 3) |
-| clock-pin slew at tt, worst (at most 150 ps) | 122 ps | 111 ps |
-| mutants caught, all and control | 29 of 30, 16 of 20 | 29 of 30, 15 of 20 |
+| cells after synthesis | 57,284 | 57,284 |
+| spare cells | none | 924 in 84 groups, 8,618 um2 |
+| placed cells, cell area | 66,775, 607,892 um2 | 67,979, 622,120 um2 (without spares 67,055, 613,502 um2) |
+| die, utilization | 2,894.32 x 1,808.80 um (5,235,246 um2), 46.18% | 2,894.32 x 1,808.80 um (5,235,246 um2), 46.45% |
+| power at tt on the workload | 124.5 mW (72.3 mW in the SRAMs) | 125.3 mW (72.3 mW in the SRAMs) |
+| setup at ss, hold at ff | +0.455 ns, +0.091 ns | +0.526 ns, +0.100 ns |
+| clk_core insertion, skew at ss | 3.17 ns, 0.499 ns | 3.15 ns, 0.498 ns |
+| lane insertion, skew, data spread (worst lane, ss) | 1.95, 0.34, 0.40 ns (lane 3) | 2.00, 0.35, 0.35 ns (lane 3) |
+| lane window, worst slack | +0.63 ns (hold at ss, lane 3) | +0.62 ns (hold at ss, lane 3) |
+| clock-pin slew at tt, worst (at most 150 ps) | 111 ps | 134 ps |
+| routed ECO: cells changed, nets changed, router sessions | 353, 633, 2 | 207, 415, 1 |
+| coverage, lines and branches | 921 of 922, 392 of 394 | 921 of 922, 393 of 394 |
+| mutants caught, all and control | 29 of 30, 15 of 20 | 29 of 30, 16 of 20 |
 
-Release 1.1 (run release-10, commit 599a917, runs/release-1.1.rst) was the
-hand-off before. Its figures stay in its run records. Release 1.0 was the
-closing run release-3 (runs/release-1.0.rst), the first hand-off, which missed
-the clk_core skew.
+Release 1.2 (run release-18, commit 92bf743, runs/release-1.2.rst) was the
+hand-off before, and release 1.1 (run release-10, commit 599a917) before it.
+Their figures stay in their run records. Release 1.0 was the closing run
+release-3 (runs/release-1.0.rst), the first hand-off, which missed the clk_core
+skew.
 
 The routed ECO evens out the clock trees (runs/clock-skew.rst) and repairs what
 routing leaves over the slew, load and antenna rules (runs/release-17.rst). The
-SRAM edge cells (runs/sram-edge.rst) are held back in the flow. The RTL is frozen
-(runs/rtl-freeze.rst) apart from six assertions on the crossings
-(runs/crossing-assertions.rst) and the area restructure. The picture shows
-release-18.
+RTL is frozen (runs/rtl-freeze.rst) apart from six assertions on the crossings
+(runs/crossing-assertions.rst) and the area restructure of release 1.2. The
+picture shows release-19.
 
 ## Targets and results
 
