@@ -5,34 +5,33 @@ The feedback controller (``feedback_controller``) is one flat hard block in
 sky130hd. It takes the four DDR lanes from the channelizer, one per band, and
 drives a 6-bit attenuation per band to the RF gain sequencer. Software reaches it
 through a 32-bit APB3 slave. The block measures 2,894.32 x 1,808.80 um, holds
-66,775 placed cells and seven OpenRAM SRAMs, and is timed at 75 MHz at ss (1.60 V,
+67,979 placed cells (924 of them spare cells) and seven OpenRAM SRAMs, and is timed at 75 MHz at ss (1.60 V,
 100 C). Its ports and registers are specified in *Feedback controller:
 interface*.
 
-Release 1.2 of the block is run release-18, one ``make signoff
-SIGNOFF_ARGS=--record`` from a clean clone of commit 92bf743 into an empty build
-folder with an empty ``HOME``. It ran at twelve threads for 101 minutes and gave
+Release 1.3 of the block is run release-19, one ``make signoff
+SIGNOFF_ARGS=--record`` from a clean clone of commit 33dc9a7 into an empty build
+folder with an empty ``HOME``. It ran at twelve threads for 93 minutes and gave
 SIGNOFF PASS. Every measured figure in this note comes from that run. The tables
 of insertion delays, port timing, scan timing, port budgets and pins were printed
 by ``flow/views/figures.py`` from its views (``make integration-figures
-RUN=release-18``). The other figures come from its sign-off report, its logs and
+RUN=release-19``). The other figures come from its sign-off report, its logs and
 the project's own reports on its sign-off parasitics. Its verdict is given at the
 end of this note.
 
-Release 1.1 was run release-10 (commit 599a917), and release 1.0 was run
-release-3, which missed the ``clk_core`` skew. Release 1.2 differs from release
-1.1 in these points:
+Release 1.2 was run release-18 (commit 92bf743), release 1.1 run release-10
+(commit 599a917), and release 1.0 run release-3, which missed the ``clk_core``
+skew. Release 1.3 has the function, outline, pins and supply straps of release
+1.2 and differs from it in these points:
 
-* Area recovery. ABC maps against a required time, the ringing detector keeps
-  its FFT store in two banks, FFT stages 3 and 4 are interleaved on one squarer
-  pair, and the bin sums are kept in four sub-rings. The block holds 66,775
-  placed cells against 87,672 before.
-* A narrower and lower outline of 2,894.32 x 1,808.80 um (was 2,963.78 x
-  1,852.32 um) with a keep-out of 362.02 um (was 370.76 um). Every pin and
-  supply strap moved with the outline, and the lane 3 pins moved about 60 um
-  west with the edge of the keep-out.
-* A reworked routed ECO, which put 49 skew buffers into ``clk_core``. Every
-  insertion delay changed (section Clocks).
+* Spare cells for metal-only ECOs, 84 groups of eleven cells, listed in a new
+  view (section Spare cells).
+* A buffer or tie cell beside every SRAM signal pin and every output port (the
+  SRAM edge cells), which changes the load that each output port's driver sees
+  inside the block.
+* The routed ECO put 30 skew buffers into ``clk_core`` (49 in release 1.2), and
+  the spare flops joined the clock trees. Every insertion delay changed (section
+  Clocks).
 
 Hand-off views
 --------------
@@ -170,11 +169,11 @@ static IR drop inside the block    0.06% (1.09 mV on ``VSS``, 0.74 mV on ``VDD``
                                    against at most 3% per rail, with ideal supplies
                                    over the 66 pin shapes of ``VSS`` and the 65
                                    of ``VDD``
-power at tt on the workload        124.5 mW (func, ``tt_025C_1v80``)
+power at tt on the workload        125.3 mW (func, ``tt_025C_1v80``)
 of which in the SRAMs              72.3 mW, namely 47 mW assumed for the macros
                                    when active and 25.3 mW from their typical
                                    Liberty
-of which in the clock network      19.6 mW
+of which in the clock network      19.8 mW
 leakage                            0.10 mW
 SRAM power assumed when active     8 mW per 512x32 and 5 mW per 256x32
 =================================  ==================================================
@@ -190,14 +189,15 @@ Clocks
 =============  ===========  ===============================================  =========
 port           frequency    source                                           registers
 =============  ===========  ===============================================  =========
-``clk_core``   75 MHz       chip PLL                                         6,112
-``lane_clk``   30.72 MHz    forwarded with each lane by the channelizer,     468 each
+``clk_core``   75 MHz       chip PLL                                         6,246
+``lane_clk``   30.72 MHz    forwarded with each lane by the channelizer,     476 each
                             both edges used
-``pclk``       25 MHz       APB clock of the chip                            68
+``pclk``       25 MHz       APB clock of the chip                            70
 =============  ===========  ===============================================  =========
 
 The six clocks are asynchronous to each other, so the chip needs no phase
-relation between them. Every crossing is synchronized inside the block.
+relation between them. Every crossing is synchronized inside the block. The
+register counts include the spare flops (134, 8 per lane and 2).
 
 The insertion delay is the latency from the clock pin to the register clock pins,
 with an ideal edge at the pin and no driver, midway between the early and late
@@ -208,12 +208,12 @@ each clock pin.
 =========  =========  ===================  ===================  ===================
 clock      registers  ss                   tt                   ff
 =========  =========  ===================  ===================  ===================
-clk_core   6112       2.67 (2.43 to 2.90)  1.51 (1.38 to 1.66)  1.01 (0.93 to 1.10)
-lane_clk0  468        1.00 (0.93 to 1.07)  0.57 (0.53 to 0.61)  0.39 (0.36 to 0.42)
-lane_clk1  468        1.03 (0.96 to 1.12)  0.59 (0.55 to 0.64)  0.40 (0.38 to 0.44)
-lane_clk2  468        1.02 (0.95 to 1.11)  0.59 (0.54 to 0.64)  0.40 (0.37 to 0.44)
-lane_clk3  468        1.27 (1.19 to 1.37)  0.73 (0.68 to 0.78)  0.49 (0.46 to 0.53)
-pclk       68         0.61 (0.61 to 0.62)  0.36 (0.35 to 0.36)  0.24 (0.24 to 0.25)
+clk_core   6246       2.67 (2.41 to 2.89)  1.51 (1.37 to 1.64)  1.01 (0.92 to 1.10)
+lane_clk0  476        1.03 (0.99 to 1.10)  0.59 (0.56 to 0.63)  0.40 (0.38 to 0.43)
+lane_clk1  476        1.03 (0.95 to 1.11)  0.59 (0.54 to 0.64)  0.40 (0.37 to 0.44)
+lane_clk2  476        1.05 (1.00 to 1.13)  0.60 (0.57 to 0.65)  0.41 (0.39 to 0.45)
+lane_clk3  476        1.32 (1.22 to 1.43)  0.75 (0.69 to 0.81)  0.51 (0.46 to 0.54)
+pclk       70         0.61 (0.60 to 0.62)  0.36 (0.35 to 0.36)  0.25 (0.24 to 0.25)
 =========  =========  ===================  ===================  ===================
 
 Each entry is the mean over the clock's registers in ns, with the earliest and
@@ -223,14 +223,15 @@ estimated wires the ECO moved the earliest of the 6,126 ``clk_core`` sinks at ss
 from 2.558 to 2.669 ns and the skew from 0.609 to 0.498 ns. It also put two
 buffers on ``lane_clk3``.
 
-Against release 1.1 the ``clk_core`` mean fell from 2.72 to 2.67 ns at ss, the
-earliest register from 2.52 to 2.43 ns and the latest from 2.99 to 2.90 ns. The
-lane and ``pclk`` latencies moved by up to 0.06 ns (``lane_clk3``). A chip tree
-balanced to release 1.1 must be balanced again.
+Against release 1.2 the ``clk_core`` mean stayed at 2.67 ns at ss, the earliest
+register moved from 2.43 to 2.41 ns and the latest from 2.90 to 2.89 ns. The
+lane latencies rose by up to 0.05 ns (``lane_clk3``, 1.27 to 1.32 ns), and each
+lane tree now reaches 476 registers, the spare flops among them. A chip tree
+balanced to release 1.2 must be balanced again.
 
 The block's own constraints put a ``buf_4`` in front of each clock pin as well
 (see the next section), which adds its own delay to these latencies. It adds most
-on ``lane_clk[3]``, whose pin carries 96 fF.
+on ``lane_clk[3]``, whose pin carries 94 fF.
 
 Port timing
 -----------
@@ -242,7 +243,7 @@ The block is constrained with every input, the clock ports included, driven by
 ``sky130_fd_sc_hd__buf_4`` and every output loaded with 20 fF, in both modes. The
 chip must keep to these or time the block again with its own drivers and loads. Most
 inputs load their driver with less than 20 fF. The largest loads in the ss model are
-``scan_in[10]`` (97 fF), ``lane_clk[3]`` (96 fF) and ``scan_in[3]`` (84 fF). Budgets
+``lane_clk[3]`` (94 fF), ``scan_in[5]`` (65 fF) and ``scan_in[8]`` (59 fF). Budgets
 count from the mean clock arrival at the block's registers, except for the lanes,
 which are timed against their clock pin.
 
@@ -274,13 +275,13 @@ same values:
 =====================  ======  ===============  ===============  ===============
 ports                  delay   ss               tt               ff
 =====================  ======  ===============  ===============  ===============
-APB inputs             input   16.734 / 0.664   16.421 / 0.381   16.288 / 0.260
-APB outputs            output  19.266 / -0.664  19.579 / -0.381  19.712 / -0.260
-gain port              output  3.069 / -2.652   4.344 / -1.498   4.894 / -1.000
-scan_in[4]             input   16.734 / 0.664   16.421 / 0.381   16.288 / 0.260
-scan_out[4]            output  19.266 / -0.664  19.579 / -0.381  19.712 / -0.260
-scan_in[5] to [12]     input   8.264 / 2.652    6.989 / 1.498    6.439 / 1.000
-scan_out[5] to [12]    output  3.736 / -2.652   5.011 / -1.498   5.561 / -1.000
+APB inputs             input   16.740 / 0.670   16.425 / 0.385   16.291 / 0.263
+APB outputs            output  19.260 / -0.670  19.575 / -0.385  19.709 / -0.263
+gain port              output  3.072 / -2.649   4.344 / -1.498   4.895 / -1.000
+scan_in[4]             input   16.740 / 0.670   16.425 / 0.385   16.291 / 0.263
+scan_out[4]            output  19.260 / -0.670  19.575 / -0.385  19.709 / -0.263
+scan_in[5] to [12]     input   8.261 / 2.649    6.989 / 1.498    6.438 / 1.000
+scan_out[5] to [12]    output  3.739 / -2.649   5.011 / -1.498   5.562 / -1.000
 lane 0 data and frame  input   14.276 / 2.000   14.276 / 2.000   14.276 / 2.000
 lane 1 data and frame  input   14.276 / 2.000   14.276 / 2.000   14.276 / 2.000
 lane 2 data and frame  input   14.276 / 2.000   14.276 / 2.000   14.276 / 2.000
@@ -304,10 +305,10 @@ edges, in ns:
 ======  ===========  ============  ============
 lane    ss           tt            ff
 ======  ===========  ============  ============
-lane 0  0.04 / 0.72  -0.07 / 0.45  -0.11 / 0.32
-lane 1  0.08 / 0.75  -0.05 / 0.46  -0.07 / 0.33
-lane 2  0.02 / 0.72  -0.08 / 0.44  -0.12 / 0.32
-lane 3  0.08 / 0.93  -0.08 / 0.56  -0.10 / 0.40
+lane 0  0.05 / 0.76  -0.07 / 0.46  -0.08 / 0.33
+lane 1  0.03 / 0.80  -0.08 / 0.49  -0.09 / 0.35
+lane 2  0.06 / 0.76  -0.07 / 0.47  -0.08 / 0.33
+lane 3  0.05 / 0.94  -0.10 / 0.56  -0.13 / 0.40
 ======  ===========  ============  ============
 
 The APB and gain ports give these figures, in ns:
@@ -315,10 +316,10 @@ The APB and gain ports give these figures, in ns:
 =============================  ============  ============  ============
 arc                            ss            tt            ff
 =============================  ============  ============  ============
-APB inputs, setup on pclk      3.00          1.73          0.96
-APB inputs, hold on pclk       -0.07         0.04          0.06
-APB outputs, pclk to output    1.58 to 2.36  0.85 to 1.25  0.57 to 0.82
-gain port, clk_core to output  3.77 to 5.38  2.10 to 2.98  1.40 to 1.95
+APB inputs, setup on pclk      2.71          1.59          0.88
+APB inputs, hold on pclk       -0.07         0.05          0.06
+APB outputs, pclk to output    1.65 to 2.23  0.89 to 1.16  0.59 to 0.76
+gain port, clk_core to output  4.85 to 5.81  2.68 to 3.23  1.76 to 2.11
 =============================  ============  ============  ============
 
 Output delays are taken at the assumed 20 fF. In ``shift`` the scan ports give
@@ -327,9 +328,9 @@ these figures, worst over the chains of each row:
 =======  ===================  ===================  ===================
 chains   ss                   tt                   ff
 =======  ===================  ===================  ===================
-0 to 3   2.23 / -0.91 / 3.75  1.20 / -0.44 / 1.95  0.73 / -0.25 / 1.26
-4        0.94 / -0.56 / 1.89  0.47 / -0.27 / 1.00  0.28 / -0.16 / 0.66
-5 to 12  -0.08 / 1.43 / 6.56  -0.11 / 0.87 / 3.52  -0.10 / 0.60 / 2.29
+0 to 3   1.88 / -0.97 / 5.25  1.01 / -0.52 / 2.83  0.62 / -0.32 / 1.85
+4        0.98 / -0.66 / 2.58  0.49 / -0.32 / 1.36  0.30 / -0.19 / 0.90
+5 to 12  0.10 / 1.29 / 5.91   0.02 / 0.79 / 3.20   -0.00 / 0.54 / 2.09
 =======  ===================  ===================  ===================
 
 Each entry is the setup and the hold of ``scan_in`` and the latest ``scan_out``
@@ -345,10 +346,10 @@ every input and that uncertainty, gave these slacks in ns:
 ======  =============  =============  =============
 lane    ss             tt             ff
 ======  =============  =============  =============
-lane 0  +1.38 / +1.02  +1.46 / +1.39  +1.48 / +1.56
-lane 1  +1.38 / +0.99  +1.46 / +1.38  +1.45 / +1.55
-lane 2  +1.42 / +1.01  +1.48 / +1.38  +1.49 / +1.55
-lane 3  +1.45 / +0.63  +1.52 / +1.18  +1.53 / +1.41
+lane 0  +1.42 / +0.98  +1.48 / +1.37  +1.46 / +1.54
+lane 1  +1.46 / +0.92  +1.50 / +1.33  +1.48 / +1.51
+lane 2  +1.44 / +0.96  +1.49 / +1.36  +1.47 / +1.53
+lane 3  +1.48 / +0.62  +1.53 / +1.18  +1.54 / +1.41
 ======  =============  =============  =============
 
 The lanes are not the worst paths of the functional mode. Its worst setup slack
@@ -461,7 +462,7 @@ mode, so a new final stage makes them again.
   reads both SRAM files into one layout, and the ten leaf cells that both contain
   (bit cells, decoder gates and flops) end up with each shape twice. The copy
   gives every cell of both SRAMs the shapes of the kit's own file again.
-  The geometry is unchanged by this, and DRC and LVS of release-18 passed on the
+  The geometry is unchanged by this, and DRC and LVS of release-19 passed on the
   flow's file.
 * Abstract and netlists. ``flow/views/abstract.tcl`` runs ``write_abstract_lef``
   in OpenROAD and replaces its obstructions as described above. The same session
@@ -474,7 +475,7 @@ mode, so a new final stage makes them again.
   kit's nominal values per cut (``mcon`` 9.3, ``via`` 4.5, ``via2`` and ``via3``
   3.41, ``via4`` 0.38 ohm). On release-10 these files matched the parasitics of
   its sign-off run value for value at every corner, apart from the escaping of a
-  few hierarchical net names. That comparison was not repeated on release-18.
+  few hierarchical net names. That comparison was not repeated on release-18 or release-19.
 * SDC. ``flow/views/constraints.tcl`` reads the database, the corner's SPEF and
   the flow's SDC in OpenROAD, writes it back with ``write_sdc`` and resolves each
   budget as described under Budgets. Nothing in it sources another file.
@@ -507,14 +508,14 @@ How the views are checked
   nothing, and the worst setup and hold slack at every port must be within 1 ps of
   those under the flow's SDC.
 
-On release-18 all 16 checks pass (``16 passed, 0 failed``), and every SDC gives the
+On release-19 all 17 checks pass (``17 passed, 0 failed``), and every SDC gives the
 port slacks of the flow's SDC within 0.1 ps (0.0 ps in ``func`` at ff).
 ``make views-fault`` makes a copy of the views with one of the abstract, the netlist, the
-GDS, one model and one SDC cut in half, and fails unless the read-back fails on
-each. On release-18's views the read-back refused all five: the LEF in OpenROAD's
-reader (ODB-0292), the netlist at linking (STA-0171), the GDS at the end of the file
-in KLayout, the model with a Liberty syntax error and the SDC with an incomplete
-command. The first version of the GDS check also failed on the flow's own
+GDS, one model, one SDC and the spare list cut in half, and fails unless the
+read-back fails on each. On release-19's views the read-back refused all six: the
+LEF in OpenROAD's reader (ODB-0292), the netlist at linking (STA-0171), the GDS at
+the end of the file in KLayout, the model with a Liberty syntax error, the SDC
+with an incomplete command and the spare list at its cut line. The first version of the GDS check also failed on the flow's own
 ``6_final.gds``, whose shared SRAM cells hold every shape twice, which is why the
 GDS view is written again.
 
@@ -527,16 +528,16 @@ Estimates and open points
 * The SRAM power of 72.3 mW is an estimate. It adds 47 mW assumed for the seven
   macros when active to the 25.3 mW that their typical Liberty gives on the
   workload. The activity comes from a simulation without cell delays, so glitch
-  power is left out of the whole 124.5 mW.
+  power is left out of the whole 125.3 mW.
 * The static IR drop rests on the same power and on ideal supplies at the met5
   pins, so it is an estimate too.
 * The abstract has no antenna figures on its pins, so the chip's antenna check
   cannot see the gate area that each pin reaches inside the block.
 
-Sign-off of release 1.2
+Sign-off of release 1.3
 -----------------------
 
-Release-18 is signed off. Its run log ends the sign-off with this verdict:
+Release-19 is signed off. Its run log ends the sign-off with this verdict:
 
 ::
 
@@ -546,22 +547,21 @@ Release-18 is signed off. Its run log ends the sign-off with this verdict:
 With ``--record`` the run wrote its 16 recorded figures to ``runs/signoff.csv``
 and did not compare them. In the sign-off run:
 
-* setup +0.455 ns at ss in ``func`` (inside the FFT), hold +0.091 ns at ff
+* setup +0.526 ns at ss in ``func`` (inside the power spectrum), hold +0.100 ns at ff
 * no net breaks an antenna rule, and no pin is over the slew, capacitance or
   fanout limit in either mode at any corner
-* no clock pin is over 150 ps at tt (worst 111 ps)
+* no clock pin is over 150 ps at tt (worst 134 ps)
 * DRC 0 violations and LVS matched, with the SRAMs as black boxes and without
   the density check
-* power 124.5 mW at tt on the workload and static IR drop 0.06%
+* power 125.3 mW at tt on the workload and static IR drop 0.06%
 
 The project's own checks passed in the same ``make``: the floorplan check, the
 four-state test (on the RTL and the synthesized netlist), the scan shift test
 (all 13 chains of the final netlist), the lane capture report and the clock tree
-report (``clk_core`` from 2.671 to 3.170 ns at ss over every register and SRAM
-clock pin, skew 0.499 ns against 0.6 and insertion 3.170 ns against 3.5). The
+report (``clk_core`` from 2.656 to 3.154 ns at ss over every register and SRAM
+clock pin, skew 0.498 ns against 0.6 and insertion 3.154 ns against 3.5). The
 views were written and read back in the same ``make``, and ``make views-fault``
 ran afterwards on the same views.
 
-``signoff run --release`` then ran on release-18's layout with the recorded
-figures and passed all 29 of its checks, the record among them (run record
-Release 1.2).
+``signoff run --release`` then ran on release-19's layout with the recorded
+figures (run record Release 1.3).

@@ -667,29 +667,26 @@ Sign-off checks of the function
    * - design
      - ``design.json``, its files, clocks and resets, and the bench rules (runs,
        no parameter overrides, no reach into the design, no DPI, no file writes)
-     - passed, 14 of 14 items (collisions run and release-18)
+     - passed, 14 of 14 items (release-19)
    * - bench
      - every run ends with ``BENCH PASS``, every clock and reset applied as
        ``design.json`` states
-     - passed, 20 of 20 items, 12 runs (collisions run); release-18: 19 of 19
+     - passed, 20 of 20 items, 12 runs (release-19); release-18: 19 of 19
        items, 11 runs
    * - coverage
      - 90% of lines and branches over all runs
      - passed, 3 of 3 items, 99.9% of lines (921 of 922) and 99.7% of branches
-       (393 of 394) (collisions run); release-18: 921 of 922 and 392 of 394;
+       (393 of 394) (release-19); release-18: 921 of 922 and 392 of 394;
        release-10: 888 of 889 and 362 of 364
    * - mutants
      - 26 of 30 mutants caught, and 14 of 20 in control logic
-     - passed, 29 of 30 and 16 of 20 (collisions run); release-18: 29 of 30 and
+     - passed, 29 of 30 and 16 of 20 (release-19); release-18: 29 of 30 and
        15 of 20; release-10: 29 of 30 and 16 of 20
    * - gatesim
      - every run on the synthesized and on the final netlist, from random and
        all-ones starts
-     - passed, 22 of 22 items: all 11 runs on both netlists, each from three
-       random starts and all ones (release-18). The ``collisions`` run, not yet
-       in a sign-off run, passed on release-18's two netlists from all ones and
-       one random start, built with the gate-level commands of release-18
-       (collisions run)
+     - passed, 24 of 24 items: all 12 runs on both netlists, each from three
+       random starts and all ones (release-19)
 
 Own checks
 ----------
@@ -705,24 +702,26 @@ Own checks
      - Icarus, control outputs checked for X and Z at every falling ``clk_core``
        and ``pclk`` edge over 2,000 core cycles after a 160 ns reset, with two
        APB reads (``ID``, ``ATTEN0``)
-     - passes on the RTL and on the synthesized netlist (release-18)
+     - passes on the RTL and on the synthesized netlist (release-19)
    * - scan shift (``tests/scan_shift/``)
      - chains traced from ``scan_in`` to ``scan_out`` with their clocks and
        order, then length + 16 pseudo-random bits shifted through all 13 chains
        at once under Icarus, with ``scan_en`` and ``test_mode`` at 1
-     - passes through all 13 chains of the final netlist (release-18)
+     - passes through all 13 chains of the final netlist, the 168 spare flops
+       left out (release-19)
    * - floorplan check (``tests/check_floorplan.py``)
-     - macros, keep-out, pins, orientations, scan flops and chains on the
-       placed database
-     - runs in CI; passes on the placed database of release-18
+     - macros, keep-out, pins, orientations, scan flops and chains, and the
+       spare groups, their share of the area, ties, open outputs and flags, on
+       the placed database
+     - runs in CI; passes on the placed database of release-19
    * - lane report (``make lane-report``)
      - data spread, capture-flop skew, insertion and window slacks of each
        lane at ss and ff on the routed database
-     - passes (release-18)
+     - passes (release-19)
    * - ``clk_core`` tree report (``make clock-tree-report``)
      - insertion delay and skew of the core tree over every register and SRAM
        clock pin at ss
-     - passes, skew 0.499 ns, insertion 3.170 ns (release-18)
+     - passes, skew 0.498 ns, insertion 3.154 ns (release-19)
    * - other sizes (``make bench-mac``)
      - the ``workload``, ``noise_tone`` and ``overrun`` runs at ``MAC_COUNT``
        4 and 8, on copies of the RTL with cases generated for each size
@@ -733,15 +732,18 @@ Own checks
      - all five tasks pass
 
 The SDC sets no slew limit on the clock paths, so there is no own clock-slew
-check. The sign-off clock check holds every clock pin to 150 ps at tt (111 ps
-worst in release-18).
+check. The sign-off clock check holds every clock pin to 150 ps at tt (134 ps
+worst in release-19).
 
-The scan shift of release-18 traced 468 flops in each lane chain (25 on the
+The scan shift of release-19 traced 468 flops in each lane chain (25 on the
 falling edge, placed first), 68 in the ``pclk`` chain and 764 in each of the
 eight core chains. The four-state run reads ``ID`` 0x46430102 on the RTL and
 the synthesized netlist with no unknown control output. The floorplan check and
 the clock reports fail on damaged copies of their inputs (``make
-check-floorplan-fault``, ``make clock-reports-fault``).
+check-floorplan-fault``, ``make clock-reports-fault``), the floorplan check also
+on a spare gate with an open input. The scan shift trace failed on the trial
+build of release 1.3, before it left the spare flops out (run record
+release-19).
 
 Other MAC_COUNT sizes
 ---------------------
@@ -891,7 +893,7 @@ check reaches, so only the induction shows it.
 Known gaps and weaknesses
 -------------------------
 
-Mutant survivors of the collisions run (29 of 30 caught overall, 16 of 20 in
+Mutant survivors of release-19 (29 of 30 caught overall, 16 of 20 in
 control logic). The draw is the one of release-18. Its survivor on the chip
 select of snapshot 0, stuck active so that ``test_mode`` no longer deselects
 port 0, is now caught by the ``collisions`` run, whose captures in

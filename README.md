@@ -52,7 +52,7 @@ The RTL, registers, update interval and alarm latency are those of release 1.2.
 | power at tt on the workload | 124.5 mW (72.3 mW in the SRAMs) | 125.3 mW (72.3 mW in the SRAMs) |
 | setup at ss, hold at ff | +0.455 ns, +0.091 ns | +0.526 ns, +0.100 ns |
 | clk_core insertion, skew at ss | 3.17 ns, 0.499 ns | 3.15 ns, 0.498 ns |
-| lane insertion, skew, data spread (worst lane, ss) | 1.95, 0.34, 0.40 ns (lane 3) | 2.00, 0.35, 0.35 ns (lane 3) |
+| lane insertion, skew, data spread (worst lane, ss) | 1.95, 0.34, 0.40 ns (lane 3) | 2.00, 0.35 ns (lane 3), spread 0.38 ns (lane 1) |
 | lane window, worst slack | +0.63 ns (hold at ss, lane 3) | +0.62 ns (hold at ss, lane 3) |
 | clock-pin slew at tt, worst (at most 150 ps) | 111 ps | 134 ps |
 | routed ECO: cells changed, nets changed, router sessions | 353, 633, 2 | 207, 415, 1 |
@@ -75,25 +75,25 @@ picture shows release-19.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| clock | 75 MHz (13.333 ns) at ss, 1.60 V, 100 C | func setup +0.455 ns at ss (clk_core, inside the FFT); release-2 +0.08 ns on lane 0 | release-18 |
-| hold, 5% OCV | no violation in any mode and corner | worst +0.091 ns at ff, both modes | release-18 |
-| lane inputs | data valid 2.0 ns around each edge, in both modes | setup at ss 1.23 to 1.74 ns, hold at ff 1.41 to 1.65 ns on every lane and edge; worst slack +0.63 ns (hold at ss, lane 3) | release-18, runs/release-18-lanes.txt |
-| clk_core insertion, skew | at most 3.5 ns, 0.6 ns at ss over every register and SRAM clock pin | 3.17 ns and 0.499 ns routed, sign-off parasitics; release-3 3.26 and 0.618 ns | release-18, own clock tree report |
-| lane clock insertion, skew, data spread | at most 3.0, 0.5 and 1.0 ns at ss and ff | at most 1.95, 0.34 and 0.40 ns (lane 3 at ss), routed, sign-off parasitics | release-18, own lane report |
-| port skew at port registers | signoff's limits | passes (clocks check) | release-18 |
-| clock-pin slew at tt | at most 150 ps | 111 ps worst; release-2 had 182 ps on one lane 3 pin | release-18 |
-| global route | no overflow | 0 overflow | release-18 |
-| DRC, LVS | clean | 0 DRC violations (SRAMs as black boxes, density not checked); LVS matches; release-4 had 3 open trunk nets (runs/release-4.rst) | release-18 |
-| antennas | none | 0 nets after the routed ECO (2 before it); release-17 had 1 net left by the ECO (runs/release-17.rst) | release-18 |
-| slew, load | 0.75 ns at ss; Liberty loads | none over after the routed ECO (39 slew and 1 load before it); release-17 had 11 slew pins left by the ECO | release-18 |
-| static IR drop | at most 3% per rail | 0.06%, ideal supplies over the met5 pins; power 124.5 mW at tt on the workload | release-18 |
-| utilization | 46% at start; die at most 5,500,000 um2 | 46.14% without the keep-out at placement; die 5,235,246 um2; 607,892 um2 of cells after routing | release-18 |
-| keep-out, pin sides, macro orientation, scan chains | requirements' floorplan | floorplan check passes: 13 chains, keep-out empty | release-18, CI run of 92bf743 |
-| update interval | at most 28,800/MAC_COUNT + 3,200 | 17,600 core cycles at MAC_COUNT 2 (235 us) | bench, workload run |
+| clock | 75 MHz (13.333 ns) at ss, 1.60 V, 100 C | func setup +0.526 ns at ss (clk_core, inside the power spectrum); release-2 +0.08 ns on lane 0 | release-19 |
+| hold, 5% OCV | no violation in any mode and corner | worst +0.100 ns at ff, both modes | release-19 |
+| lane inputs | data valid 2.0 ns around each edge, in both modes | setup at ss 1.27 to 1.74 ns, hold at ff 1.41 to 1.64 ns on every lane and edge; worst slack +0.62 ns (hold at ss, lane 3) | release-19, runs/release-19-lanes.txt |
+| clk_core insertion, skew | at most 3.5 ns, 0.6 ns at ss over every register and SRAM clock pin | 3.15 ns and 0.498 ns routed, sign-off parasitics; release-3 3.26 and 0.618 ns | release-19, own clock tree report |
+| lane clock insertion, skew, data spread | at most 3.0, 0.5 and 1.0 ns at ss and ff | at most 2.00, 0.35 and 0.38 ns (lane 3 at ss; spread 0.38 ns on lane 1), routed, sign-off parasitics | release-19, own lane report |
+| port skew at port registers | signoff's limits | passes (clocks check) | release-19 |
+| clock-pin slew at tt | at most 150 ps | 134 ps worst; release-2 had 182 ps on one lane 3 pin | release-19 |
+| global route | no overflow | 0 overflow | release-19 |
+| DRC, LVS | clean, with the spare cells in | 0 DRC violations (SRAMs as black boxes, density not checked); LVS matches; release-4 had 3 open trunk nets (runs/release-4.rst) | release-19 |
+| antennas | none | 0 nets after the routed ECO (0 before it); release-17 had 1 net left by the ECO (runs/release-17.rst) | release-19 |
+| slew, load | 0.75 ns at ss; Liberty loads | none over after the routed ECO (9 slew pins before it); release-17 had 11 slew pins left by the ECO | release-19 |
+| static IR drop | at most 3% per rail | 0.06%, ideal supplies over the met5 pins; power 125.3 mW at tt on the workload | release-19 |
+| utilization | 46% at start; die at most 5,500,000 um2 | 46.14% without the keep-out at placement, spares aside; die 5,235,246 um2; 622,120 um2 of cells after routing, 8,618 um2 of them spares | release-19 |
+| keep-out, pin sides, macro orientation, scan chains, spares | requirements' floorplan; spare groups in every unit | floorplan check passes: 13 chains, keep-out empty, 84 spare groups in 15 regions (1.43% of the other cells) | release-19 |
+| update interval | at most 28,800/MAC_COUNT + 3,200 | 17,600 core cycles at MAC_COUNT 2 (235 us); 10,400 at 4 and 6,800 at 8 | bench, workload run; `make bench-mac` |
 | alarm to gain port | at most 6 core cycles | 5 cycles by construction, checked by assertions | bench |
-| size | about 38,000 cells in the requirements; the plan's corrected 77,000 (limits: 76,000, bound 1.5 times) | 57,284 cells with the SRAMs at MAC_COUNT 2 (release 1.1: 76,954); the flops take half of the cell area | release-18 (synthesis) |
+| size | about 38,000 cells in the requirements; the plan's corrected 77,000 (limits: 76,000, bound 1.5 times) | 57,284 cells with the SRAMs at MAC_COUNT 2, spares excluded (release 1.1: 76,954); the flops take half of the cell area | release-19 (synthesis) |
 | SRAM area | seven SRAMs, 1,710,000 um2 or more | 1,710,292 um2 | route-stock |
-| function | bench, coverage, mutants, gate level | 11 runs pass on RTL, the synthesized and the final netlist from three random and all-ones starts; coverage 99.9% lines, 99.5% branches; mutants 29 of 30 and 15 of 20 | release-18 |
+| function | bench, coverage, mutants, gate level | 12 runs pass on RTL, the synthesized and the final netlist from three random and all-ones starts; coverage 99.9% lines, 99.7% branches; mutants 29 of 30 and 16 of 20 | release-19 |
 
 The runs are recorded in `runs/` (`runs/index.rst`). The SRAMs have only a typical
 Liberty, so every figure on a path through them is an estimate.
