@@ -68,10 +68,11 @@ The routed-eco row is sign-off's timing group on release-2's routed database aft
    release-19
    release-1.3
 
-The test command (``.ci/run``, which runs ``make ci``) passed on clean clones
-of commit 92bf743 (15.3 minutes, beside a flow run) and of commit 1d52f00 (14.4
-minutes, beside a sign-off run), each with an empty HOME: design,
-bench, coverage and mutants passed, the flow reached global placement, the early
-run passed (lock not applicable outside the project's own checkout), and the
-floorplan and scan check passed. The commits after 1d52f00 change only records
-and documents.
+The test command (``.ci/run``, which runs ``make ci``) passed on a clean clone
+of commit 6ac93f8 with an empty HOME in 17.2 minutes, beside the release run of
+release 1.3: design, bench, coverage and mutants passed, the counter proofs and
+the bench at ``MAC_COUNT`` 4 and 8 passed, the flow reached global placement,
+the early run passed (lock not applicable outside the project's own checkout),
+and the floorplan and scan check passed. The commits after 6ac93f8 change only
+records and documents. Before, it passed on clean clones of commit 92bf743
+(15.3 minutes) and of commit 1d52f00 (14.4 minutes).

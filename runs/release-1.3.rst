@@ -57,7 +57,33 @@ RUN=release-19``, run in the same clone.
 Release run
 -----------
 
-@RELEASE@
+``signoff run signoff/feedback_controller.toml --release`` ran on release-19's
+layout from a clean clone of commit 6ac93f8 (release-19's ``runs/signoff.csv``,
+the pending list without rows), with release-19's build folder linked in and its
+own output folder, in 23.2 minutes, beside the CI run below. Its last lines::
+
+    PASS  drc          3 of 3 items passed, 1385 s
+            note: black boxes, not checked inside: sky130_sram_1kbyte_1rw1r_32x256_8,
+            sky130_sram_2kbyte_1rw1r_32x512_8 (the kit's)
+            note: density was not checked
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       18 of 18 items passed, 0 s
+    figures: bench_update_cycles=17600 bench_mac_count=2 synth_cells=57284
+    die_area_um2=5.2352e+06 core_area_um2=5.1361e+06 cell_area_um2=6.2212e+05
+    wire_length_um=2.7294e+06 power_mw=125.28 period_ns=13.333 ...
+    SIGNOFF PASS feedback_controller: 29 passed; not applicable: lock, frozen,
+    rebuilt, levels, faults
+
+The lock is not applicable in a clone outside the project's own checkout.
+``signoff run signoff/feedback_controller.toml --only lock`` in that checkout
+passed (2 of 2 items).
+
+The test command (``.ci/run``) passed on a clean clone of commit 6ac93f8 with an
+empty HOME in 17.2 minutes, beside the release run: design, bench, coverage and
+mutants, the counter proofs (five tasks), the bench at ``MAC_COUNT`` 4 and 8 (6
+runs), the flow through global placement, the early run and the floorplan check.
 
 Known defects of release 1.2
 ----------------------------

@@ -21,8 +21,9 @@ corner, and every own check passed: floorplan and scan check, four-state, scan
 shift, lane report and clock tree report (clk_core skew 0.498 ns against 0.6,
 insertion 3.15 ns against 3.5, on sign-off's parasitics). The hand-off views,
 the spare list among them, were written and read back, and each cut view was
-refused (`make views`, `make views-fault`). Their figures are in the integration
-notes (doc/integration.rst). To rebuild release 1.3, check out commit 33dc9a7
+refused (`make views`, `make views-fault`), and `signoff run --release` on its
+layout passed all 29 checks, the record among them. Their figures are in the
+integration notes (doc/integration.rst). To rebuild release 1.3, check out commit 33dc9a7
 and run `make signoff` with an empty `build/` folder. The flow runs at a pinned
 twelve threads, and a trial build of the same flow inputs wrote the same
 databases.
