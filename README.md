@@ -22,9 +22,9 @@ shift, lane report and clock tree report (clk_core skew 0.498 ns against 0.6,
 insertion 3.15 ns against 3.5, on sign-off's parasitics). The hand-off views,
 the spare list among them, were written and read back, and each cut view was
 refused (`make views`, `make views-fault`), and `signoff run --release` on its
-layout passed all 29 checks, the record among them. Their figures are in the
-integration notes (doc/integration.rst). To rebuild release 1.3, check out commit 33dc9a7
-and run `make signoff` with an empty `build/` folder. The flow runs at a pinned
+layout passed all 29 checks, the record among them. The views' figures are in
+the integration notes (doc/integration.rst). To rebuild release 1.3, check out
+commit 33dc9a7 and run `make signoff` with an empty `build/` folder. The flow runs at a pinned
 twelve threads, and a trial build of the same flow inputs wrote the same
 databases.
 
@@ -108,7 +108,7 @@ Liberty, so every figure on a path through them is an estimate.
 | `make synth`, `make floorplan`, `make place` | the flow stage by stage, into `build/feedback_controller/` |
 | `make cts`, `make route`, `make final` | clock trees, routing and the routed ECO, fill and GDS |
 | `make signoff` | every level from a clean checkout to GDS, then the whole `signoff run`, the project's own checks and the hand-off views (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
-| `make views` | the hand-off views of the current final database (GDS, abstract, netlists, SPEF, SDC and timing models per mode and corner) under `build/feedback_controller/views/`, each read back with the tool that consumes it |
+| `make views` | the hand-off views of the current final database (GDS, abstract, netlists, SPEF, SDC and timing models per mode and corner, spare list) under `build/feedback_controller/views/`, each read back with the tool that consumes it |
 | `make views-fault`, `make integration-figures` | the read-back on copies with one view cut in half, which must fail; the figures of the integration notes printed from the views |
 | `make edge-report`, `make worst-paths RUN=name` | SRAM edge cells within 20 um of their pins; the worst paths of each clock group from a sign-off run |
 | `make four-state`, `make scan-shift` | the four-state Icarus run and the scan shift simulation |
