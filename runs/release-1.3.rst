@@ -85,6 +85,46 @@ empty HOME in 17.2 minutes, beside the release run: design, bench, coverage and
 mutants, the counter proofs (five tasks), the bench at ``MAC_COUNT`` 4 and 8 (6
 runs), the flow through global placement, the early run and the floorplan check.
 
+Tests added
+-----------
+
+Each new check was seen to fail once on a planted fault in a scratch copy of the
+RTL, running only the test that aims at it:
+
+=====================================  ==================================================
+check                                  planted fault
+=====================================  ==================================================
+``ATTENb`` write on a release          ``gain_controller.sv`` line 239: the write loses
+                                       to a release in the same cycle
+``ATTENb`` write on a back-off         the same line: the write loses to a back-off
+clean count cleared by the write       line 246: a clean update counts ahead of the clear
+window read in its write cycle         ``register_file.sv`` line 184: no hold
+``STATUS`` clear in the set cycle      line 158: the clear wins over the set
+``MARGIN``, ``RELEASE_COUNT`` when     ``gain_controller.sv`` lines 166 and 208: taken at
+used                                   the update start
+``ALARM_RATIO`` when used              ``power_spectrum.sv`` line 124: taken at the FFT
+                                       start
+``AVG_SHIFT`` when used                ``correlator.sv`` line 288: taken at the
+                                       correlation start
+``CAPTURE_TIMEOUT`` and                ``update_sequencer.sv`` lines 72 and 47: taken at
+``UPDATE_PERIOD`` when used            the update start
+memories deselected in ``test_mode``   ``sram_512x32.sv`` line 23: chip select without
+                                       ``test_mode``
+reset bypass in ``test_mode``          ``reset_sync.sv`` line 23: output always from the
+                                       synchronizer
+``make bench-mac``                     ``update_sequencer.sv`` line 94: ``fft_free``
+                                       ignores ``fft_busy`` (caught at 8, not at 4);
+                                       a reset period of 28,800/``MAC_COUNT`` + 3,300
+count proof                            the wrap stopped at 0xFFFFFFFF
+interval proofs                        the interval taken from ``elapsed`` before its
+                                       step (caught by the bounded check; the induction
+                                       stays undecided)
+floorplan check, spares                a spare ``nand2_1`` with its B input open
+=====================================  ==================================================
+
+The first failing lines are in doc/verification.rst (sections Meetings of
+software and engine, Other MAC_COUNT sizes and Proofs of the update counters).
+
 Known defects of release 1.2
 ----------------------------
 
