@@ -217,11 +217,11 @@ pclk       70         0.61 (0.60 to 0.62)  0.36 (0.35 to 0.36)  0.25 (0.24 to 0.
 =========  =========  ===================  ===================  ===================
 
 Each entry is the mean over the clock's registers in ns, with the earliest and
-latest register in parentheses. The ``clk_core`` figures include the 49
-``clkbuf_16`` that the routed ECO put in front of the earliest leaves. On its
-estimated wires the ECO moved the earliest of the 6,126 ``clk_core`` sinks at ss
-from 2.558 to 2.669 ns and the skew from 0.609 to 0.498 ns. It also put two
-buffers on ``lane_clk3``.
+latest register in parentheses. The ``clk_core`` figures include the 30 skew
+buffers that the routed ECO put in front of the earliest leaves. On its own
+extraction the ECO moved the earliest of the 6,262 ``clk_core`` sinks at ss from
+2.574 to 2.655 ns, the latest from 3.146 to 3.153 ns and the skew from 0.572 to
+0.497 ns (run release-19). It also put two buffers on ``lane_clk3``.
 
 Against release 1.2 the ``clk_core`` mean stayed at 2.67 ns at ss, the earliest
 register moved from 2.43 to 2.41 ns and the latest from 2.90 to 2.89 ns. The
@@ -353,7 +353,7 @@ lane 3  +1.48 / +0.62  +1.53 / +1.18  +1.54 / +1.41
 ======  =============  =============  =============
 
 The lanes are not the worst paths of the functional mode. Its worst setup slack
-at ss is 0.46 ns, inside the FFT of the ringing detector. The two tables differ by
+at ss is +0.526 ns, inside the power spectrum (run release-19). The two tables differ by
 the driver on the clock pin, which the models leave to the chip. Its delay comes
 late on the clock side, so without it the setup at the pin is higher and the hold
 lower, by up to 0.18 ns and 0.39 ns on lane 3 at ss.

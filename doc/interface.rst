@@ -175,9 +175,10 @@ core's reset synchronizer):
 The APB side sees the core's reset state through a two-flop ``pclk``
 synchronizer. Every transfer that starts while that synchronizer shows the core
 in reset completes with ``pslverr`` = 1 and has no effect. This covers the whole
-of the ``rst_n`` pulse, and can last up to three ``pclk`` cycles after the core
-has left reset; a transfer in that window either completes with ``pslverr`` or is
-carried out normally.
+of the ``rst_n`` pulse, except the first ``pclk`` cycles after ``presetn`` rises
+(below), and can last up to three ``pclk`` cycles after the core has left reset;
+a transfer in that window either completes with ``pslverr`` or is carried out
+normally.
 
 The memories keep their contents. The first update starts ``UPDATE_PERIOD``
 core cycles after the core leaves reset, so software has one period to program
@@ -195,13 +196,18 @@ longer see the request. The first transfer after ``presetn`` rises waits until
 the core has finished any request that it had taken.
 
 A transfer that is in progress when ``rst_n`` is asserted completes with
-``pslverr`` = 1, except a read whose response the core had already returned,
-which completes normally with the value read before the reset. The response
+``pslverr`` = 1, except a transfer whose response the core had already returned.
+Such a read completes normally with the value read before the reset. Such a
+write completes normally, and the reset then clears what it wrote. The response
 registers of the core are held without reset until the request falls.
 
 An APB transfer in the first ``pclk`` cycle after ``presetn`` rises, or in the
 first cycles after ``rst_n`` rises, is carried out normally once the core side is
-ready, or completes with ``pslverr`` if the core is still in reset.
+ready, or completes with ``pslverr`` if the core is still in reset. A transfer
+that starts in the first four ``pclk`` cycles after ``presetn`` rises, while
+``rst_n`` is low, completes with ``pslverr``, or, if the core leaves reset in
+that time, it is carried out normally after that. Which of the two happens is
+not specified.
 
 Test mode
 ---------

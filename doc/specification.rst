@@ -8,8 +8,9 @@ isolation update it captures 256 consecutive samples of the input and output
 taps of each band, correlates the input tap against the output tap over 32
 lags, runs a 32-point FFT over eight segments of the output tap to find
 ringing, and moves each band's attenuation by at most one step. It is one flat
-level in sky130hd, clocked at 75 MHz at ss, 1.60 V, 100 C, with about 38,000
-cells and seven SRAMs. Ports and registers are in *Feedback controller:
+level in sky130hd, clocked at 75 MHz at ss, 1.60 V, 100 C, with 57,284 cells
+after synthesis at ``MAC_COUNT`` = 2 (run release-19; the requirements estimate
+about 38,000) and seven SRAMs. Ports and registers are in *Feedback controller:
 interface*.
 
 Units
@@ -57,12 +58,14 @@ If the period has passed while the engine is still busy, the start waits for the
 first idle cycle, ``STATUS.overrun`` is set, and the next period is counted from
 the start actually made. ``UPDATE_INTERVAL`` takes the cycles from the previous
 start, and ``UPDATE_COUNT`` counts up, at each start. The engine is busy from
-an update start until the last evaluated band has finished its evaluation.
+an update start until the last evaluated band has finished its evaluation, or,
+when every band is skipped, until the capture phase ends.
 
 Precisely, a counter ``elapsed`` is 0 in the first cycle after reset and after
 each start and counts up by one each cycle. A start is made in a cycle in which
 ``elapsed + 1 >= max(UPDATE_PERIOD, 1)`` and the engine is idle; overrun is set
-in a cycle in which that holds and the engine is busy.
+in the first cycle of an update in which that holds and the engine is busy, so
+once per late start.
 
 Within an update:
 
@@ -104,8 +107,10 @@ in one of the states idle, armed, capturing, captured and skipped.
   consecutive core cycles, the capture is aborted and the band goes back to
   armed; the next frame mark starts it again at sample 0. The normal gap is
   2.44 cycles plus pointer jitter, so 8 cycles means that the lane has paused.
-* For each captured pair whose output-tap frame bit differs from its input-tap
-  frame bit, ``STATUS.align[b]`` is set. The pair is stored as it is.
+* For each pair that a band takes for its capture, sample 0 included and also
+  in a capture that is later aborted or skipped, whose output-tap frame bit
+  differs from its input-tap frame bit, ``STATUS.align[b]`` is set. The pair is
+  stored as it is.
 * An armed or capturing band that reaches the timeout becomes skipped.
 
 The snapshot of a captured band therefore always holds 256 consecutive lane
