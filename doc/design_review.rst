@@ -309,9 +309,9 @@ Second reading
        transfer completes normally with zeros.
      - medium
      - The response registers of the core have no reset and hold their value
-       until the request falls. A read that the core has acknowledged completes
-       normally with the value read before the reset, and any other transfer
-       cut by ``rst_n`` completes with ``pslverr``.
+       until the request falls. A transfer that the core has acknowledged
+       completes normally, a read with the value read before the reset. Any
+       other transfer cut by ``rst_n`` completes with ``pslverr``.
      - ``+test=apb_reset`` sweeps ``rst_n`` through every cycle of a transfer.
      - ``test=apb_reset`` passes, with ``rst_n`` in each of 13 cycles of a read
        and of a write.
